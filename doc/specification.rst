@@ -1,0 +1,298 @@
+Triangle setup engine specification
+===================================
+
+The triangle setup engine (``triangle_setup``) takes post-transform vertices
+and triangle commands from primitive assembly and sends plane equations to
+the coarse rasterizer. It uses the homogeneous method of Olano and Greer,
+"Triangle Scan Conversion Using 2D Homogeneous Coordinates" (sections 3 and
+4): there is no clipping and no per-vertex divide. Triangles that cross the
+eye plane are sent with a flag, and the rasterizer handles them with the same
+edge functions.
+
+The block is one flat level on ASAP7, closed at 943 ps (1.06 GHz) at the SS
+corner (0.63 V, 100 C). Port-level behaviour is given in the interface
+manual (doc/interface.rst). This document fixes the arithmetic, the
+classification, the plane layout, the organization of the pipeline and the
+physical plan.
+
+Arithmetic
+----------
+
+Number format
+~~~~~~~~~~~~~
+
+All values are IEEE 754 binary32. Every operation is a separately rounded
+multiply or add (no fused operation), rounded to nearest with ties to even.
+The following rules apply to every multiply and add of the engine.
+
+* An operand whose exponent field is 0 (zero or subnormal) is read as a zero
+  of the same sign.
+* The exact result is rounded to 24 significant bits with an unbounded
+  exponent. A rounded result whose biased exponent is 0 or less is replaced
+  by a zero of the result's sign. A rounded result whose biased exponent is
+  255 or more is replaced by an infinity of the result's sign.
+* Every NaN result is the quiet NaN ``0x7FC00000``. A NaN operand, an
+  infinity times a zero, and the sum of two infinities of opposite sign give
+  that NaN.
+* An exact zero sum is +0, except that (-0) + (-0) is -0. A product of a zero
+  and a finite value is a zero whose sign is the exclusive OR of the operand
+  signs.
+* A subtraction ``a - b`` is the addition of ``a`` and ``b`` with the sign
+  of ``b`` inverted.
+
+Operation order
+~~~~~~~~~~~~~~~
+
+Vertex ``i`` (i = 0, 1, 2) has components ``x_i``, ``y_i``, ``z_i`` and
+``w_i``. The matrix M has the columns (x_i, y_i, w_i). For each i, with
+``j = (i + 1) mod 3`` and ``k = (i + 2) mod 3``, row i of the adjugate of M is
+the edge plane opposite vertex i:
+
+.. code-block:: text
+
+   a_i = (y_j * w_k) - (w_j * y_k)
+   b_i = (w_j * x_k) - (x_j * w_k)
+   c_i = (x_j * y_k) - (y_j * x_k)
+
+Each product is rounded, and then the difference is rounded. The other
+results follow in this order:
+
+.. code-block:: text
+
+   det  = ((x_0 * a_0) + (x_1 * a_1)) + (x_2 * a_2)
+   r    = reciprocal(det)
+   pa_i = a_i * r        pb_i = b_i * r        pc_i = c_i * r
+   wa   = (pa_0 + pa_1) + pa_2           (and wb, wc alike)
+   za   = ((z_0 * pa_0) + (z_1 * pa_1)) + (z_2 * pa_2)   (and zb, zc alike)
+
+``pa_i``, ``pb_i`` and ``pc_i`` are the barycentric plane of vertex i (the
+adjugate row scaled by the reciprocal determinant), ``wa, wb, wc`` is the 1/w
+plane and ``za, zb, zc`` the z/w plane. Each plane is evaluated at a screen
+position (X, Y) as ``a X + b Y + c``. The whole triangle takes 39 multiplies
+and 23 adds in the shared array, and one reciprocal.
+
+Reciprocal
+~~~~~~~~~~
+
+The reciprocal unit computes ``r = 1 / det`` from a seed table and two
+Newton-Raphson steps in fixed point. It is exact to the procedure below,
+which is not always the correctly rounded reciprocal.
+
+Let ``s`` be the sign of det, ``E`` its biased exponent and ``f`` its 23-bit
+fraction. Special cases come first:
+
+* E = 255 (infinity or NaN): r is ``0x7FC00000``.
+* E = 0 (zero, or subnormal and so flushed): r is an infinity of sign s.
+
+Otherwise, with integer arithmetic, F = 28 fractional bits and ``>>``
+truncating:
+
+.. code-block:: text
+
+   m     = 2^23 + f                            (24 bits, value 1.f)
+   index = f >> 17                             (top six fraction bits)
+   seed  = ((2^18 div (129 + 2 index)) + 1) >> 1       (10 bits, 514 to 1016)
+   y0    = seed << 18
+   repeat twice, from y = y0:
+       p = (m * y) >> 23                       (24 x 28 bits)
+       e = 2^29 - p
+       y = (y * e) >> 28                       (28 x 29 bits)
+   y2    = y                                   (value y2 / 2^28, below 1)
+
+The seed table has 64 entries, the rounded value of 2^17 / (129 + 2 index),
+which is 1/m at the middle of each interval in units of 2^-10. The result is
+normalized and rounded to nearest even:
+
+* If bit 27 of y2 is 1, the fraction is bits 26 to 4, the guard bit is bit 3
+  and the sticky bit is the OR of bits 2 to 0. The biased exponent is
+  ``253 - E``.
+* Otherwise the fraction is bits 25 to 3, the guard bit is bit 2 and the
+  sticky bit is the OR of bits 1 and 0. The biased exponent is ``252 - E``.
+  (Bit 26 is then always 1.)
+
+Rounding up when the guard bit is 1 and either the sticky bit or the
+fraction's lowest bit is 1. A rounded fraction that overflows becomes 0 and
+raises the exponent by one. A biased exponent of 0 or less gives a zero of
+sign s (the reciprocal has underflowed). The result never overflows.
+
+Classification
+--------------
+
+A triangle is classified once, when all of its results are complete. The
+first rule of the table that applies decides its fate, and each culled
+triangle counts under exactly one reason. "w > 0" means that the sign bit is
+0 and the exponent field is not 0, so +0, -0 and subnormal values of w are
+not positive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Priority
+     - Condition
+     - Result
+   * - 1
+     - one of the twelve input components has an exponent field of 255
+     - culled, non-finite
+   * - 2
+     - no vertex has w > 0
+     - culled, behind the eye
+   * - 3
+     - det has an exponent field of 0 (it is +0 or -0)
+     - culled, degenerate
+   * - 4
+     - det, or one of the 24 coefficients, has an exponent field of 255,
+       or r is a zero (the reciprocal has underflowed)
+     - culled, non-finite
+   * - 5
+     - the triangle faces the side that the cull mode removes
+     - culled, facing
+   * - 6
+     - otherwise
+     - sent; ``pln_external`` is 1 if some but not all vertices have w > 0
+
+A triangle with det > 0 is counter-clockwise. The winding bit of the
+control register names the front face: with winding 0 a counter-clockwise
+triangle is front-facing, and with winding 1 a clockwise one is. The cull
+mode removes no triangle (0), back-facing triangles (1), front-facing
+triangles (2) or both (3). The determinant's sign gives the facing of
+external triangles too. A culled triangle is never written to the plane
+buffer and produces no beat.
+
+Plane layout
+------------
+
+The 24 coefficients of a sent triangle leave in three 256-bit beats, beat 0
+first. Coefficient ``8 n + q`` travels in beat n at ``pln_data[32 q + 31 :
+32 q]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Coefficients
+   * - 0 to 8
+     - a_0, b_0, c_0, a_1, b_1, c_1, a_2, b_2, c_2 (edge planes)
+   * - 9 to 17
+     - pa_0, pb_0, pc_0, pa_1, pb_1, pc_1, pa_2, pb_2, pc_2 (barycentric planes)
+   * - 18 to 20
+     - wa, wb, wc (1/w plane)
+   * - 21 to 23
+     - za, zb, zc (z/w plane)
+
+Beat 0 therefore holds a_0 to b_2, beat 1 holds c_2 and pa_0 to pa_2, and
+beat 2 holds pb_2 to zc.
+
+Organization
+------------
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``triangle_setup``
+     - top level, wiring only
+   * - ``vertex_store``
+     - input register, two 256x128 banks (bank = slot bit 0, address = slot
+       bits 8 to 1), a two-entry write buffer per bank, the three vertex
+       reads of each issued triangle
+   * - ``command_queue``
+     - input register, 256x32 circular queue, outstanding-command limit,
+       registered ``cmd_ready``
+   * - ``scheduler``
+     - frame counter, issue, plane buffer credits
+   * - ``multiply_add_array``
+     - wiring of the operand store, crossbar, multipliers, adders,
+       reciprocal and classifier
+   * - ``schedule_pkg``
+     - the fixed schedule tables for each multiplier count, written by
+       ``scripts/make_schedule.py``
+   * - ``operand_store``
+     - registers that hold each in-flight triangle's vertices and
+       intermediate values for their scheduled lifetime
+   * - ``operand_crossbar``
+     - registered operand selects for every multiplier and adder
+   * - ``fp_multiply``, ``fp_add``
+     - binary32 multiplier and adder (add and subtract), three stages each
+   * - ``reciprocal``
+     - seed table and two Newton steps on its own fixed-point multipliers
+   * - ``classifier``
+     - w signs, determinant sign and zero test, finiteness, cull and external
+       flags
+   * - ``plane_buffer``
+     - three 64x256 banks (one per beat), flags and release times in flops,
+       drain, output FIFO and port register
+   * - ``ring_node``
+     - ring register stage, configuration and counter registers, and the
+       handshakes to the core clock
+   * - ``reset_control``
+     - reset synchronizers of both clocks and the early reset of the ready
+       flops
+   * - ``sram_256x128``, ``sram_256x32``, ``sram_64x256``
+     - memory wrappers
+   * - ``clock_gate``
+     - wrapper of the integrated clock gate cell, test enable on ``scan_en``
+   * - ``synchronizer``
+     - two-flop synchronizer wrapper
+
+Size
+~~~~
+
+The multiplier count ``M`` is the parameter ``MULTIPLIERS`` of
+``triangle_setup`` (4 to 8, default 6). The array has ``ceil(2M/3)`` adders,
+and triangles issue ``ceil(39/M)`` cycles apart at most once per interval.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M
+     - Adders
+     - Interval I (cycles)
+   * - 4
+     - 3
+     - 10
+   * - 5
+     - 4
+     - 8
+   * - 6
+     - 4
+     - 7
+   * - 7
+     - 5
+     - 6
+   * - 8
+     - 6
+     - 5
+
+Fixed schedule
+~~~~~~~~~~~~~~
+
+A free-running frame counter counts 0 to I - 1. A triangle issues only in
+frame phase 0, so two issued triangles are a whole number of intervals
+apart. The cycle of issue is offset 0 of the triangle. Every operation of
+the triangle then takes place at a fixed offset, given by the schedule
+table, and no two operations of any triangles meet on one unit: the table
+uses each pair of unit and offset modulo I at most once.
+
+The vertex store presents the triangle's three slots to the banks at
+offsets 0, 1 and 2, and vertex n is held in the vertex read register during
+offset n + 2.
+
+An operation selected at offset t has its operands registered by the
+crossbar at the end of cycle t, computes in cycles t + 1 to t + 3 and leaves
+its result in the unit's output register, from which the operand store
+takes it. A dependent operation can be selected at offset t + 4. The
+reciprocal takes its input from the operand store and returns its result
+``RECIPROCAL_LATENCY`` cycles later.
+
+An operand store value that lives longer than one interval has one register
+for each interval that it spans. The registers of one value shift by one
+place once per interval, in the frame phase in which the value is produced,
+so a given use always reads a fixed register and the crossbar selects are
+constants of the frame phase.
+
+The schedule, the result offset and the latency that they give are stated
+in the section Latency below, as computed by the schedule script for each M.
