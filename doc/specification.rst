@@ -39,6 +39,9 @@ The following rules apply to every multiply and add of the engine.
   signs.
 * A subtraction ``a - b`` is the addition of ``a`` and ``b`` with the sign
   of ``b`` inverted.
+* Otherwise an infinity operand gives the infinity that IEEE 754 gives. An
+  infinity times a subnormal operand is the NaN, because the subnormal is
+  read as zero.
 
 Operation order
 ~~~~~~~~~~~~~~~
@@ -100,20 +103,16 @@ truncating:
    y2    = y                                   (value y2 / 2^28, below 1)
 
 The seed table has 64 entries, the rounded value of 2^17 / (129 + 2 index),
-which is 1/m at the middle of each interval in units of 2^-10. The result is
-normalized and rounded to nearest even:
+which is 1/m at the middle of each interval in units of 2^-10.
 
-* If bit 27 of y2 is 1, the fraction is bits 26 to 4, the guard bit is bit 3
-  and the sticky bit is the OR of bits 2 to 0. The biased exponent is
-  ``253 - E``.
-* Otherwise the fraction is bits 25 to 3, the guard bit is bit 2 and the
-  sticky bit is the OR of bits 1 and 0. The biased exponent is ``252 - E``.
-  (Bit 26 is then always 1.)
-
-Rounding up when the guard bit is 1 and either the sticky bit or the
-fraction's lowest bit is 1. A rounded fraction that overflows becomes 0 and
-raises the exponent by one. A biased exponent of 0 or less gives a zero of
-sign s (the reciprocal has underflowed). The result never overflows.
+For every fraction y2 lies between 2^27 and 2^28 - 1 (the smallest value,
+0x8000007, comes from the all-ones fraction), so the normalization is fixed.
+The fraction of r is bits 26 to 4 of y2, the guard bit is bit 3 and the
+sticky bit is the OR of bits 2 to 0. The fraction is rounded up when the
+guard bit is 1 and either the sticky bit or the fraction's lowest bit is 1.
+The biased exponent is ``253 - E``, plus one when the rounded fraction
+overflows (it then becomes 0). The exponent after that increment decides
+underflow: 0 or less gives a zero of sign s. The result never overflows.
 
 Classification
 --------------
@@ -149,6 +148,9 @@ not positive.
    * - 6
      - otherwise
      - sent; ``pln_external`` is 1 if some but not all vertices have w > 0
+
+The external flag is defined for sent triangles only, and the EXTERNAL
+counter counts sent triangles that carry it.
 
 A triangle with det > 0 is counter-clockwise. The winding bit of the
 control register names the front face: with winding 0 a counter-clockwise
