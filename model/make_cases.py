@@ -415,6 +415,14 @@ def multiply_vectors():
         pairs.append((make_word(0, 127, generator.randint(0x7FFF00, 0x7FFFFF)),
                       make_word(generator.getrandbits(1), 1, generator.randint(0, 0x100))))
 
+    # sparse significands, so that one low product bit alone decides the sticky bit
+    pairs.append((0x3F62A080, 0x3F198000))
+    for low_a in range(1, 24, 2):
+        for low_b in range(1, 24):
+            a = make_word(generator.getrandbits(1), generator.randint(110, 144), 1 << (23 - low_a))
+            b = make_word(generator.getrandbits(1), generator.randint(110, 144), 0x7FFFFF ^ ((1 << (23 - low_b)) - 1))
+            pairs.append((a, b))
+
     # overflow boundary
     for _ in range(500):
         a = random_normal(generator, 150, 254)
