@@ -287,8 +287,11 @@ An operation selected at offset t has its operands registered by the
 crossbar at the end of cycle t, computes in cycles t + 1 to t + 3 and leaves
 its result in the unit's output register, from which the operand store
 takes it. A dependent operation can be selected at offset t + 4. The
-reciprocal takes its input from the operand store and returns its result
-``RECIPROCAL_LATENCY`` cycles later.
+crossbar selects vertex n straight from the vertex read register at offset
+n + 2, and the operand store keeps it for later uses. The reciprocal takes
+det straight from its adder's output register and returns r
+``RECIPROCAL_LATENCY`` (7) cycles later. The classifier decides at offset
+``RESULT_OFFSET - 1`` and samples the cull mode and winding in that cycle.
 
 An operand store value that lives longer than one interval has one register
 for each interval that it spans. The registers of one value shift by one
@@ -296,5 +299,81 @@ place once per interval, in the frame phase in which the value is produced,
 so a given use always reads a fixed register and the crossbar selects are
 constants of the frame phase.
 
-The schedule, the result offset and the latency that they give are stated
-in the section Latency below, as computed by the schedule script for each M.
+The schedule script (scripts/make_schedule.py) places the operations by
+critical path with a modulo reservation table, checks that no unit is used
+twice in one phase, and replays three overlapping triangles cycle by cycle
+before it writes the package. The dependent chain alone gives a result
+offset of 48. The script reaches it at M = 7 and 8, and an exhaustive search
+shows that 48 is impossible at M = 4 and 6 and 49 and 50 at M = 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M
+     - det ready
+     - r ready
+     - Result offset
+     - Store registers (bits)
+     - Widest operand mux
+   * - 4
+     - 24
+     - 31
+     - 49
+     - 81 (2592)
+     - 8
+   * - 5
+     - 26
+     - 33
+     - 51
+     - 97 (3104)
+     - 8
+   * - 6
+     - 24
+     - 31
+     - 49
+     - 100 (3200)
+     - 7
+   * - 7
+     - 24
+     - 31
+     - 48
+     - 116 (3712)
+     - 6
+   * - 8
+     - 24
+     - 31
+     - 48
+     - 132 (4224)
+     - 5
+
+At M = 6 the operations fall as below (m is a multiplier, a an adder, and
+the product names give the operands in order). ``python3
+scripts/make_schedule.py --table M`` prints the table for any M.
+
+.. code-block:: text
+
+    4: m0 y1*w2   m1 y2*w0   m2 w1*y2   m3 w2*y0
+    6: m0 w0*y1   m1 w1*x2   m2 y0*w1   m3 x1*w2   m4 x1*y2   m5 y1*x2
+    7: m0 w2*x0   m1 x2*w0
+    8: m0 w0*x1   m1 x2*y0   m2 x0*w1   m3 y2*x0   a0 a_0   a1 a_1
+    9: m0 x0*y1   m2 y0*x1
+   10: a0 a_2     a1 b_0     a2 c_0
+   11: a0 b_1
+   12: m0 x0*a_0  m1 x1*a_1  a0 b_2     a1 c_1
+   13: a0 c_2
+   16: m1 x2*a_2  a0 x0a0+x1a1
+   20: a1 det
+   24: reciprocal input (r ready at 31)
+   31: m0 pa_0    m1 pa_1    m2 pb_0    m3 pb_1    m4 pc_0    m5 pc_1
+   33: m2 pc_2    m3 pa_2    m4 pb_2
+   35: m2 z1*pa_1 m3 z0*pb_0 m4 z0*pa_0 m5 z1*pb_1 a0 pa_0+pa_1
+   36: m4 z0*pc_0 m5 z1*pc_1
+   37: m3 z2*pc_2 a1 pb_0+pb_1 a3 pc_0+pc_1
+   39: m4 z2*pa_2 m5 z2*pb_2 a1 wa     a2 za01    a3 zb01
+   40: a2 zc01
+   41: a2 wb      a3 wc
+   43: a2 za      a3 zb
+   44: a2 zc      (results valid at offset 49)
+
+The latency that the result offset gives is stated in the section Latency
+below.

@@ -1,0 +1,160 @@
+module multiply_add_array
+  import schedule_pkg::*;
+#(
+  parameter int MULTIPLIERS = 6
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  input  logic [3:0]   frame_phase,
+  input  logic         issue,
+  input  logic [127:0] vertex_data,
+  input  logic [1:0]   cull_mode,
+  input  logic         winding,
+  output logic         result_valid,
+  output logic [767:0] result_planes,
+  output logic         result_send,
+  output logic         result_external,
+  output logic [2:0]   result_reason
+);
+
+  localparam int ADDERS = adder_count(MULTIPLIERS);
+  localparam int INTERVAL = interval(MULTIPLIERS);
+  localparam int STORE = store_count(MULTIPLIERS);
+  localparam int SOURCES = STORE_SOURCE + STORE;
+  localparam int DET_ADDER = det_adder(MULTIPLIERS);
+
+  // frame phase, one-hot
+  // the register is loaded with the phase of the next cycle, which is 0 after
+  // a reset as in the frame counter, so that no select or clock gate enable
+  // waits for a decoder
+  logic [INTERVAL-1:0] phase;
+
+  for (genvar index = 0; index < INTERVAL; index++) begin : decode
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        phase[index] <= index == 0;
+      end else begin
+        phase[index] <= frame_phase == 4'((index + INTERVAL - 1) % INTERVAL);
+      end
+    end
+  end
+
+  // source bus
+  logic [SOURCES-1:0][31:0]     source;
+  logic [STORE_SOURCE-1:0][31:0] direct;
+  logic [STORE-1:0][31:0]       store;
+  logic [MULTIPLIERS-1:0][31:0] product;
+  logic [ADDERS-1:0][31:0]      sum;
+  logic [31:0]                  quotient;
+
+  for (genvar index = 0; index < 4; index++) begin : vertex_source
+    assign direct[VERTEX_SOURCE + index] = vertex_data[32 * index +: 32];
+  end
+
+  for (genvar index = 0; index < MAX_MULTIPLIERS; index++) begin : multiply_source
+    if (index < MULTIPLIERS) begin : used
+      assign direct[MULTIPLY_SOURCE + index] = product[index];
+    end else begin : unused
+      assign direct[MULTIPLY_SOURCE + index] = '0;
+    end
+  end
+
+  for (genvar index = 0; index < MAX_ADDERS; index++) begin : add_source
+    if (index < ADDERS) begin : used
+      assign direct[ADD_SOURCE + index] = sum[index];
+    end else begin : unused
+      assign direct[ADD_SOURCE + index] = '0;
+    end
+  end
+
+  assign direct[RECIPROCAL_SOURCE] = quotient;
+  assign source[STORE_SOURCE-1:0] = direct;
+  assign source[SOURCES-1:STORE_SOURCE] = store;
+
+  operand_store #(
+    .MULTIPLIERS(MULTIPLIERS)
+  ) u_operand_store (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .phase(phase),
+    .direct(direct),
+    .store(store)
+  );
+
+  // operand selects
+  logic [MULTIPLIERS-1:0][31:0] multiply_a;
+  logic [MULTIPLIERS-1:0][31:0] multiply_b;
+  logic [ADDERS-1:0][31:0]      add_a;
+  logic [ADDERS-1:0][31:0]      add_b;
+  logic [ADDERS-1:0]            subtract;
+
+  operand_crossbar #(
+    .MULTIPLIERS(MULTIPLIERS)
+  ) u_operand_crossbar (
+    .clk(clk),
+    .phase(phase),
+    .source(source),
+    .multiply_a(multiply_a),
+    .multiply_b(multiply_b),
+    .add_a(add_a),
+    .add_b(add_b),
+    .subtract(subtract)
+  );
+
+  // arithmetic units
+  for (genvar index = 0; index < MULTIPLIERS; index++) begin : multiplier
+    fp_multiply u_multiply (
+      .clk(clk),
+      .operand_a(multiply_a[index]),
+      .operand_b(multiply_b[index]),
+      .product(product[index])
+    );
+  end
+
+  for (genvar index = 0; index < ADDERS; index++) begin : adder
+    fp_add u_add (
+      .clk(clk),
+      .operand_a(add_a[index]),
+      .operand_b(add_b[index]),
+      .subtract(subtract[index]),
+      .sum(sum[index])
+    );
+  end
+
+  // the determinant goes straight from its adder to the reciprocal
+  reciprocal u_reciprocal (
+    .clk(clk),
+    .divisor(sum[DET_ADDER]),
+    .quotient(quotient)
+  );
+
+  // results
+  logic [RESULTS-1:0][31:0] check;
+
+  for (genvar index = 0; index < RESULTS; index++) begin : result
+    assign result_planes[32 * index +: 32] = source[result_source(MULTIPLIERS, index)];
+    assign check[index] = source[check_source(MULTIPLIERS, index)];
+  end
+
+  classifier #(
+    .MULTIPLIERS(MULTIPLIERS)
+  ) u_classifier (
+    .clk(clk),
+    .rst(rst),
+    .phase(phase),
+    .issue(issue),
+    .vertex_data(vertex_data),
+    .det(sum[DET_ADDER]),
+    .quotient(quotient),
+    .coefficient(check),
+    .cull_mode(cull_mode),
+    .winding(winding),
+    .result_valid(result_valid),
+    .result_send(result_send),
+    .result_external(result_external),
+    .result_reason(result_reason)
+  );
+
+endmodule
