@@ -132,7 +132,27 @@ Vertices
 A vertex transfer writes ``vtx_data`` into slot ``vtx_slot``. A command sees
 every vertex transferred in the same cycle as the command or earlier. The
 vertex store keeps up with triangle lists of three new vertices per
-triangle at the issue interval of every multiplier count.
+triangle at the issue interval of every multiplier count, provided that the
+three slots of a triangle are not all in one bank (slot bit 0), as with
+slots taken in order. A triangle whose three new vertices and three reads
+all fall in one bank takes six cycles of that bank, one more than the
+interval at eight multipliers.
+
+Each bank has a write buffer of two vertices. A transferred vertex reaches
+its bank in the next cycle. It is written in that cycle when the bank is
+not read and its buffer is empty, and it enters the buffer otherwise. A
+buffer writes its oldest vertex in every cycle in which its bank is not
+read. The bank of a triangle's first slot is read in the triangle's issue
+cycle, the bank of its second slot in the next cycle and the bank of its
+third slot in the one after (section Commands).
+
+``vtx_ready`` is 1 in cycle t + 1 exactly when, for both banks,
+B - D + V is at most 1, where B is the number of vertices in the bank's
+buffer at the start of cycle t + 1, D is 1 when B is above 0 and no read of
+the bank is possible in cycle t + 1 (and 0 otherwise), and V is
+``vtx_ready`` in cycle t. A read of either bank is possible in every cycle
+of frame phase 0, and a read of a bank in any other cycle when a second or
+third slot of an issued triangle is read from it then.
 
 Slot reuse. A command's slots are read after it issues, so the producer must
 not rewrite a slot that an outstanding command names. The engine accepts at
@@ -149,6 +169,32 @@ Commands are processed in the order of transfer. Each command produces
 exactly one triangle: three beats in order, or none if it is culled.
 Triangles leave in the order of their commands.
 
+The engine works in frames of I cycles (the issue interval, given for each
+multiplier count in the specification). The frame phase counts from 0 to
+I - 1 and is 0 in the first cycle in which the core logic is out of reset,
+which is the first cycle after a core reset in which ``vtx_ready`` is 1.
+
+A command issues, and its triangle enters the array, in the first cycle of
+frame phase 0 that comes after its transfer and after the previous
+command's issue, and in which one of the 64 plane buffer credits is free. A
+triangle holds a credit from its issue until it is culled, R cycles after
+its issue, or until its third beat has been read from the plane buffer
+memory, which is at least two cycles before that beat is offered. A
+command's vertex reads end two cycles after its issue.
+
+``cmd_ready`` is 1 in cycle t + 1 exactly when all of the following hold in
+cycle t:
+
+* the core's copy of the configuration has been taken from the ring node
+  since the last core reset;
+* the frame phase of cycle t + 1 is not I - 3, because the queue memory is
+  read in phase I - 2;
+* fewer than N' commands count as outstanding, where the count takes every
+  command transferred up to cycle t - 1 whose vertex reads have not ended
+  by the end of cycle t, and one more when ``cmd_ready`` is 1 in cycle t.
+  N' is LIMIT, or 256 when LIMIT is above 256, so LIMIT = 0 holds
+  ``cmd_ready`` at 0.
+
 Planes
 ------
 
@@ -164,22 +210,38 @@ commands wait in the queue.
 Latency
 -------
 
-A command is uncontended when it is transferred while the command queue
-holds no other command, the plane buffer holds no planes, and ``pln_ready``
-stays 1 until the command's first beat is transferred. The first beat of an
-uncontended command is offered exactly L cycles after the cycle of the
-command's transfer, whatever the frame phase and whether or not earlier
-triangles are still in the array. L is given for each multiplier count in
-the specification (section Latency).
+A command transferred in cycle c is uncontended when
+
+* every earlier command has issued by cycle c, so that it issues in the
+  first cycle of frame phase 0 after cycle c;
+* the previous command was transferred in cycle c - 3 or earlier;
+* ``pln_ready`` has been 1 in every cycle since the plane buffer last held
+  no planes, and stays 1 until the command's first beat is transferred. A
+  sent triangle is held in the plane buffer from its result cycle, R cycles
+  after its issue, until its third beat is transferred, and the plane
+  buffer holds no planes after a core reset.
+
+The first beat of an uncontended command is offered exactly L cycles after
+cycle c, whatever the frame phase and whether or not earlier triangles are
+still in the array. No first beat is ever offered less than L cycles after
+its command's transfer. L and R are given for each multiplier count in the
+specification (section Latency). The first command after a core reset meets
+the first two conditions, and so does a command transferred at least I
+cycles after a command that met the first condition, with no command
+between them.
 
 Register ring
 -------------
 
 The ring carries 16-bit words, one per ``ring_clk`` cycle. Each engine has
-one register stage: ``ring_out`` is ``ring_in`` of the previous cycle,
-changed only as below. The idle word is 0.
+two register stages, because ``ring_in`` goes straight into a flip-flop and
+``ring_out`` comes straight from one: ``ring_out`` is the word that
+``ring_in`` carried two cycles earlier, changed only as below. The idle word
+is 0.
 
-A packet is a header word followed by a data word.
+A packet is a header word followed by a data word. A word with bit 15 set is
+a header unless it directly follows a header, in which case it is that
+header's data word, whatever its bit 15.
 
 .. list-table::
    :header-rows: 1
@@ -200,10 +262,12 @@ A packet is a header word followed by a data word.
 An engine that receives a header with done 0 and hop count 0 serves the
 packet: it sets done, writes the register from the following data word for
 a write, or replaces the following data word with the register's value for
-a read. An engine that receives a header with done 0 and a hop count above
-0 passes it on with the hop count decreased by one. A header with done 1,
-and every word that is not a header or the data word behind one, passes
-unchanged.
+a read. The data word of a write passes unchanged. An engine that receives
+a header with done 0 and a hop count above 0 passes it on with the hop
+count decreased by one. A header with done 1, its data word, and every word
+that is neither a header nor a data word pass unchanged. A packet with a
+hop count of N or more on a ring of N engines therefore returns unserved,
+with its hop count decreased by N.
 
 Registers
 ~~~~~~~~~
@@ -231,8 +295,9 @@ Registers
    * - 0x02
      - STATUS
      - read
-     - 0
-     - 0: a configuration write has not yet reached the core clock
+     - 1
+     - 0: a configuration write, or the reset values after a ring reset,
+       has not yet reached the core clock domain
    * - 0x03
      - SIZE
      - read
@@ -273,34 +338,102 @@ Other addresses read as 0 and ignore writes, and writes to read-only
 registers are ignored. Unused bits read as 0.
 
 The configuration (CONTROL and LIMIT) is held in the ring clock domain and
-copied to the core clock domain by a request and acknowledge handshake
-through two-flop synchronizers, with the data held stable while the
-handshake runs. The same handshake brings back a snapshot of the counters,
-which the core keeps. The handshake repeats continuously, so a counter read
-returns a value at most 16 ring clock cycles old, and a configuration write
-reaches the core within 16 ring clock cycles.
+copied to the core clock domain by a four-phase request and acknowledge
+handshake through two-flop synchronizers. The ring node loads the
+configuration into a holding register as it raises the request, and the
+core copies it into its own registers when it sees the request. At the
+same edge the core copies its counters into a holding register and raises
+the acknowledge, and the ring node copies the counters when it sees the
+acknowledge. Each holding register is stable whenever the other side can
+copy it. The ring node lowers the request, waits for the acknowledge to
+fall and starts again, so the handshake repeats continuously.
+
+Each change of the request or the acknowledge takes effect at the third
+rising edge of the receiving clock after it arrives, or the fourth when the
+first synchronizer stage goes metastable. With crossing delays below 1 ns,
+the difference in clock latency included, the core answers within three
+core clock periods and that delay, which is less than one ring clock cycle,
+so each half of a round takes 3 ring clock cycles and at most 4. A round
+therefore takes 6 ring clock cycles at 4 ns and 943 ps, and at most 8. The
+bounds below are counted in ring clock cycles from the rising edge of
+``ring_clk`` that samples the data word at ``ring_in``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Bound
+   * - the core uses a written CONTROL or LIMIT value
+     - at most 10 cycles after the write's data word
+   * - STATUS bit 0 reads 0
+     - in every read whose data word comes 13 or more cycles after the
+       write's data word
+   * - a counter read returns the count
+     - as it stood at most 11 cycles before the read's data word
+
+A write is taken into the register one cycle after its data word. It can
+miss the round that starts at that edge, so it waits up to 8 cycles for the
+next round and reaches the core less than one cycle later. STATUS clears
+when that round ends, at most 4 cycles after it starts. A read is served
+one cycle after its data word and returns the counts of the last round that
+ended before it. That round ended at most 8 cycles earlier, and the core
+had copied the counts less than 4 cycles before it ended.
 
 Clocks and resets
 -----------------
 
 Each reset is asynchronous at its pin, synchronized in its own clock domain
-and then used synchronously. While ``rst_n`` is low, ``vtx_ready``,
-``cmd_ready`` and ``pln_valid`` are 0, and they stay 0 for at least one
-``clk`` edge after the core logic has left reset, so that no transfer meets
-logic in reset. While ``ring_rst_n`` is low, ``ring_out`` is 0 and ring
-words are dropped.
+and then used synchronously. While ``ring_rst_n`` is low, ``ring_out`` is
+0 and ring words are dropped.
+
+Both synchronizers have two stages. The reset of the ready flops goes high
+at the second rising edge of ``clk`` after ``rst_n`` falls and low at the
+second edge after it rises, and the reset of the other core logic follows
+one cycle later in both directions. The ring reset likewise goes high and
+low at the second rising edge of ``ring_clk`` after ``ring_rst_n`` falls
+and rises. Words that ``ring_clk`` samples at ``ring_in`` from the second
+edge after the fall to the second edge after the rise are dropped, and the
+first word taken is the one at the third edge after the rise. ``ring_out``
+is 0 from the third edge after the fall until the fourth edge after the
+rise. Each of these edges comes one later when the reset pin changes within
+the setup window of an edge.
+
+Both clocks run while their resets are asserted. At power-up both resets
+are asserted, and ``rst_n`` rises no earlier than 4 ``ring_clk`` cycles
+after ``ring_rst_n`` has gone low, so that the core copies no configuration
+before the ring node has been reset.
+
+``vtx_ready``, ``cmd_ready`` and ``pln_valid`` take the reset of the ready
+flops. They are 0 from the third rising edge of ``clk`` after ``rst_n``
+falls and in every cycle in which the core logic is in reset, so a transfer
+completes at no edge at which that logic is reset. A transfer that
+completes at the third edge itself reaches logic that is reset at the next
+edge and is lost with the rest of the core state. ``vtx_ready`` is 1 in the
+first cycle in which the core logic is out of reset, from the third edge
+after ``rst_n`` rises, so a vertex can be transferred in that cycle.
+``pln_valid`` stays 0 until a beat is ready.
 
 A core reset alone clears the queue, the vertex write buffers, the array,
 the plane buffer and the core's counters, and returns the core's copy of
 the configuration to its reset values. Beats not yet transferred are lost,
 and vertex slots keep their contents. ``cmd_ready`` stays 0 after a core
 reset until the configuration has been copied from the ring node, which
-takes at most 16 ring clock cycles while the ring runs.
+takes at most 10 ring clock cycles after ``rst_n`` rises while the ring
+runs and is not in reset. The core reset does not touch the handshake's
+request synchronizer or the acknowledge, so a handshake in progress is never
+cut short, and the core copies nothing while it is in reset. Ring accesses
+are served throughout with the last counter snapshot.
 
-A ring reset alone returns CONTROL and LIMIT to their reset values. The core
-keeps its copy of the configuration until the ring node leaves reset and
-its first handshake copies the reset values across. Core traffic goes on
-throughout.
+A ring reset alone returns CONTROL and LIMIT to their reset values, sets
+STATUS bit 0 and clears the counter snapshot, so counters read 0 until the
+first round after the reset ends. The ring node drops its request, and
+after the reset it treats the acknowledge as high until it has seen it low,
+so that an acknowledge which answers the dropped request is never taken for
+the next one. This needs four core clock periods plus both crossing delays
+to stay under two ring clock periods (3.8 ns and the delays against 8 ns in
+operation). The core keeps its copy of the configuration until the ring
+node leaves reset and its first handshake copies the reset values across.
+Core traffic goes on throughout.
 
 Ordering
 --------
@@ -326,7 +459,8 @@ Ordering
      - the new limit applies from the cycle that it reaches the core; a limit
        below the current count only holds ``cmd_ready`` low
    * - ring read of a counter while triangles are classified
-     - the value is a snapshot at most 16 ring clock cycles old
+     - the count as it stood at most 11 ring clock cycles before the read's
+       data word
    * - ring access during a core reset
      - served with the ring's own registers and the last counter snapshot
    * - core transfer during a ring reset

@@ -377,3 +377,419 @@ scripts/make_schedule.py --table M`` prints the table for any M.
 
 The latency that the result offset gives is stated in the section Latency
 below.
+
+Front end
+~~~~~~~~~
+
+Commands and vertices are registered at the west edge as they arrive, and
+every later decision is taken on these input registers, so a transfer in
+cycle c is first seen by the logic in cycle c + 1.
+
+The command queue is a circular queue of 256 words in the 256x32 memory,
+followed by a head register. A queue word holds the three slots in bits
+26:0, and bits 31:27 are 0. The head is the command that issues next. It is
+the head register when that is full, and otherwise the command in the
+input register, provided that no command waits in the memory or is being
+read from it. A command that finds the queue empty therefore bypasses the
+memory and can issue in the cycle after its transfer. A command that does
+not issue from the input register moves into the head register when no
+command waits in the memory or is being read and the head register is
+empty or issues in that cycle. Otherwise it is written to the memory.
+
+The memory is read only in frame phase I - 2, and only when it holds a
+command and the head register is empty. The word loads the head register at the end of phase
+I - 1, in time for an issue in phase 0. ``cmd_ready`` is 0 in every cycle
+of phase I - 3, so the input register is empty in the read cycle and a
+queue write never meets the read. The port is closed in one cycle of every
+I, which leaves it far faster than the issue rate.
+
+The scheduler holds the frame counter and the plane buffer credits. A
+triangle issues in a cycle of frame phase 0 in which there is a head and a
+credit is free. It takes one of the 64 credits at issue and returns it
+when it is culled, in its result cycle, or when its third beat has been
+read from the plane buffer memory. In the issue cycle the scheduler
+presents the first slot to the vertex store, and it presents the second and
+third slots in the two cycles after. The third read ends the command's
+vertex reads for the outstanding count (see the interface manual).
+
+A command issues at its nominal cycle, the first cycle of phase 0 after its
+transfer, when every earlier command has issued by the cycle of its
+transfer and a credit is free. Otherwise it is late and issues in the first
+cycle of phase 0 that is at least I cycles after the previous issue and in
+which a credit is free. Each triangle carries a hold to the plane buffer.
+The hold is the frame phase of the command's transfer for a command that
+issues at its nominal cycle, and 0 for a late one.
+
+The vertex store has an input register, one 256x128 memory for each value
+of slot bit 0 (address slot bits 8:1) and a write buffer of two vertices
+for each bank. A read takes its bank for the cycle. A transferred vertex is
+written from the input register in the next cycle when its bank is not read
+and its buffer is empty, and it enters the buffer otherwise. A buffer
+writes its oldest vertex in every cycle in which its bank is not read.
+
+A read of a slot returns the newest of the copies in the input register,
+the bank's buffer and the memory, so a command sees every vertex
+transferred in the cycle of its own transfer or earlier. The choice is made
+in the read cycle and the data are taken in the next cycle, from the memory
+output or from the buffer entry that then holds the copy. The vertex read
+register loads at the end of that cycle, so vertex n of a triangle is held
+there during offset n + 2.
+
+The two banks together are read in three cycles of each frame and can take
+a write in the other 2I - 3 bank cycles, at least seven, while a triangle
+list brings three new vertices per triangle. ``vtx_ready`` falls only when
+a buffer that the next vertex might need could be full (the exact rule is
+in the interface manual), so such lists keep up with the issue interval at
+every M.
+
+Plane buffer and output
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The plane buffer holds 64 triangle entries in three 64x256 memories, one
+for each beat. Entries are taken in order. A sent triangle is written to
+entry e of all three memories in its result cycle W, and its external flag
+goes into a flip-flop of entry e. A culled triangle writes nothing.
+
+The drain reads the beats of the oldest written entry in order, one memory
+per cycle, starting in the cycle after the write at the earliest. A read
+waits while a triangle is written in the same cycle, because the write
+takes every memory, and while the output FIFO has no room for it: the beats
+stored in the FIFO and the beat in flight from the memory must be fewer
+than three. Each beat enters the FIFO in the cycle after its read,
+together with its external flag and a mark for the first beat.
+
+The first beat of a triangle with hold h is released at the end of cycle
+W + 1 + h. The hold is carried in a queue of flip-flops from issue to the
+result cycle, and a shift register of I bits counts it down from the cycle
+after the write. Releases come in write order, because writes are at least
+I apart and holds are below I, so a count of released triangles against a
+count of first beats sent decides whether the first beat at the head of the
+FIFO may leave.
+
+The port register at the east edge drives ``pln_valid``, ``pln_data`` and
+``pln_external``. It is clocked through one clock gate whose enable is
+``pln_ready`` OR-ed with the inverse of ``pln_valid`` and with both core
+resets, and the same gate clocks the FIFO read pointer and the count of
+first beats sent. When the gate is open the register takes the beat at the
+head of the FIFO, or the beat arriving from a memory when the FIFO is
+empty, unless that is a first beat that has not been released. It takes no
+beat otherwise, and ``pln_valid`` is then 0. ``pln_ready`` reaches nothing
+but this enable.
+
+``vtx_ready``, ``cmd_ready`` and ``pln_valid`` take the early core reset
+(``ready_rst``), and every other register of the front and back end that
+needs a reset takes the core reset one cycle later. The output clock gate
+is open while either reset is asserted.
+
+.. list-table:: Timing of an uncontended command transferred in cycle c and frame phase p
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - c
+     - command transfer
+   * - c + 1
+     - command in the input register
+   * - t = c + I - p
+     - issue, first slot read (offset 0), hold p
+   * - t + 2
+     - third slot read, end of the vertex reads
+   * - W = t + R
+     - result, plane write
+   * - W + 1 to W + 4
+     - reads of beats 0, 1 and 2 from the plane buffer, in three
+       consecutive cycles
+   * - W + 1 + p
+     - release of the first beat
+   * - W + 2 + p
+     - first beat loads the port register
+   * - W + 3 + p = c + L
+     - first beat offered on ``pln_valid``
+
+Latency
+-------
+
+The latency of an uncontended command (defined in the interface manual) is
+
+.. code-block:: text
+
+   L = R + I + 3
+
+where R is the result offset of the fixed schedule (``result_offset`` in
+``rtl/schedule_pkg.sv``). The command spends I - p cycles from its transfer
+to its issue, R to its result and 3 + p to its first beat, so the frame
+phase p of the transfer drops out. The values below are those of the
+schedule package as generated for each M.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M
+     - Interval I
+     - Result offset R
+     - Latency L
+   * - 4
+     - 10
+     - 49
+     - 62
+   * - 5
+     - 8
+     - 51
+     - 62
+   * - 6
+     - 7
+     - 49
+     - 59
+   * - 7
+     - 6
+     - 48
+     - 57
+   * - 8
+     - 5
+     - 48
+     - 56
+
+The latency is exactly L for every uncontended command, at every frame
+phase and whether or not earlier triangles are in the array. The argument
+runs as follows.
+
+* A command that meets the first condition finds no command ahead of it.
+  Under the third condition only the triangles in the array and at most one
+  in the plane buffer memory hold credits, so a credit is free and the
+  command issues at its nominal cycle with hold p. Its first beat is
+  released for cycle c + L, as in the table above, and never earlier.
+* While ``pln_ready`` stays 1 from a cycle in which the plane buffer was
+  empty, every sent triangle is released at most I + 2 cycles after its
+  write (h is at most I - 1), and writes are at least I apart. The drain
+  reads the beats of each triangle in cycles W + 1 to W + 4, which no plane
+  write can reach, since the next one comes at W + I or later with I at
+  least 5. Three FIFO entries are enough for these reads to wait only for
+  the beats of the previous triangle. Each triangle's beats are therefore
+  offered at the later of its release and three cycles after the previous
+  triangle's first beat, and by induction never later than W + I + 2.
+* The worst case for the uncontended command is a predecessor that was
+  transferred three cycles earlier and issued at its nominal cycle, one or
+  two cycles before the new transfer. Its release is c + L - 3, so its
+  beats are offered in the three cycles before the new first beat, back to
+  back with it, and the new triangle's reads in W + 1 to W + 4 meet no
+  plane write. A late predecessor has hold 0 and is released by
+  c + L - I. An older triangle offers its last beat by W' + 4, where
+  W' (at most c + R) is the predecessor's write, so it cannot push the
+  predecessor's first beat past c + L - I + 2.
+
+A late command has hold 0 and issues at least I cycles after its nominal
+cycle, so no first beat is ever offered less than L cycles after its
+command's transfer.
+
+Floorplan and clocking
+----------------------
+
+The block is a rectangle with the long side east to west. Data enter on
+the west edge, pass through the vertex and command memories to the array in
+the middle and leave through the plane buffer on the east edge. The ring,
+scan, clock and reset pins are on the south edge. The scripts that build it
+are ``flow/outline.tcl``, ``flow/floorplan.tcl`` and ``flow/pdn.tcl``, and
+``scripts/check_floorplan.tcl`` holds every placed layout to the rules of
+this section (``make check-floorplan``). Figures below are those of run
+place-2 (``runs/place-1.rst``).
+
+Outline
+~~~~~~~
+
+The core is sized from the synthesized netlist so that its cells and the
+six memories fill 52% of it, with every flip-flop counted at the area of
+the scan flip-flop that replaces it. The aspect ratio is 1.6 to 1, the
+height is a whole number of 0.27 um rows, and the die adds a margin of
+1.08 um (four rows) on every side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard cells with scan, from synthesis
+     - 6,032 um2
+   * - Memories (2 x 16.72 x 84.0, 8.36 x 42.0, 3 x 33.25 x 46.8)
+     - 7,828 um2
+   * - Core area, (6,032 + 7,828) / 0.52
+     - 26,650 um2
+   * - Core, width x height (478 rows)
+     - 206.50 x 129.06 um
+   * - Die
+     - 208.66 x 131.22 um
+
+Memories
+~~~~~~~~
+
+Every memory has its signal pins on one vertical face (the west face in R0)
+and is used only in R0, MX, MY or R180. Macros are flush with the core edge
+wherever the plan allows, so that no short row is left beside them, and lie
+on the 0.048 um M4 track grid of their pins: a macro on the north edge is
+rounded down onto it and one on the south edge up. Rows end 2 um from every
+macro.
+
+.. list-table:: Memory placement (lower left corner in die coordinates)
+   :header-rows: 1
+
+   * - Memory
+     - Orientation
+     - Pins face
+     - Lower left (um)
+     - Channel in front of the pins
+   * - command queue
+     - MY
+     - east
+     - 1.08, 1.10
+     - open to the middle
+   * - vertex bank 0
+     - R0
+     - west
+     - 29.44, 46.13
+     - 28.36 um to the west edge
+   * - vertex bank 1
+     - MY
+     - east
+     - 46.16, 46.13
+     - 58.20 um to plane buffer bank 2
+   * - plane buffer bank 0
+     - R0
+     - west
+     - 174.33, 83.33
+     - 20.00 um to plane buffer bank 2
+   * - plane buffer bank 1
+     - R0
+     - west
+     - 174.33, 1.10
+     - 20.00 um to plane buffer bank 2
+   * - plane buffer bank 2
+     - R0
+     - west
+     - 121.08, 42.19
+     - 58.20 um to vertex bank 1
+
+Every pin face has a channel of at least 10 um for access and hold
+buffers, and at least 20 um where it looks at another macro. The command
+queue sits in the south-west corner with its pins east. The vertex banks
+stand back to back on the north edge in the west third: bank 0 faces west
+to the input registers and bank 1 east to the array. Bank 0's channel is
+shared with the command queue's pins, so it is counted from the queue,
+8.36 + 20 = 28.36 um from the west edge. Plane buffer banks 0 and 1 fill
+the north-east and south-east corners. Bank 2 is centred between them in
+height, one bank width and a 20 um channel west of their pin faces, at
+207.58 - 33.25 - 20 - 33.25 = 121.08 um.
+
+The port register that drives the ``pln_`` outputs, its clock gate and the
+output FIFO are held in a region at the east edge between plane buffer
+banks 0 and 1, 43.2 x 31.4 um (x from 164.33 um, 10 um east of bank 2, to
+the core edge; y from 2 um above bank 1 to 2 um below bank 0). The region
+holds 258 port registers, the port clock gate and 780 FIFO registers, and
+other cells may share it. The region keeps the path from ``pln_ready`` to
+the port clock gate short, since the port budget leaves about 300 ps inside
+the block.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Span along the edge (um)
+     - Layers
+   * - ``cmd_``
+     - west
+     - 53.08 to 67.83
+     - M4, M6
+   * - ``vtx_``
+     - west
+     - 67.83 to 128.14
+     - M4, M6
+   * - ``pln_``
+     - east
+     - 49.88 to 81.34
+     - M4, M6
+   * - ``ring_``, ``scan_``, ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``
+     - south
+     - 19.44 to 164.33
+     - M5
+
+The west pins start 10 um above the command queue, and the commands take the
+lower share of that stretch in proportion to their count. The 259 ``pln_``
+pins share the 31.5 um between plane buffer banks 0 and 1, where M4 offers
+327 places at every second track and M6 another 245. The south pins keep
+10 um clear of the corner memories. ``clk`` is fixed at the middle of the
+south edge (x = 104.33 um).
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch of a VDD and VSS pair (um)
+   * - M1, M2
+     - rails on the row boundaries
+     - 0.018
+     - 0.54
+   * - M5
+     - straps
+     - 0.12
+     - 5.4
+   * - M5 over the memories
+     - straps across their M4 supply pins
+     - 0.12
+     - 2.7
+   * - M6
+     - straps
+     - 0.288
+     - 5.4
+   * - M7
+     - straps
+     - 0.544
+     - 10.8
+   * - M8, M9
+     - mesh; the M9 straps are the block's supply pins
+     - 1.6
+     - 21.6
+
+The straps take 4.4% of M5, 10.7% of M6 and 10.1% of M7, which carry
+signals too. Vias from M6 to M7 are spread to a cut pitch of 0.34 by
+0.078 um and from M8 to M9 to 0.114 um, because the kit's default arrays
+break its cut spacing rules. The memory straps join the memories' M4 pins
+to the core grid's M6. Signals use M2 to M7 only. The static drop against
+the limit of 3% per rail has not been analysed yet.
+
+Clocks
+~~~~~~
+
+``clk`` enters at the middle of the south edge and clocks 8,319 flip-flops,
+8 clock gates and the six memories. ``ring_clk`` enters on the south edge as
+well and clocks the 170 flip-flops of the ring node and the ring reset
+synchronizer. Clock wires are estimated at the resistance of M5
+(``flow/parasitics.tcl``) rather than at the platform's average wire. The
+clock tree has not been built yet. It is to take the memories' clock pins
+on the register tree, not on a separate macro tree, so that the memories
+are clocked with the flip-flops around them.
+
+Scan
+~~~~
+
+After the floorplan every flip-flop is replaced by the scan flip-flop of
+the same drive (``flow/scan_replace.tcl``), with its scan enable on
+``scan_en``. ASAP7's scan flip-flop has only an inverted output, as the
+flip-flops that it replaces, so stored values keep their polarity and the
+chains invert from stage to stage. After global placement
+(``flow/scan_stitch.tcl``) the flip-flops are ordered along a Hilbert curve
+over the die and cut into 16 chains of 530 or 531. Chain 15 ends with the
+170 flip-flops of the ``ring_clk`` domain behind a lockup latch that is
+open while ``clk`` is low. No chain ends on the first stage of a
+synchronizer. ``scan_en`` reaches the 8,497 scan enable pins of the
+flip-flops and clock gates through a buffer tree of 9 levels with at most
+44 loads a net, built during global placement. Register clones made after
+placement copy their register's data, clock, scan input and scan enable,
+so they hold the same value in every mode and are not counted in the
+chains.

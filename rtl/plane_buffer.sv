@@ -1,0 +1,253 @@
+module plane_buffer
+  import schedule_pkg::*;
+#(
+  parameter int MULTIPLIERS = 6
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         ready_rst,
+  input  logic         scan_en,
+  input  logic         issue,
+  input  logic [3:0]   issue_hold,
+  input  logic         result_valid,
+  input  logic [767:0] result_planes,
+  input  logic         result_send,
+  input  logic         result_external,
+  output logic         pln_valid,
+  input  logic         pln_ready,
+  output logic [255:0] pln_data,
+  output logic         pln_external,
+  output logic         credit_culled,
+  output logic         credit_freed
+);
+
+  localparam int INTERVAL = interval(MULTIPLIERS);
+  localparam int FIFO_DEPTH = 3;
+
+  // holds of the triangles in the array, in issue order
+  logic [3:0] hold_queue [16];
+  logic [3:0] hold_push;
+  logic [3:0] hold_pop;
+  logic [3:0] hold;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_push <= '0;
+      hold_pop <= '0;
+    end else begin
+      hold_push <= hold_push + 4'(issue);
+      hold_pop <= hold_pop + 4'(result_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      hold_queue[hold_push] <= issue_hold;
+    end
+  end
+
+  assign hold = hold_queue[hold_pop];
+
+  // plane writes
+  logic       write;
+  logic [5:0] write_entry;
+  logic [6:0] written;
+  logic       external [64];
+
+  assign write = result_valid && result_send;
+  assign credit_culled = result_valid && !result_send;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_entry <= '0;
+    end else if (write) begin
+      write_entry <= write_entry + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write) begin
+      external[write_entry] <= result_external;
+    end
+  end
+
+  // release of first beats
+  // the token set at a write reaches bit 0 after hold cycles, one cycle
+  // before the first beat may enter the port register
+  logic [INTERVAL-1:0] release_line;
+  logic [6:0]          released;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      release_line <= '0;
+      released <= '0;
+    end else begin
+      release_line <= (release_line >> 1) | (write ? INTERVAL'(1) << hold : '0);
+      released <= released + 7'(release_line[0]);
+    end
+  end
+
+  // drain reads
+  logic [5:0]   read_entry;
+  logic [1:0]   read_beat;
+  logic         read;
+  logic         last_beat;
+  logic [1:0]   fifo_count;
+  logic         arriving;
+  logic [1:0]   arriving_beat;
+  logic         arriving_external;
+  logic [255:0] bank_data [3];
+
+  // a plane write takes every bank, so a drain read waits for the next cycle
+  assign read = written != 7'd0 && !write && 3'(fifo_count) + 3'(arriving) < 3'(FIFO_DEPTH);
+  assign last_beat = read && read_beat == 2'd2;
+  assign credit_freed = last_beat;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      written <= '0;
+      read_entry <= '0;
+      read_beat <= '0;
+    end else begin
+      written <= written + 7'(write) - 7'(last_beat);
+      if (last_beat) begin
+        read_entry <= read_entry + 6'd1;
+        read_beat <= '0;
+      end else if (read) begin
+        read_beat <= read_beat + 2'd1;
+      end
+    end
+  end
+
+  for (genvar beat = 0; beat < 3; beat++) begin : banks
+    logic bank_read;
+
+    assign bank_read = read && read_beat == 2'(beat);
+
+    sram_64x256 u_bank (
+      .clk(clk),
+      .chip_enable(write || bank_read),
+      .write_enable(write),
+      .address(write ? write_entry : read_entry),
+      .write_data(result_planes[256*beat +: 256]),
+      .read_data(bank_data[beat])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      arriving <= 1'b0;
+    end else begin
+      arriving <= read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read) begin
+      arriving_beat <= read_beat;
+      arriving_external <= external[read_entry];
+    end
+  end
+
+  // output fifo, written from the memory outputs in the cycle after the read
+  logic [255:0] fifo_data [FIFO_DEPTH];
+  logic         fifo_first [FIFO_DEPTH];
+  logic         fifo_external [FIFO_DEPTH];
+  logic [1:0]   fifo_write;
+  logic         fifo_write_lap;
+  logic [1:0]   fifo_read;
+  logic         fifo_read_lap;
+  logic [255:0] arriving_data;
+
+  assign arriving_data = bank_data[arriving_beat];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fifo_write <= '0;
+      fifo_write_lap <= 1'b0;
+    end else if (arriving) begin
+      if (fifo_write == 2'(FIFO_DEPTH - 1)) begin
+        fifo_write <= '0;
+        fifo_write_lap <= !fifo_write_lap;
+      end else begin
+        fifo_write <= fifo_write + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arriving) begin
+      fifo_data[fifo_write] <= arriving_data;
+      fifo_first[fifo_write] <= arriving_beat == 2'd0;
+      fifo_external[fifo_write] <= arriving_external;
+    end
+  end
+
+  assign fifo_count = fifo_write_lap == fifo_read_lap ? fifo_write - fifo_read : 2'(FIFO_DEPTH) - fifo_read + fifo_write;
+
+  // an empty fifo passes the arriving beat straight to the port register
+  logic         next_valid;
+  logic         next_first;
+  logic         next_external;
+  logic [255:0] next_data;
+  logic [6:0]   started;
+  logic         load;
+
+  always_comb begin
+    if (fifo_count != 2'd0) begin
+      next_valid = 1'b1;
+      next_first = fifo_first[fifo_read];
+      next_external = fifo_external[fifo_read];
+      next_data = fifo_data[fifo_read];
+    end else begin
+      next_valid = arriving;
+      next_first = arriving_beat == 2'd0;
+      next_external = arriving_external;
+      next_data = arriving_data;
+    end
+  end
+
+  assign load = next_valid && (!next_first || released != started) && !rst;
+
+  // port register
+  // pln_ready reaches only the enable of this gate, which clocks the port
+  // register, the fifo read pointer and the count of started triangles
+  logic port_clk;
+
+  clock_gate u_port_gate (
+    .clk(clk),
+    .enable(pln_ready || !pln_valid || ready_rst || rst),
+    .test_enable(scan_en),
+    .gated_clk(port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    if (ready_rst) begin
+      pln_valid <= 1'b0;
+    end else begin
+      pln_valid <= load;
+    end
+  end
+
+  always_ff @(posedge port_clk) begin
+    pln_data <= next_data;
+    pln_external <= next_external;
+  end
+
+  always_ff @(posedge port_clk) begin
+    if (rst) begin
+      fifo_read <= '0;
+      fifo_read_lap <= 1'b0;
+      started <= '0;
+    end else if (load) begin
+      if (fifo_read == 2'(FIFO_DEPTH - 1)) begin
+        fifo_read <= '0;
+        fifo_read_lap <= !fifo_read_lap;
+      end else begin
+        fifo_read <= fifo_read + 2'd1;
+      end
+      started <= started + 7'(next_first);
+    end
+  end
+
+endmodule

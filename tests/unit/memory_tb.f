@@ -1,0 +1,10 @@
+--top-module memory_tb
+rtl/sram_256x128.sv
+rtl/sram_256x32.sv
+rtl/sram_64x256.sv
+rtl/clock_gate.sv
+tb/models/fakeram_256x128.sv
+tb/models/fakeram7_256x32.sv
+tb/models/fakeram7_64x256.sv
+tb/models/ICGx1_ASAP7_75t_R.sv
+tests/unit/memory_tb.sv
