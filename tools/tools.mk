@@ -1,0 +1,91 @@
+# tool commands
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+LAYPNR ?= laypnr
+POPPY ?= poppy
+PYTHON ?= python3
+comma := ,
+
+# synthesis inputs
+SYNTH_TOP ?= triangle_setup
+# the RTL's default multiplier count, unless a trial overrides it
+MULTIPLIERS ?= $(shell sed -n 's/^ *parameter int MULTIPLIERS = \([0-9]*\).*/\1/p' rtl/triangle_setup.sv)
+SYNTH_DIR ?= build/synth
+SYNTH_SDC ?= constraints/triangle_setup.sdc
+SYNTH_RTL ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
+SYNTH_NETLIST := $(SYNTH_DIR)/$(SYNTH_TOP).v
+
+# slow corner libraries: LVT first, since the first gives the units; the memories last
+ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_VT_LIBS = $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib \
+                $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+                $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
+                $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+                $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz
+SYNTH_MEMORY_LIBS := $(ASAP7_LIB_DIR)/fakeram_256x128.lib \
+                     $(ASAP7_LIB_DIR)/fakeram7_256x32.lib \
+                     $(ASAP7_LIB_DIR)/fakeram7_64x256.lib
+SYNTH_LIBS := $(call SYNTH_VT_LIBS,LVT) $(call SYNTH_VT_LIBS,RVT) $(call SYNTH_VT_LIBS,SLVT) $(SYNTH_MEMORY_LIBS)
+SLVT_MAX_PERCENT ?= 35
+
+.PHONY: synth equivalence
+
+synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/summary.txt
+
+$(SYNTH_NETLIST): $(SYNTH_RTL) $(SYNTH_SDC) tools/synthesis.tcl
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/equivalence
+	mkdir -p $(SYNTH_DIR)
+	@echo "synthesis of $(SYNTH_TOP) at MULTIPLIERS=$(MULTIPLIERS) into $(SYNTH_DIR)"
+	@SYNTH_LIBS="$(SYNTH_LIBS)" $(GATESYN) tools/synthesis.tcl $(SYNTH_DIR) $(SYNTH_TOP) $(SYNTH_SDC) \
+	    MULTIPLIERS=$(MULTIPLIERS) $(SYNTH_RTL) > $(SYNTH_DIR)/synthesis.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/synthesis.log; rm -f $@; exit 1; }
+	@grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synthesis.log
+
+$(SYNTH_DIR)/summary.txt: $(SYNTH_NETLIST) scripts/netlist_summary.py
+	@$(PYTHON) scripts/netlist_summary.py $< $(SYNTH_LIBS) --max-slvt $(SLVT_MAX_PERCENT) > $@.part
+	@mv $@.part $@
+	@cat $@
+
+# Equivalence of the synthesized netlist with the RTL. The checker refuses linked
+# paths and inputs in its own folder. An x of the reference matches any value
+# only where the findings name values that the RTL leaves open.
+EQUIVALENCE_DIR = $(shell mkdir -p $(SYNTH_DIR) && cd $(SYNTH_DIR) && pwd -P)/equivalence
+EQUIVALENCE_WALL_S ?= 5400
+SCAN_OUTPUTS ?= scan_out
+
+equivalence: $(SYNTH_NETLIST)
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/in
+	@echo "reference of $(SYNTH_TOP) from the RTL into $(EQUIVALENCE_DIR)/in"
+	@$(GATESYN) ref --top $(SYNTH_TOP) $(addprefix --lib ,$(SYNTH_LIBS)) -G MULTIPLIERS=$(MULTIPLIERS) \
+	    $(addprefix --remove-port ,$(SCAN_OUTPUTS)) --findings $(EQUIVALENCE_DIR)/in/ref.findings \
+	    -o $(EQUIVALENCE_DIR)/in/ref.v $(SYNTH_RTL) > $(EQUIVALENCE_DIR)/ref.log 2>&1 \
+	    || { tail -20 $(EQUIVALENCE_DIR)/ref.log; exit 1; }
+	$(PYTHON) tools/strip_outputs.py $(SYNTH_NETLIST) $(SCAN_OUTPUTS) > $(EQUIVALENCE_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
+	@if grep -q "^\(x\|undriven\|full_case\|parallel_case\) " $(EQUIVALENCE_DIR)/in/ref.findings; then \
+	    echo "the reference holds values that the RTL leaves open, which the netlist may fill freely:"; \
+	    grep "^\(x\|undriven\|full_case\|parallel_case\) " $(EQUIVALENCE_DIR)/in/ref.findings; \
+	    golden_x=dont_care; \
+	else \
+	    golden_x=free; \
+	fi; \
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(SYNTH_TOP)'"; \
+	  echo "verilog_design2_top: '$(SYNTH_TOP)'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: $$golden_x"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'ring_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: $(EQUIVALENCE_WALL_S)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $(EQUIVALENCE_DIR)/job.yaml
+	cd $(EQUIVALENCE_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	    status=$$?; tail -5 run.log; echo "equivalence exit $$status"; test $$status -eq 0
