@@ -159,7 +159,15 @@ module plane_buffer
   logic         fifo_read_lap;
   logic [255:0] arriving_data;
 
-  assign arriving_data = bank_data[arriving_beat];
+  // two-bit indices into three entries: code 3 never occurs, and the default
+  // arms give it a defined value for equivalence
+  always_comb begin
+    case (arriving_beat)
+      2'd0: arriving_data = bank_data[0];
+      2'd1: arriving_data = bank_data[1];
+      default: arriving_data = bank_data[2];
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -196,9 +204,23 @@ module plane_buffer
   always_comb begin
     if (fifo_count != 2'd0) begin
       next_valid = 1'b1;
-      next_first = fifo_first[fifo_read];
-      next_external = fifo_external[fifo_read];
-      next_data = fifo_data[fifo_read];
+      case (fifo_read)
+        2'd0: begin
+          next_first = fifo_first[0];
+          next_external = fifo_external[0];
+          next_data = fifo_data[0];
+        end
+        2'd1: begin
+          next_first = fifo_first[1];
+          next_external = fifo_external[1];
+          next_data = fifo_data[1];
+        end
+        default: begin
+          next_first = fifo_first[2];
+          next_external = fifo_external[2];
+          next_data = fifo_data[2];
+        end
+      endcase
     end else begin
       next_valid = arriving;
       next_first = arriving_beat == 2'd0;
