@@ -1,0 +1,62 @@
+flow_dir := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+project_dir := $(patsubst %/,%,$(dir $(flow_dir)))
+
+export DESIGN_NAME = triangle_setup
+export PLATFORM = asap7
+
+export SYNTH_NETLIST_FILES = $(project_dir)/build/synth/triangle_setup.v
+export SDC_FILE = $(project_dir)/constraints/triangle_setup.sdc
+
+# libraries: LVT first, since it gives the flops and the clock buffers
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+macros = fakeram_256x128 fakeram7_256x32 fakeram7_64x256
+export ADDITIONAL_LEFS = $(foreach macro,$(macros),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(macros),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform bars every scan flop, which would keep the resizer from sizing
+# them once the flops are replaced. Cells without a scan twin stay barred.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHLx* DLLx* SDFL*
+
+export LAYER_PARASITICS_FILE = $(flow_dir)/parasitics.tcl
+
+# floorplan: the outline from the netlist, then macros, output stage and pins
+export PRE_FLOORPLAN_TCL = $(flow_dir)/outline.tcl
+export FOOTPRINT_TCL = $(flow_dir)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(flow_dir)/scan_replace.tcl
+export PDN_TCL = $(flow_dir)/pdn.tcl
+
+# 259 pln_ pins share the east edge between two memories, so pins take M6 as well as M4
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+
+# placement: scan chains after global placement, register cloning and repair after detailed placement
+export PLACE_DENSITY_LB_ADDON = 0.20
+export POST_GLOBAL_PLACE_TCL = $(flow_dir)/scan_stitch.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(flow_dir)/clone_registers.tcl
+
+# clock tree: the memories' clock pins hang on the register tree, and timing
+# is repaired after the constraints are read again with the tree in place
+export PRE_CTS_TCL = $(flow_dir)/cts_prepare.tcl
+export POST_CTS_TCL = $(flow_dir)/cts_repair.tcl
+export CONSTRAINTS_SDC = $(SDC_FILE)
+export CTS_ARGS = -sink_clustering_enable -balance_levels -repair_clock_nets $(CTS_SKEW_ARGS)
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# hold is repaired at both corners with a few ps in hand
+export HOLD_SLACK_MARGIN = 5
+
+# signals on M2 to M7, M8 and M9 for the supply only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# The stock flow tracks only some hooks: a change to the others reruns the
+# stage that sources them.
+hook_results = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
+$(hook_results)/2_1_floorplan.odb: $(flow_dir)/outline.tcl $(flow_dir)/scan_replace.tcl $(flow_dir)/parasitics.tcl
+$(hook_results)/3_3_place_gp.odb: $(flow_dir)/scan_stitch.tcl
+$(hook_results)/3_6_place_repair_timing.odb: $(flow_dir)/clone_registers.tcl
+$(hook_results)/4_1_cts.odb: $(flow_dir)/cts_prepare.tcl $(flow_dir)/cts_repair.tcl

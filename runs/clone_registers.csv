@@ -1,0 +1,1 @@
+register,fanout,clones,slack_before_ps,slack_after_ps
