@@ -44,3 +44,11 @@ FLOW_PLACE_REPORT = $(FLOW_LOGS)/3_place_report.log
 $(FLOW_PLACE_REPORT): $(FLOW_RESULTS)/3_place.odb flow/place_report.tcl
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report > /dev/null
 	grep -q '^place report: done' $@ || { tail $@; rm -f $@; exit 1; }
+
+# netlists of layout stages, for equivalence and the simulations
+$(FLOW_RESULTS)/%.v: $(FLOW_RESULTS)/%.odb flow/write_netlist.tcl
+	DATABASE=$< NETLIST=$@ $(LAYPNR) -exit -no_init flow/write_netlist.tcl > $@.log 2>&1 || { tail $@.log; rm -f $@; exit 1; }
+
+# equivalence of the placed netlist (scan stitched, registers cloned) with the RTL
+equivalence-place: $(FLOW_RESULTS)/3_place.v
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$< EQUIVALENCE_HOME=$(FLOW_WORK)/place-equivalence

@@ -49,11 +49,14 @@ $(SYNTH_DIR)/summary.txt: $(SYNTH_NETLIST) scripts/netlist_summary.py
 # Equivalence of the synthesized netlist with the RTL. The checker refuses linked
 # paths and inputs in its own folder. An x of the reference matches any value
 # only where the findings name values that the RTL leaves open.
-EQUIVALENCE_DIR = $(shell mkdir -p $(SYNTH_DIR) && cd $(SYNTH_DIR) && pwd -P)/equivalence
+# EQUIVALENCE_NETLIST may name a layout netlist instead; it then takes its own folder.
+EQUIVALENCE_NETLIST ?= $(SYNTH_NETLIST)
+EQUIVALENCE_HOME ?= $(SYNTH_DIR)
+EQUIVALENCE_DIR = $(shell mkdir -p $(EQUIVALENCE_HOME) && cd $(EQUIVALENCE_HOME) && pwd -P)/equivalence
 EQUIVALENCE_WALL_S ?= 5400
 SCAN_OUTPUTS ?= scan_out
 
-equivalence: $(SYNTH_NETLIST)
+equivalence: $(EQUIVALENCE_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQUIVALENCE_DIR)
 	mkdir -p $(EQUIVALENCE_DIR)/in
 	@echo "reference of $(SYNTH_TOP) from the RTL into $(EQUIVALENCE_DIR)/in"
@@ -61,7 +64,7 @@ equivalence: $(SYNTH_NETLIST)
 	    $(addprefix --remove-port ,$(SCAN_OUTPUTS)) --findings $(EQUIVALENCE_DIR)/in/ref.findings \
 	    -o $(EQUIVALENCE_DIR)/in/ref.v $(SYNTH_RTL) > $(EQUIVALENCE_DIR)/ref.log 2>&1 \
 	    || { tail -20 $(EQUIVALENCE_DIR)/ref.log; exit 1; }
-	$(PYTHON) tools/strip_outputs.py $(SYNTH_NETLIST) $(SCAN_OUTPUTS) > $(EQUIVALENCE_DIR)/in/net.v
+	$(PYTHON) tools/strip_outputs.py $(EQUIVALENCE_NETLIST) $(SCAN_OUTPUTS) > $(EQUIVALENCE_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
 	@if grep -q "^\(x\|undriven\|full_case\|parallel_case\) " $(EQUIVALENCE_DIR)/in/ref.findings; then \
 	    echo "the reference holds values that the RTL leaves open, which the netlist may fill freely:"; \

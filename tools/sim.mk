@@ -1,0 +1,75 @@
+# netlist simulations of the scan shift and of unknown outputs after reset
+DFT_WORK ?= build/dft
+SIM_SEED ?= 1
+SIM_TIME_LIMIT_S ?= 900
+SIM_THREADS ?= 4
+
+# The kit models only its RVT cells. LVT and SLVT cells have the same
+# function, so the models are copied under their names for the run.
+ASAP7_MODEL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+ASAP7_MODEL_FILES = $(addprefix $(ASAP7_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v \
+    asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
+    asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+CELL_MODELS = $(DFT_WORK)/cell_models.v
+
+$(CELL_MODELS): $(ASAP7_MODEL_FILES)
+	mkdir -p $(@D)
+	for flavor in R L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/g" $^ || exit 1; done > $@.part
+	mv $@.part $@
+
+# netlists: the routed one once the layout has one, else one written from
+# the placed and stitched database of the eight-multiplier layout
+FINAL_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+FINAL_READY = $(wildcard $(FINAL_NETLIST) $(FINAL_NETLIST:.v=.odb))
+PLACED_DATABASE ?= build/flow-m8/results/asap7/triangle_setup/base/3_place.odb
+PLACED_NETLIST = $(DFT_WORK)/$(basename $(notdir $(PLACED_DATABASE))).v
+SCAN_NETLIST = $(or $(NETLIST),$(if $(FINAL_READY),$(FINAL_NETLIST),$(PLACED_NETLIST)))
+XCHECK_NETLISTS = $(or $(NETLIST),$(SYNTH_NETLIST) $(if $(FINAL_READY),$(FINAL_NETLIST)))
+
+$(PLACED_NETLIST): $(PLACED_DATABASE) flow/write_netlist.tcl
+	mkdir -p $(@D)
+	DATABASE=$< NETLIST=$@ $(LAYPNR) -exit -no_init flow/write_netlist.tcl > $@.log 2>&1 \
+	    || { tail $@.log; rm -f $@; exit 1; }
+
+# sim_verdict LOG, VERDICT: passes on exit 0 with the verdict's PASS line and no FAIL line
+sim_verdict = if [ $$status -eq 124 ]; then echo "$(1): time-out after $(SIM_TIME_LIMIT_S) s"; false; \
+    elif [ $$status -ne 0 ]; then tail -5 $(1); echo "$(1): the simulator exited with $$status"; false; \
+    elif grep -q "^$(2) FAIL" $(1) || ! grep -qx "$(2) PASS" $(1); then echo "$(1): no $(2) PASS line"; false; fi
+
+SCAN_MEMORY_MODELS = tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv tb/models/fakeram7_64x256.sv
+SCAN_SHIFT_INPUTS = $(SCAN_NETLIST) $(CELL_MODELS) $(SCAN_MEMORY_MODELS) tests/dft/scan_chains.py \
+    tests/dft/scan_shift_tb.sv
+
+define SCAN_SHIFT
+	rm -rf $(DFT_WORK)/scan_shift
+	mkdir -p $(DFT_WORK)/scan_shift
+	@echo "scan chains of $(SCAN_NETLIST)"
+	$(PYTHON) tests/dft/scan_chains.py $(SCAN_NETLIST) --models $(CELL_MODELS) $(SCAN_MEMORY_MODELS) \
+	    --output $(DFT_WORK)/scan_shift/scan_chains.svh
+	@log=$(DFT_WORK)/scan_shift/simulation.log; \
+	timeout $(SIM_TIME_LIMIT_S) $(POPPY) sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(SIM_SEED) --top scan_shift_tb \
+	    -I $(DFT_WORK)/scan_shift $(CELL_MODELS) $(SCAN_MEMORY_MODELS) $(SCAN_NETLIST) \
+	    tests/dft/scan_shift_tb.sv > $$log 2>&1; \
+	status=$$?; \
+	grep "^chain .* wrong\|scan_out is\|SCAN SHIFT" $$log | grep -v ", 0 wrong$$"; \
+	$(call sim_verdict,$$log,SCAN SHIFT)
+endef
+
+XCHECK_MEMORY_MODELS = tests/dft/xcheck_memories.sv
+RESET_XCHECK_INPUTS = $(XCHECK_NETLISTS) $(CELL_MODELS) $(XCHECK_MEMORY_MODELS) tests/dft/reset_xcheck_tb.sv
+
+define RESET_XCHECK
+	rm -rf $(DFT_WORK)/reset_xcheck
+	mkdir -p $(DFT_WORK)/reset_xcheck
+	@failed=0; \
+	for netlist in $(XCHECK_NETLISTS); do \
+	    log=$(DFT_WORK)/reset_xcheck/$$(basename $$(dirname $$netlist))_$$(basename $$netlist .v).log; \
+	    echo "reset xcheck of $$netlist"; \
+	    timeout $(SIM_TIME_LIMIT_S) $(POPPY) sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(SIM_SEED) --top reset_xcheck_tb \
+	        $(CELL_MODELS) $(XCHECK_MEMORY_MODELS) $$netlist tests/dft/reset_xcheck_tb.sv > $$log 2>&1; \
+	    status=$$?; \
+	    grep "^[a-z_]*: \|^rst_n rose\|XCHECK" $$log; \
+	    { $(call sim_verdict,$$log,RESET XCHECK); } || failed=1; \
+	done; \
+	test $$failed -eq 0
+endef
