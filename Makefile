@@ -4,7 +4,7 @@ include tools/flow.mk
 OPENROAD ?= openroad
 FLOW_RECORDS ?= runs
 
-.PHONY: floorplan place cts route check-floorplan picture clean
+.PHONY: floorplan place cts route check-floorplan clock-report picture clean
 
 floorplan: $(FLOW_INPUTS)
 	$(FLOW_MAKE) floorplan
@@ -30,6 +30,24 @@ check-floorplan: $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/3_place.def
 	CHECK_FLOORPLAN=$(FLOW_RESULTS)/2_floorplan.def CHECK_PLACED=$(FLOW_RESULTS)/3_place.def \
 	CHECK_CONFIG=flow/config.mk $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
+# clock tree figures at each corner, from the tree's DEF
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+LAYOUT_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(foreach memory,fakeram_256x128 fakeram7_256x32 fakeram7_64x256,$(ASAP7_DIR)/lef/$(memory).lef)
+MEMORY_LIBS = $(foreach memory,fakeram_256x128 fakeram7_256x32 fakeram7_64x256,$(ASAP7_DIR)/lib/NLDM/$(memory).lib)
+CORNER_LIBS_slow = $(sort $(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*)) $(MEMORY_LIBS)
+CORNER_LIBS_fast = $(sort $(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*VT_FF_nldm_2*)) $(MEMORY_LIBS)
+CLOCK_REPORTS = $(FLOW_REPORTS)/clock_slow.txt $(FLOW_REPORTS)/clock_fast.txt
+
+clock-report: $(CLOCK_REPORTS)
+
+$(FLOW_REPORTS)/clock_%.txt: $(FLOW_RESULTS)/4_cts.def scripts/clock_report.tcl
+	@CLOCK_DEF=$< CLOCK_SDC=$(FLOW_SDC) CLOCK_LEFS="$(LAYOUT_LEFS)" CLOCK_LIBS="$(CORNER_LIBS_$*)" \
+	CLOCK_PARASITICS=flow/parasitics.tcl PLATFORM_DIR=$(ASAP7_DIR) CLOCK_CORNER=$* CLOCK_REPORT=$@ \
+	$(OPENROAD) -exit -no_init scripts/clock_report.tcl > $@.log 2>&1 || { tail -5 $@.log; rm -f $@; exit 1; }
+	@grep "^$*" $@.log
+
 picture: $(FLOW_WORK)/layout.png
 
 $(FLOW_WORK)/layout.png: $(FLOW_RESULTS)/3_place.def scripts/layout_picture.tcl
@@ -37,3 +55,15 @@ $(FLOW_WORK)/layout.png: $(FLOW_RESULTS)/3_place.def scripts/layout_picture.tcl
 
 clean:
 	rm -rf $(FLOW_WORK) $(SYNTH_DIR)
+
+# own netlist checks: a shift through every scan chain, and no unknown
+# control output after reset (NETLIST= names another netlist)
+include tools/sim.mk
+
+.PHONY: scan-shift reset-xcheck
+
+scan-shift: $(SCAN_SHIFT_INPUTS)
+	$(SCAN_SHIFT)
+
+reset-xcheck: $(RESET_XCHECK_INPUTS)
+	$(RESET_XCHECK)

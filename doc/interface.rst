@@ -199,7 +199,8 @@ Planes
 ------
 
 The beats of one triangle leave in the order 0, 1, 2, and ``pln_external``
-has the same value on all three. The port register that drives
+has the same value on all three. ``pln_external`` is 0 whenever
+``pln_valid`` is 0, and ``pln_data`` is undefined then. The port register that drives
 ``pln_valid``, ``pln_data`` and ``pln_external`` loads in every cycle in
 which ``pln_valid`` is 0 or ``pln_ready`` is 1. Each beat is offered until
 it is taken and is transferred exactly once, whatever the pattern of

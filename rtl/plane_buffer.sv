@@ -246,14 +246,15 @@ module plane_buffer
   always_ff @(posedge port_clk) begin
     if (ready_rst) begin
       pln_valid <= 1'b0;
+      pln_external <= 1'b0;
     end else begin
       pln_valid <= load;
+      pln_external <= load && next_external;
     end
   end
 
   always_ff @(posedge port_clk) begin
     pln_data <= next_data;
-    pln_external <= next_external;
   end
 
   always_ff @(posedge port_clk) begin
