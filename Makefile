@@ -4,7 +4,7 @@ include tools/flow.mk
 OPENROAD ?= openroad
 FLOW_RECORDS ?= runs
 
-.PHONY: floorplan place cts route check-floorplan clock-report picture clean
+.PHONY: floorplan place cts grt route final views signoff check-floorplan clock-report picture clean
 
 floorplan: $(FLOW_INPUTS)
 	$(FLOW_MAKE) floorplan
@@ -22,9 +22,47 @@ cts: place
 	$(FLOW_MAKE) cts
 	$(MAKE) --no-print-directory $(FLOW_RESULTS)/4_cts.def
 
-route: cts
+# global routing is judged before detailed routing is started
+grt: cts
+	$(FLOW_MAKE) grt
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_1_grt.def
+
+route: grt
 	$(FLOW_MAKE) route
 	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_route.def
+
+# fill, the final report with extracted parasitics, and the GDS
+final: route
+	$(FLOW_MAKE) finish
+
+# hand-off views for the integrator
+VIEWS = $(addprefix $(VIEWS_DIR)/triangle_setup,.gds .lef _ss.lib _ff.lib .v .spef .sdc)
+
+views: final
+	$(MAKE) --no-print-directory $(VIEWS)
+
+$(VIEWS_DIR)/triangle_setup.gds: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/triangle_setup.v: $(FLOW_RESULTS)/6_final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/triangle_setup.spef: $(FLOW_RESULTS)/6_final.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+# sign-off from a clean checkout: synthesis, layout to GDS and views, the
+# sign-off command and the project's own checks; each runs even if one before
+# failed, and the target fails if any did
+SIGNOFF_CORES ?= 8
+
+signoff: views
+	status=0; \
+	signoff run signoff/triangle_setup.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory -k check-floorplan clock-report scan-shift reset-xcheck || status=1; \
+	exit $$status
 
 check-floorplan: $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/3_place.def
 	CHECK_FLOORPLAN=$(FLOW_RESULTS)/2_floorplan.def CHECK_PLACED=$(FLOW_RESULTS)/3_place.def \
@@ -67,3 +105,4 @@ scan-shift: $(SCAN_SHIFT_INPUTS)
 
 reset-xcheck: $(RESET_XCHECK_INPUTS)
 	$(RESET_XCHECK)
+include ci.mk

@@ -244,7 +244,11 @@ Size
 ~~~~
 
 The multiplier count ``M`` is the parameter ``MULTIPLIERS`` of
-``triangle_setup`` (4 to 8, default 6). The array has ``ceil(2M/3)`` adders,
+``triangle_setup`` (4 to 8). The plan put it at 6. Placement at 6, 7 and
+8 gave 40,480, 44,303 and 48,107 standard cells without taps, and the
+default is therefore 8, the count nearest the planned 50,000 cells. It also
+places with positive slack, because each operand multiplexer has five
+inputs rather than seven. The array has ``ceil(2M/3)`` adders,
 and triangles issue ``ceil(39/M)`` cycles apart at most once per interval.
 
 .. list-table::

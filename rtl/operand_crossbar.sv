@@ -1,7 +1,7 @@
 module operand_crossbar
   import schedule_pkg::*;
 #(
-  parameter int MULTIPLIERS = 6
+  parameter int MULTIPLIERS = 8
 ) (
   input  logic                                                      clk,
   input  logic [interval(MULTIPLIERS)-1:0]                          phase,

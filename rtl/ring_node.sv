@@ -1,5 +1,5 @@
 module ring_node #(
-  parameter int MULTIPLIERS = 6
+  parameter int MULTIPLIERS = 8
 ) (
   input  logic        ring_clk,
   input  logic        ring_rst,

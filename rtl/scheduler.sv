@@ -1,7 +1,7 @@
 module scheduler
   import schedule_pkg::*;
 #(
-  parameter int MULTIPLIERS = 6
+  parameter int MULTIPLIERS = 8
 ) (
   input  logic        clk,
   input  logic        rst,

@@ -1,5 +1,5 @@
 module triangle_setup #(
-  parameter int MULTIPLIERS = 6
+  parameter int MULTIPLIERS = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,

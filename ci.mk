@@ -1,0 +1,29 @@
+# the README's test command: function checks, the flow through placement,
+# equivalence of the placed netlist, early sign-off and the floorplan check
+CI_OUT ?= build/ci
+UNIT_BENCHES = arith_tb array_tb ring_tb reset_control_tb memory_tb
+SIGNOFF_CONFIG = signoff/triangle_setup.toml
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: ci ci-model ci-units ci-function ci-layout
+
+ci: ci-model ci-units ci-function ci-layout
+
+ci-model:
+	$(PYTHON) -m unittest discover -s model
+	$(PYTHON) model/make_cases.py --check
+	$(PYTHON) scripts/make_schedule.py --check
+
+ci-units:
+	@for bench in $(UNIT_BENCHES); do \
+	    tests/unit/run.sh $$bench > /dev/null || exit 1; \
+	    echo "$$bench: BENCH PASS"; \
+	done
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function
+
+ci-layout:
+	$(MAKE) --no-print-directory place check-floorplan FLOW_RECORDS=$(CI_OUT)/records
+	$(MAKE) --no-print-directory equivalence-place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out $(CI_OUT)/early
