@@ -159,8 +159,12 @@ not rewrite a slot that an outstanding command names. The engine accepts at
 most N commands that have not finished their vertex reads, where N is the
 LIMIT register (default 169). The producer may rewrite the slots named by
 command k once command k + N has been transferred. With N = 169 a triangle
-list needs at most 3 x 170 = 510 of the 512 slots. After a change of N, the
-producer follows the smaller of the old and the new value.
+list needs at most 3 x 170 = 510 of the 512 slots.
+
+After a change of N, the producer follows the larger of the old and the
+new value until the new value has governed as many transfers as the larger one
+allows, because a transfer may still be counted against either limit while
+the change crosses to the core clock.
 
 Commands
 --------

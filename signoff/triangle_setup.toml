@@ -1,0 +1,60 @@
+include = "signoff/triangle_setup.limits.toml"
+design = "design.json"
+
+# one constraint file serves both modes through SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["constraints/triangle_setup.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/triangle_setup.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "asynchronous reset pins, each synchronized by two flip-flops in its own clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.acknowledge"]
+reason = "request and acknowledge of the handshake between the ring clock and the core clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_config*", "u_ring_node.counter_hold*"]
+reason = "configuration and counter words held stable while the handshake runs, captured under its synchronized request or acknowledge"
+
+[files]
+synth = "build/synth/triangle_setup.v"
+def = "build/flow/results/asap7/triangle_setup/base/6_final.def"
+gds = "build/flow/results/asap7/triangle_setup/base/6_final.gds"
+
+# Each rail is fed at bump sites 50 um apart, on the M9 straps that are the
+# block's supply pins (make bump-sites prints these from the layout).
+[power]
+sources.VDD = [["M9", 29.880, 18.580], ["M9", 29.880, 68.580], ["M9", 29.880, 118.580], ["M9", 94.680, 18.580], ["M9", 94.680, 68.580], ["M9", 94.680, 118.580], ["M9", 137.880, 18.580], ["M9", 137.880, 68.580], ["M9", 137.880, 118.580], ["M9", 181.080, 18.580], ["M9", 181.080, 68.580], ["M9", 181.080, 118.580]]
+sources.VSS = [["M9", 5.080, 43.580], ["M9", 5.080, 93.580], ["M9", 69.880, 43.580], ["M9", 69.880, 93.580], ["M9", 113.080, 43.580], ["M9", 113.080, 93.580], ["M9", 156.280, 43.580], ["M9", 156.280, 93.580], ["M9", 199.480, 43.580], ["M9", 199.480, 93.580]]
+
+# signals stay on M7 and below, M8 and M9 carry the supply alone
+[routing]
+top_supply_layer = "M9"
+
+# the kit's models OR the data of overlapping writes, so simulation uses these
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flip-flops are swapped in after the floorplan and the 16 chains are stitched by location after the first global placement"
