@@ -58,3 +58,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flip-flops are swapped in after the floorplan and the 16 chains are stitched by location after the first global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch between the last core-clock flip-flop of scan chain 15 and the ring-clock flip-flops that end it"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[27]", "cmd_data[28]", "cmd_data[29]", "cmd_data[30]", "cmd_data[31]"]
+reason = "bits 31:27 of a command are ignored by the interface; the command holds three 9-bit slots"
+
+# scan_out[15] shows the last ring-clock flip-flop of chain 15
+[[crossing]]
+scheme = "other"
+from = ["u_ring_node.ring_out*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "a scan output is read only in the shift mode, where both clocks run in phase from the tester and are timed together"
