@@ -3,7 +3,7 @@
 CI_OUT ?= build/ci
 UNIT_BENCHES = arith_tb array_tb ring_tb reset_control_tb memory_tb
 SIGNOFF_CONFIG = signoff/triangle_setup.toml
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-model ci-units ci-function ci-layout
 

@@ -25,7 +25,7 @@ run that covers it. Run names are the testbench's plusargs.
      - The port register loads when ``pln_valid`` is 0 or ``pln_ready`` is
        1, through one clock gate fed straight from the port. The register,
        its gate and the output FIFO are placed at the east edge.
-     - run ``test=stall`` (``pln_ready`` random every cycle, each beat
+     - run ``test=backpressure`` (``pln_ready`` random and toggling every cycle, each beat
        checked once and in order); the ``pln_ready`` path in func at SS in
        every placed run
    * - 2
@@ -38,7 +38,7 @@ run that covers it. Run names are the testbench's plusargs.
        The producer may rewrite the slots of command k once command k + N
        is accepted.
      - run ``test=slots`` (512 slots with ``pln_ready`` held low, then
-       released); run ``test=ring`` (LIMIT changed in mid-traffic)
+       released); run ``test=config`` (LIMIT changed in mid-traffic)
    * - 3
      - Commands every 8 cycles at an interval of 7: a command accepted with
        the queue and plane buffer empty waits up to 6 cycles for the frame
@@ -61,7 +61,8 @@ run that covers it. Run names are the testbench's plusargs.
        domain is in reset.
      - runs ``test=core_reset`` and ``test=ring_reset`` (each reset alone in
        traffic and during a ``pln_ready`` stall, with an access in the first
-       cycle after reset); the four-state reset simulation
+       cycle after reset, and core resets of one cycle timed on a
+       triangle's classification); the four-state reset simulation
    * - 5
      - The single-port command queue is written every cycle during a burst.
        If writes win, the head is never read; if the read wins, the command
@@ -78,9 +79,12 @@ run that covers it. Run names are the testbench's plusargs.
      - medium
      - A two-entry write buffer per bank, written when the bank is not read,
        reads of a buffered slot take the buffered data, and ``vtx_ready`` is
-       registered and derived one cycle ahead.
+       registered and derived one cycle ahead. A triangle whose three new
+       slots all fall in one bank still needs six cycles of that bank, one
+       more than the interval at eight multipliers, as the interface
+       manual states; slots taken in order alternate between the banks.
      - run ``test=workload`` (triangle lists at the planned interval); run
-       ``test=order`` (vertex write in the same cycle as, and one cycle
+       ``test=hazard`` (vertex write in the same cycle as, and one cycle
        before, a command naming its slot)
    * - 7
      - Vertices (2^63, 0, 1), (0, 1.5 x 2^63, 1), (0, 0, 1) give a finite
@@ -89,7 +93,8 @@ run that covers it. Run names are the testbench's plusargs.
      - medium
      - A triangle whose reciprocal is zero is culled as non-finite.
      - run ``test=special`` (the triangle is culled and counted under
-       CULLED_NONFINITE); the model's own test
+       CULLED_NONFINITE, under every cull mode and winding); run ``test=cases``
+       (the model's underflow vectors); the model's own test
    * - 8
      - With the vertex banks centred, bank 0's pin channel runs into the
        command queue, and plane buffer bank 0's 521 pins face bank 2 across

@@ -370,6 +370,10 @@ bounds below are counted in ring clock cycles from the rising edge of
      - Bound
    * - the core uses a written CONTROL or LIMIT value
      - at most 10 cycles after the write's data word
+   * - STATUS bit 0 reads 1
+     - in every read whose data word comes 3 or fewer cycles after the
+       write's data word, since a round ends at least 3 cycles after it
+       starts
    * - STATUS bit 0 reads 0
      - in every read whose data word comes 13 or more cycles after the
        write's data word
@@ -388,7 +392,8 @@ Clocks and resets
 -----------------
 
 Each reset is asynchronous at its pin, synchronized in its own clock domain
-and then used synchronously. While ``ring_rst_n`` is low, ``ring_out`` is
+and then used synchronously. A reset pulse takes effect when it spans at
+least one rising edge of its clock. While ``ring_rst_n`` is low, ``ring_out`` is
 0 and ring words are dropped.
 
 Both synchronizers have two stages. The reset of the ready flops goes high

@@ -267,11 +267,12 @@ module triangle_setup_tb;
     return commands_transferred >= request.previous_user + producer_limit + 1;
   endfunction
 
-  function automatic int take_free_slot();
+  // bank -1 takes a slot in either bank
+  function automatic int take_free_slot(int bank = -1);
     int slot;
     for (int n = 0; n < SLOTS; n++) begin
       slot = (allocation_pointer + n) % SLOTS;
-      if (!slot_reserved[slot] && slot_free(slot)) begin
+      if ((bank < 0 || slot % 2 == bank) && !slot_reserved[slot] && slot_free(slot)) begin
         if (slot < allocation_pointer || slot == SLOTS - 1)
           allocation_wraps++;
         allocation_pointer = (slot + 1) % SLOTS;
@@ -1893,6 +1894,26 @@ module triangle_setup_tb;
                      read.data_edge - data_edge));
   endtask
 
+  // a STATUS read whose data word comes at most 3 ring cycles after the write's reads 1, because
+  // the write is taken one cycle after its data word and a round ends 3 or more cycles after it starts
+  task automatic check_status_set(int gap);
+    RingTransaction write;
+    RingTransaction read;
+    write = queue_packet(1'b1, LIMIT, 16'(ring_limit));
+    repeat (gap) begin
+      ring_words.push_back(16'd0);
+      ring_word_tags.push_back(-1);
+    end
+    read = queue_packet(1'b0, STATUS, 16'd0);
+    wait_ring(read);
+    if (read.data_edge != write.data_edge + 2 + gap)
+      fail("bench: STATUS read not placed behind the LIMIT write");
+    else if (!write.served || !read.served || !read.value[0])
+      fail($sformatf("STATUS reads %h %0d ring cycles after a configuration write", read.value,
+                     read.data_edge - write.data_edge));
+    check_status_clear(write.data_edge);
+  endtask
+
   task automatic set_control(logic [15:0] value);
     RingTransaction write;
     bit change;
@@ -2188,7 +2209,7 @@ module triangle_setup_tb;
 
   // special values and every cull reason
 
-  localparam int SPECIAL_TRIANGLES = 32;
+  localparam int SPECIAL_TRIANGLES = 33;
 
   task automatic push_content(logic [2:0][127:0] content);
     int slots [3];
@@ -2220,6 +2241,10 @@ module triangle_setup_tb;
     probe = setup_triangle(source.special_triangle(0), 2'd0, 1'b0);
     if (probe.reason != 3'(REASON_NONFINITE) || probe.r[30:0] != 0 || probe.det[30:23] == 8'hFF)
       fail($sformatf("bench reference: the reciprocal underflow case gives det %h r %h, %s", probe.det, probe.r,
+                     reason_name(int'(probe.reason))));
+    probe = setup_triangle(source.special_triangle(32), 2'd0, 1'b0);
+    if (probe.reason != 3'(REASON_NONFINITE) || probe.beats[2][95:64] != 32'h7F80_0000)
+      fail($sformatf("bench reference: the 1/w overflow case gives wa %h, %s", probe.beats[2][95:64],
                      reason_name(int'(probe.reason))));
     reasons = '{0, 0, 0, 0, 0};
     for (int n = 0; n < SPECIAL_TRIANGLES; n++) begin
@@ -2358,9 +2383,19 @@ module triangle_setup_tb;
     note($sformatf("core reset %0d: held %0d cycles, %0d triangles lost", core_resets, hold_cycles, triangles_lost));
   endtask
 
+  // the cycle, after the given one, in which an issued triangle is classified (offset R - 1)
+  function automatic longint classified_after(longint after);
+    for (int j = first_command_since_reset; j < commands_transferred; j++)
+      if (records.exists(j) && records[j].fate != FATE_LOST && records[j].issue >= 0
+          && records[j].issue + result_offset - 1 > after)
+        return records[j].issue + result_offset - 1;
+    return -1;
+  endfunction
+
   task automatic test_core_reset();
     logic [15:0] first_read;
     logic [15:0] second_read;
+    longint classified;
     prefill_slots();
     set_control(16'h0001);
     require_first_transfers = 1'b1;
@@ -2402,6 +2437,21 @@ module triangle_setup_tb;
     hold_both_ports();
     core_reset_pulse(8, 1'b1);
     step(400);
+
+    // resets of one cycle, each in the cycle in which a triangle is classified
+    require_first_transfers = 1'b0;
+    for (int n = 0; n < 4; n++) begin
+      classified = classified_after(cycle + READY_CLOSE_EDGES + 2);
+      if (classified < 0) begin
+        fail("bench: no triangle with a known issue cycle to time a short reset on");
+        break;
+      end
+      while (cycle < classified - READY_CLOSE_EDGES)
+        step();
+      core_reset_pulse(1, 1'b0);
+      step(300);
+    end
+    require_first_transfers = 1'b1;
 
     stop_traffic();
     check_counters("after core resets");
@@ -2535,6 +2585,13 @@ module triangle_setup_tb;
     ring_read(LIMIT, value);
     set_control(16'hFFF8);
     ring_read(CONTROL, value);
+
+    // STATUS straight after a write, at every point of the handshake round
+    for (int gap = 0; gap < 2; gap++)
+      for (int shift = 0; shift < 8; shift++) begin
+        ring_step(shift);
+        check_status_set(gap);
+      end
 
     // packets for engines further down the ring pass with their hop count decreased
     for (int hops = 1; hops < 32; hops += 5) begin
@@ -2813,6 +2870,74 @@ module triangle_setup_tb;
     end
   endtask
 
+  task automatic written_slot(int bank, output int slot);
+    for (int attempt = 0; attempt < 10000; attempt++) begin
+      slot = 2 * random_below(SLOTS / 2) + bank;
+      if (slot_written[slot] && !slot_reserved[slot] && !slot_uncertain[slot])
+        return;
+    end
+    fail($sformatf("bench: no written slot in bank %0d", bank));
+    finish_run();
+  endtask
+
+  // the same cycle once more, with the new vertex read second behind a slot of its bank: the
+  // triangle before reads that bank while vertices stream into it, so its write buffer still
+  // holds one of them when the new vertex enters
+  task automatic buffered_meeting(int bank, output bit placed);
+    int streamed [$];
+    int slot;
+    int named [3];
+    placed = 1'b0;
+    wait_ready(1'b1, 1'b1);
+    while (frame_phase(cycle) != interval - 2)
+      step();
+    for (int t = 0; t <= interval + 1; t++) begin
+      if (t <= interval && vtx_ready) begin
+        slot = take_free_slot(bank);
+        if (slot >= 0) begin
+          manual_vertex(slot, front_vertex());
+          streamed.push_back(slot);
+        end
+      end
+      if (t == 1 && cmd_ready) begin
+        for (int i = 0; i < 3; i++)
+          written_slot(bank, named[i]);
+        manual_command(named[0], named[1], named[2]);
+      end
+      if (t == interval + 1 && vtx_ready && cmd_ready) begin
+        slot = take_free_slot(bank);
+        if (slot >= 0) begin
+          written_slot(bank, named[0]);
+          written_slot(random_below(2), named[2]);
+          manual_vertex(slot, front_vertex());
+          manual_command(named[0], slot, named[2]);
+          streamed.push_back(slot);
+          placed = 1'b1;
+        end
+      end
+      step();
+      manual_idle();
+    end
+    foreach (streamed[k])
+      slot_reserved[streamed[k]] = 1'b0;
+  endtask
+
+  task automatic push_bank_triangle(int bank);
+    logic [2:0][127:0] content;
+    int slots [3];
+    wait_for_room();
+    content = source.make_triangle(KIND_NORMAL);
+    for (int i = 0; i < 3; i++) begin
+      slots[i] = take_free_slot(bank);
+      if (slots[i] < 0) begin
+        fail($sformatf("bench: no free slot in bank %0d", bank));
+        finish_run();
+      end
+      push_vertex(slots[i], content[i]);
+    end
+    push_command(slots[0], slots[1], slots[2]);
+  endtask
+
   task automatic test_hazard();
     int target;
     int other [2];
@@ -2821,13 +2946,18 @@ module triangle_setup_tb;
     int after_exact;
     int double_exact;
     int pattern;
+    int buffered_exact;
+    bit placed;
     prefill_slots();
     ready_mode = READY_RANDOM;
     ready_percent = 85;
     wait_ports_empty();
+
+    // the driver left the last vertex on the port, and a second transfer of it would put the
+    // transfer count ahead of the producer's
     auto_drive = 1'b0;
-    step();
     manual_idle();
+    step();
     same_exact = 0;
     before_exact = 0;
     after_exact = 0;
@@ -2896,15 +3026,36 @@ module triangle_setup_tb;
       step(random_below(3));
     end
 
+    // the meetings above leave a backlog of commands, and these need an empty queue
+    wait_idle(20);
+    ready_mode = READY_RANDOM;
+    buffered_exact = 0;
+    for (int n = 0; n < 40; n++) begin
+      buffered_meeting(n % 2, placed);
+      if (placed)
+        buffered_exact++;
+      step(random_below(3));
+    end
+
     manual_idle();
     auto_drive = 1'b1;
     wait_idle();
     note($sformatf("vertex and command meetings: %0d same cycle, %0d one cycle before, %0d one cycle after, %0d double",
                    same_exact, before_exact, after_exact, double_exact));
+    note($sformatf("%0d same-cycle meetings with the vertex read second from the write buffer", buffered_exact));
+    if (buffered_exact < 20)
+      fail("too few same-cycle meetings behind a busy write buffer");
     if (same_exact < 50 || before_exact < 50 || after_exact < 50)
       fail("too few exact meetings of a vertex write and a command naming its slot");
     if (late_writes < after_exact)
       fail("bench: writes one cycle after a command were not all seen");
+
+    // triangle lists in one bank, whose reads find their vertices still in the write buffer
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int n = 0; n < 60; n++)
+        push_bank_triangle(bank);
+      wait_idle();
+    end
     check_counters("vertex and command meetings");
   endtask
 

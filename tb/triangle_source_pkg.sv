@@ -272,6 +272,10 @@ package triangle_source_pkg;
         // planes that underflow but leave the triangle sent
         31: vertices = {pack_vertex(32'd0, 32'h6000_0000, half, one), pack_vertex(32'h6000_0000, 32'd0, half, one),
                         pack_vertex(32'd0, 32'd0, half, 32'h0080_0000)};
+        // pa_0 + pa_1 overflows, so only the 1/w plane's wa is infinite and the triangle is culled
+        32: vertices = {pack_vertex(32'd0, 32'h4480_0000, 32'd0, one),
+                        pack_vertex(32'h8AC0_0000, 32'd0, 32'd0, 32'hBF80_0000),
+                        pack_vertex(32'h0AC0_0003, 32'd0, 32'd0, one)};
         default: ;
       endcase
       return vertices;
