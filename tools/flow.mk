@@ -7,14 +7,14 @@ FLOW_RESULTS = $(abspath $(FLOW_WORK))/results/asap7/triangle_setup/base
 FLOW_REPORTS = $(abspath $(FLOW_WORK))/reports/asap7/triangle_setup/base
 FLOW_LOGS = $(abspath $(FLOW_WORK))/logs/asap7/triangle_setup/base
 
-# The netlist and constraints come from synthesis, so the stock flow is told
-# (-o) that its own synthesis results are current, or it would synthesize
-# again. It then ignores their changes as well, so the copy below drops the
-# database that was read from the old netlist.
 # The router's tree builder spends skew on timing unless a limit bounds it.
 # 30 ps keeps the port registers within the sign-off window around the mean.
 CTS_MAX_SKEW ?= 30
 
+# The netlist and constraints come from synthesis, so the stock flow is told
+# (-o) that its own synthesis results are current, or it would synthesize
+# again. It then ignores their changes as well, so the copy below drops the
+# database that was read from the old netlist.
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_WORK)) \
     OPENROAD_EXE=$(shell command -v $(LAYPNR)) NUM_CORES=$(FLOW_CORES) \
@@ -52,3 +52,34 @@ $(FLOW_RESULTS)/%.v: $(FLOW_RESULTS)/%.odb flow/write_netlist.tcl
 # equivalence of the placed netlist (scan stitched, registers cloned) with the RTL
 equivalence-place: $(FLOW_RESULTS)/3_place.v
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$< EQUIVALENCE_HOME=$(FLOW_WORK)/place-equivalence
+
+# Hand-off views, one corner a session. The timing models are written from
+# the constraints without set_driving_cell, which the model would otherwise
+# count into every arc of the clock port.
+VIEWS_DIR ?= build/views
+VIEW_WORK = $(FLOW_WORK)/views
+VIEW_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef flow/write_views.tcl
+VIEW_SESSION = VIEW_DATABASE=$(FLOW_RESULTS)/6_final.odb VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef $(LAYPNR) -exit -no_init flow/write_views.tcl
+
+$(VIEW_WORK)/undriven.sdc: $(FLOW_SDC)
+	mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/triangle_setup_ss.lib $(VIEWS_DIR)/triangle_setup.lef &: $(VIEW_INPUTS) $(VIEW_WORK)/undriven.sdc
+	mkdir -p $(VIEWS_DIR) $(VIEW_WORK)
+	VIEW_LIBS="$(CORNER_LIBS_slow)" VIEW_SDC=$(VIEW_WORK)/undriven.sdc VIEW_LIBRARY=triangle_setup_ss \
+	VIEW_LIBERTY=$(VIEWS_DIR)/triangle_setup_ss.lib VIEW_LEF=$(VIEWS_DIR)/triangle_setup.lef \
+	$(VIEW_SESSION) > $(VIEW_WORK)/slow.log 2>&1 || { tail $(VIEW_WORK)/slow.log; exit 1; }
+	grep -q '^views: done' $(VIEW_WORK)/slow.log
+
+$(VIEWS_DIR)/triangle_setup_ff.lib: $(VIEW_INPUTS) $(VIEW_WORK)/undriven.sdc
+	mkdir -p $(VIEWS_DIR) $(VIEW_WORK)
+	VIEW_LIBS="$(CORNER_LIBS_fast)" VIEW_SDC=$(VIEW_WORK)/undriven.sdc VIEW_LIBRARY=triangle_setup_ff \
+	VIEW_LIBERTY=$@ $(VIEW_SESSION) > $(VIEW_WORK)/fast.log 2>&1 || { tail $(VIEW_WORK)/fast.log; exit 1; }
+	grep -q '^views: done' $(VIEW_WORK)/fast.log
+
+$(VIEWS_DIR)/triangle_setup.sdc: $(VIEW_INPUTS) $(FLOW_SDC)
+	mkdir -p $(VIEWS_DIR) $(VIEW_WORK)
+	VIEW_LIBS="$(CORNER_LIBS_slow)" VIEW_SDC=$(FLOW_SDC) VIEW_HANDOFF_SDC=$@ \
+	$(VIEW_SESSION) > $(VIEW_WORK)/sdc.log 2>&1 || { tail $(VIEW_WORK)/sdc.log; exit 1; }
+	grep -q '^views: done' $(VIEW_WORK)/sdc.log
