@@ -4,7 +4,7 @@ include tools/flow.mk
 OPENROAD ?= openroad
 FLOW_RECORDS ?= runs
 
-.PHONY: floorplan place cts grt route final views signoff check-floorplan clock-report picture clean
+.PHONY: floorplan place cts grt route final views signoff check-floorplan clock-report bump-sites picture clean
 
 floorplan: $(FLOW_INPUTS)
 	$(FLOW_MAKE) floorplan
@@ -60,7 +60,7 @@ SIGNOFF_CORES ?= 8
 
 signoff: views
 	status=0; \
-	signoff run signoff/triangle_setup.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/triangle_setup.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory -k check-floorplan clock-report scan-shift reset-xcheck || status=1; \
 	exit $$status
 
@@ -85,6 +85,12 @@ $(FLOW_REPORTS)/clock_%.txt: $(FLOW_RESULTS)/4_cts.def scripts/clock_report.tcl
 	CLOCK_PARASITICS=flow/parasitics.tcl PLATFORM_DIR=$(ASAP7_DIR) CLOCK_CORNER=$* CLOCK_REPORT=$@ \
 	$(OPENROAD) -exit -no_init scripts/clock_report.tcl > $@.log 2>&1 || { tail -5 $@.log; rm -f $@; exit 1; }
 	@grep "^$*" $@.log
+
+# bump sites of the IR analysis on the M9 straps, for signoff/triangle_setup.toml
+bump-sites: $(FLOW_RESULTS)/4_cts.def scripts/bump_sites.tcl
+	@BUMP_DEF=$< BUMP_LEFS="$(LAYOUT_LEFS)" $(OPENROAD) -exit -no_init scripts/bump_sites.tcl > $(FLOW_WORK)/bump_sites.log 2>&1 \
+	    || { tail -3 $(FLOW_WORK)/bump_sites.log; exit 1; }
+	@grep "^#\|^sources" $(FLOW_WORK)/bump_sites.log
 
 picture: $(FLOW_WORK)/layout.png
 

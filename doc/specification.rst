@@ -592,10 +592,12 @@ The block is a rectangle with the long side east to west. Data enter on
 the west edge, pass through the vertex and command memories to the array in
 the middle and leave through the plane buffer on the east edge. The ring,
 scan, clock and reset pins are on the south edge. The scripts that build it
-are ``flow/outline.tcl``, ``flow/floorplan.tcl`` and ``flow/pdn.tcl``, and
+are ``flow/outline.tcl``, ``flow/floorplan.tcl``, ``flow/pdn.tcl`` and the
+clock tree hooks ``flow/cts_prepare.tcl`` and ``flow/cts_repair.tcl``.
 ``scripts/check_floorplan.tcl`` holds every placed layout to the rules of
-this section (``make check-floorplan``). Figures below are those of run
-place-2 (``runs/place-1.rst``).
+this section (``make check-floorplan``) and ``scripts/clock_report.tcl``
+reports the tree (``make clock-report``). Figures below are those of run
+route-3 at eight multipliers (``runs/route-1.rst``).
 
 Outline
 ~~~~~~~
@@ -612,15 +614,15 @@ height is a whole number of 0.27 um rows, and the die adds a margin of
    * - Quantity
      - Value
    * - Standard cells with scan, from synthesis
-     - 6,032 um2
+     - 7,345 um2
    * - Memories (2 x 16.72 x 84.0, 8.36 x 42.0, 3 x 33.25 x 46.8)
      - 7,828 um2
-   * - Core area, (6,032 + 7,828) / 0.52
-     - 26,650 um2
-   * - Core, width x height (478 rows)
-     - 206.50 x 129.06 um
+   * - Core area, (7,345 + 7,828) / 0.52
+     - 29,179 um2
+   * - Core, width x height (500 rows)
+     - 216.05 x 135.00 um
    * - Die
-     - 208.66 x 131.22 um
+     - 218.21 x 137.16 um
 
 Memories
 ~~~~~~~~
@@ -648,28 +650,28 @@ macro.
    * - vertex bank 0
      - R0
      - west
-     - 29.44, 46.13
+     - 29.44, 52.08
      - 28.36 um to the west edge
    * - vertex bank 1
      - MY
      - east
-     - 46.16, 46.13
-     - 58.20 um to plane buffer bank 2
+     - 46.16, 52.08
+     - 67.75 um to plane buffer bank 2
    * - plane buffer bank 0
      - R0
      - west
-     - 174.33, 83.33
+     - 183.88, 89.28
      - 20.00 um to plane buffer bank 2
    * - plane buffer bank 1
      - R0
      - west
-     - 174.33, 1.10
+     - 183.88, 1.10
      - 20.00 um to plane buffer bank 2
    * - plane buffer bank 2
      - R0
      - west
-     - 121.08, 42.19
-     - 58.20 um to vertex bank 1
+     - 130.63, 45.17
+     - 67.75 um to vertex bank 1
 
 Every pin face has a channel of at least 10 um for access and hold
 buffers, and at least 20 um where it looks at another macro. The command
@@ -680,16 +682,17 @@ shared with the command queue's pins, so it is counted from the queue,
 8.36 + 20 = 28.36 um from the west edge. Plane buffer banks 0 and 1 fill
 the north-east and south-east corners. Bank 2 is centred between them in
 height, one bank width and a 20 um channel west of their pin faces, at
-207.58 - 33.25 - 20 - 33.25 = 121.08 um.
+217.13 - 33.25 - 20 - 33.25 = 130.63 um.
 
 The port register that drives the ``pln_`` outputs, its clock gate and the
 output FIFO are held in a region at the east edge between plane buffer
-banks 0 and 1, 43.2 x 31.4 um (x from 164.33 um, 10 um east of bank 2, to
+banks 0 and 1, 43.2 x 37.4 um (x from 173.88 um, 10 um east of bank 2, to
 the core edge; y from 2 um above bank 1 to 2 um below bank 0). The region
 holds 258 port registers, the port clock gate and 780 FIFO registers, and
 other cells may share it. The region keeps the path from ``pln_ready`` to
 the port clock gate short, since the port budget leaves about 300 ps inside
-the block.
+the block. The input buffer of ``pln_ready`` is placed at the pin and
+locked there once the clock tree is built (see Clocks).
 
 Pins
 ~~~~
@@ -703,27 +706,26 @@ Pins
      - Layers
    * - ``cmd_``
      - west
-     - 53.08 to 67.83
+     - 53.10 to 68.94
      - M4, M6
    * - ``vtx_``
      - west
-     - 67.83 to 128.14
+     - 69.01 to 134.03
      - M4, M6
    * - ``pln_``
      - east
-     - 49.88 to 81.34
+     - 49.93 to 87.28
      - M4, M6
    * - ``ring_``, ``scan_``, ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``
      - south
-     - 19.44 to 164.33
+     - 19.44 to 173.88
      - M5
 
 The west pins start 10 um above the command queue, and the commands take the
 lower share of that stretch in proportion to their count. The 259 ``pln_``
-pins share the 31.5 um between plane buffer banks 0 and 1, where M4 offers
-327 places at every second track and M6 another 245. The south pins keep
-10 um clear of the corner memories. ``clk`` is fixed at the middle of the
-south edge (x = 104.33 um).
+pins share the 37.4 um between plane buffer banks 0 and 1 on M4 and M6. The
+south pins keep 10 um clear of the corner memories. ``clk`` is fixed at the
+middle of the south edge (x = 109.12 um).
 
 Power grid
 ~~~~~~~~~~
@@ -757,27 +759,120 @@ Power grid
      - 10.8
    * - M8, M9
      - mesh; the M9 straps are the block's supply pins
-     - 1.6
-     - 21.6
+     - 2.0
+     - 7.2
 
 The straps take 4.4% of M5, 10.7% of M6 and 10.1% of M7, which carry
 signals too. Vias from M6 to M7 are spread to a cut pitch of 0.34 by
 0.078 um and from M8 to M9 to 0.114 um, because the kit's default arrays
 break its cut spacing rules. The memory straps join the memories' M4 pins
-to the core grid's M6. Signals use M2 to M7 only. The static drop against
-the limit of 3% per rail has not been analysed yet.
+to the core grid's M6. The M9 straps run north to south, VSS at
+x = 3.08 + 7.2 k um and VDD at x = 6.68 + 7.2 k um, and the M8 straps east
+to west at the same y positions. The mesh takes the kit's widest M8 and M9
+wire, because the bumps feed it at points 50 um apart: with straps of
+1.6 um every 21.6 um, even the cells beside a bump saw 26 mV of drop (run
+signoff-1), against the 21 mV that the limit allows.
+
+The static drop is analysed by the sign-off with each memory drawing 3 mW,
+against the limit of 3% per rail. Each rail is fed at bump sites 50 um
+apart on its M9 straps: the VDD sites on a square grid of 50 um centred on
+the die, and the VSS sites on the same grid shifted by 25 um in both
+directions, each on the nearest crossing of its rail's M9 and M8 straps
+(``make bump-sites``).
+This is an assumption about the raster engine's bumps, stated in the
+integration notes (doc/integration.rst).
+
+Signals are routed on M2 to M7, clock nets on M4 to M7, and M8 and M9 carry
+the supply alone. Global routing of route-3 found free tracks on every
+gcell edge (432 edges used part of the quarter of each layer that it keeps
+in reserve, most of them in the channel in front of plane buffer banks 0
+and 1), and detailed routing ended with no violation and 421 mm of wire.
 
 Clocks
 ~~~~~~
 
-``clk`` enters at the middle of the south edge and clocks 8,319 flip-flops,
-8 clock gates and the six memories. ``ring_clk`` enters on the south edge as
-well and clocks the 170 flip-flops of the ring node and the ring reset
-synchronizer. Clock wires are estimated at the resistance of M5
-(``flow/parasitics.tcl``) rather than at the platform's average wire. The
-clock tree has not been built yet. It is to take the memories' clock pins
-on the register tree, not on a separate macro tree, so that the memories
-are clocked with the flip-flops around them.
+``clk`` enters at the middle of the south edge and clocks 10,220
+flip-flops, 6 clock gates and the six memories. ``ring_clk`` enters on the
+south edge as well and clocks the 170 flip-flops of the ring node and the
+ring reset synchronizer. Clock wires are estimated at the resistance of M5
+(``flow/parasitics.tcl``) rather than at the platform's average wire.
+
+Before the tree is built (``flow/cts_prepare.tcl``), the memories' clock
+pins are taken off ``clk``, because the tree builder would otherwise put
+them on a macro tree of their own, clocked well before the flip-flops
+around them. The clock gates are taken from the ICGx1 of synthesis to the
+ICGx4 LVT size, whose sharper edge let the gated branches be balanced with
+the free ones: with ICGx1 the port registers behind the output clock gate
+were clocked 77 ps after the mean (run cts-1). The tree builder's skew is
+bounded at 30 ps, so that it spends no skew on timing, and it balances the
+gated branches with the free ones.
+
+After the tree (``flow/cts_repair.tcl``), each memory gets a clock driver
+of its own, of the same cell as the nearest leaf driver and on that
+driver's input net, placed in the channel in front of the memory's pins. A
+memory clock pin loads as much as fifty flip-flops, and hung straight on a
+leaf 49 um away it slowed that leaf's edge to 74.6 ps at TT, past the limit
+of 60 ps (run signoff-1). The constraints are then read again with
+propagated clocks, so that the port budgets count from the mean clock
+arrival of the built tree, and setup and hold are repaired at both corners
+with 5 ps of hold margin.
+
+.. list-table:: Clock tree of route-3, from the clock report on the tree's placement
+   :header-rows: 1
+
+   * - Quantity
+     - SS
+     - FF
+   * - ``clk``: buffers (with the memory drivers), levels
+     - 651, 9
+     -
+   * - ``clk``: insertion delay at the flip-flops, mean (ps)
+     - 377.7
+     - 209.4
+   * - ``clk``: earliest to latest flip-flop (ps)
+     - 365.1 to 405.2
+     - 196.5 to 219.8
+   * - ``clk``: port registers against the mean (ps)
+     - -3.8 to +10.8
+     - -8.5 to +10.4
+   * - ``clk``: memories against the mean (ps)
+     - +6.4 to +39.0
+     - +0.2 to +17.8
+   * - ``ring_clk``: buffers, levels
+     - 9, 2
+     -
+   * - ``ring_clk``: insertion delay, mean (ps)
+     - 120.3
+     - 60.9
+   * - ``ring_clk``: skew (ps)
+     - 1.2
+     - 1.4
+
+The output clock gate is clocked 145 ps (SS) before the mean, so that the
+port register behind it is clocked at the mean. Its enable therefore has
+less than the 302 ps that the ``pln_`` budget leaves, and placement had put
+the input buffer of ``pln_ready`` 37 um inside the block, where the port's
+own driver took the wire. The hook puts that buffer at the pin and locks
+it, which took the worst slack after the tree from -13.8 ps (run route-1)
+to +0.7 ps (run route-2).
+
+In the ``shift`` mode both clocks come in phase from the tester, and the
+ring node's flip-flops take data from core flip-flops through the lockup
+latch and the synchronizers. The ring tree is a tenth the size of the core
+tree and was 258 ps shorter at SS, which broke hold on those paths and at
+``scan_out[15]`` in the shift mode (run signoff-2). The hook therefore
+delays the ring tree at its root by a chain of BUFx4 cells until its mean
+latency is within 10 ps of the core tree's (ten cells in route-4). In the
+``func`` mode the two clocks are asynchronous and the chain costs nothing
+but the ring ports' reference, which follows it.
+
+The case analysis on ``scan_en`` is lifted for the repairs after the tree,
+so that hold is also repaired on the scan paths, which the ``shift`` mode
+times at both corners. Its setup to the ring node's flip-flops is left out
+of these repairs, because the ``func`` bound on crossings would take it as
+a crossing from ``clk`` that exists in no mode. The repairs added 4,259
+hold buffers after the tree and 1,068 after global routing, most of them
+on scan inputs.
 
 Scan
 ~~~~
@@ -788,11 +883,12 @@ the same drive (``flow/scan_replace.tcl``), with its scan enable on
 flip-flops that it replaces, so stored values keep their polarity and the
 chains invert from stage to stage. After global placement
 (``flow/scan_stitch.tcl``) the flip-flops are ordered along a Hilbert curve
-over the die and cut into 16 chains of 530 or 531. Chain 15 ends with the
+over the die and cut into 16 chains of 649 or 650. Chain 15 ends with the
 170 flip-flops of the ``ring_clk`` domain behind a lockup latch that is
 open while ``clk`` is low. No chain ends on the first stage of a
-synchronizer. ``scan_en`` reaches the 8,497 scan enable pins of the
-flip-flops and clock gates through a buffer tree of 9 levels with at most
+synchronizer, and every ``scan_out`` port is driven by a buffer of its own,
+since the last flip-flop of a chain may also drive logic. ``scan_en`` reaches the 10,396 scan enable pins of the
+flip-flops and clock gates through a buffer tree of 11 levels with at most
 44 loads a net, built during global placement. Register clones made after
 placement copy their register's data, clock, scan input and scan enable,
 so they hold the same value in every mode and are not counted in the

@@ -53,6 +53,9 @@ export HOLD_SLACK_MARGIN = 5
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# final report: timing of each corner with its own reading of the parasitics
+export POST_FINAL_REPORT_TCL = $(flow_dir)/final_timing.tcl
+
 # The stock flow tracks only some hooks: a change to the others reruns the
 # stage that sources them.
 hook_results = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
@@ -60,3 +63,4 @@ $(hook_results)/2_1_floorplan.odb: $(flow_dir)/outline.tcl $(flow_dir)/scan_repl
 $(hook_results)/3_3_place_gp.odb: $(flow_dir)/scan_stitch.tcl
 $(hook_results)/3_6_place_repair_timing.odb: $(flow_dir)/clone_registers.tcl
 $(hook_results)/4_1_cts.odb: $(flow_dir)/cts_prepare.tcl $(flow_dir)/cts_repair.tcl
+$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/base/6_report.log: $(flow_dir)/final_timing.tcl

@@ -23,7 +23,7 @@ if {[llength $::detached_memory_clocks] != 6} {
 puts "clock tree: [llength $::detached_memory_clocks] memory clock pins detached"
 
 # The clock gates come from synthesis at the smallest size, whose slow edge
-# on a gated branch put the pln_ port registers 60 ps behind the rest of the
+# on a gated branch put the pln_ port registers 77 ps behind the rest of the
 # tree. They are taken to the x4 size, LVT as the other clock cells.
 set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
 foreach inst [$block getInsts] {

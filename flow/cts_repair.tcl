@@ -65,27 +65,165 @@ proc nearest_pin {net x y} {
   return $best
 }
 
-# each memory clock pin goes to the nearest leaf net
+# A memory clock pin weighs as much as fifty flops, and one hung straight
+# on a leaf 49 um away slowed that leaf's edge past the clock slew limit.
+# Each memory therefore gets a driver of its own, of the same cell as a
+# leaf driver and on that driver's input net, next to its clock pin, so it
+# is clocked with the leaf's registers.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
 set units [expr {double([$block getDbUnitsPerMicron])}]
+set count 0
 foreach entry $::detached_memory_clocks {
   lassign $entry inst_name root_name
-  set iterm [[$block findInst $inst_name] findITerm clk]
+  set memory [$block findInst $inst_name]
+  set iterm [$memory findITerm clk]
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 1e30
   foreach net [register_leaves [$block findNet $root_name]] {
-    set distance [nearest_pin $net $pin_x $pin_y]
+    set leaf_driver [driver_of $net]
+    if {$leaf_driver eq "" || [input_net $leaf_driver] eq "NULL"} {
+      continue
+    }
+    set distance [nearest_pin [input_net $leaf_driver] $pin_x $pin_y]
     if {$distance < $best_distance} {
-      set best $net
+      set best $leaf_driver
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    error "clock tree: no leaf net of $root_name for $inst_name"
+    error "clock tree: no leaf of $root_name for $inst_name"
   }
-  $iterm connect $best
-  puts [format "clock tree: %s clk on %s, %.1f um from its nearest pin" $inst_name [$best getName] [expr {$best_distance / $units}]]
+  set driver [odb::dbInst_create $block [$best getMaster] "clkbuf_memory_$count"]
+  set net [odb::dbNet_create $block "clknet_memory_$count"]
+  $net setSigType CLOCK
+  foreach driver_iterm [$driver getITerms] {
+    if {[$driver_iterm isInputSignal]} {
+      $driver_iterm connect [input_net $best]
+    } elseif {[$driver_iterm isOutputSignal]} {
+      $driver_iterm connect $net
+    }
+  }
+  $iterm connect $net
+
+  # in the channel in front of the pin face, legalized below
+  set box [$memory getBBox]
+  set gap [expr {round(3.0 * $units)}]
+  if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
+    set x [expr {[$box xMin] - $gap - [[$driver getMaster] getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $gap}]
+  }
+  $driver setLocation $x $pin_y
+  $driver setPlacementStatus PLACED
+  puts [format "clock tree: %s clk on %s (%s), %.1f um from the nearest pin of its input net" \
+    $inst_name [$driver getName] [[$best getMaster] getName] [expr {$best_distance / $units}]]
+  incr count
 }
+
+# The gated branch of the port clock gate puts the gate's clock about 150 ps
+# ahead of the registers, so pln_ready has little time to reach its enable.
+# Placement left the port's input buffer 37 um inside the block, where the
+# port's own driver took the wire. The buffer is put at the pin and locked,
+# because later legalizing would move it back.
+set ready_pin [$block findBTerm pln_ready]
+lassign [$ready_pin getFirstPinLocation] found pin_x pin_y
+proc port_sink {port} {
+  foreach iterm [[$port getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "clock tree: [$port getName] drives no cell"
+}
+set input_buffer [port_sink $ready_pin]
+set core [$block getCoreArea]
+set x [expr {[$core xMax] - round(2.0 * $units) - [[$input_buffer getMaster] getWidth]}]
+set locked ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {$pin_y >= [$box yMin] && $pin_y < [$box yMax] && $x >= [$box xMin] && $x < [$box xMax]} {
+    set site_width [[$row getSite] getWidth]
+    set locked [list [expr {[$box xMin] + ($x - [$box xMin]) / $site_width * $site_width}] [$box yMin] [$row getOrient]]
+  }
+}
+if {$locked eq ""} {
+  error "clock tree: no row beside pln_ready"
+}
+proc lock_at {inst location} {
+  $inst setPlacementStatus PLACED
+  $inst setLocation {*}[lrange $location 0 1]
+  $inst setOrient [lindex $location 2]
+  $inst setPlacementStatus LOCKED
+}
+lock_at $input_buffer $locked
+puts "clock tree: [$input_buffer getName] locked at pln_ready"
+
+# In the shift mode both clocks come in phase from the tester, and the ring
+# node's flops then take data from core flops through the lockup latch and
+# the synchronizers. The ring tree, a tenth of the size, was 258 ps shorter
+# at SS and broke hold on those paths (run signoff-2), so a chain of
+# buffers at its root brings it to the core tree's mean latency.
+proc mean_latency {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "clock tree: no clock arrival at the registers of $clock"
+  }
+  return [expr {$total / $count}]
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set core_latency [mean_latency clk]
+set ring_port [$block findBTerm ring_clk]
+set ring_net [$ring_port getNet]
+lassign [$ring_port getFirstPinLocation] found ring_x ring_y
+set ring_x [expr {min(max($ring_x, [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax])}]
+set ring_y [expr {min(max($ring_y, [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax])}]
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set stages 0
+while {[set ring_latency [mean_latency ring_clk]] < $core_latency - 10.0} {
+  if {$stages >= 24} {
+    error "clock tree: ring_clk still [expr {$core_latency - $ring_latency}] ps short after $stages buffers"
+  }
+  set stage [odb::dbInst_create $block $delay_master "clkbuf_ring_delay_$stages"]
+  set stage_net [odb::dbNet_create $block "clknet_ring_delay_$stages"]
+  $stage_net setSigType CLOCK
+  foreach iterm [$ring_net getITerms] {
+    $iterm disconnect
+    $iterm connect $stage_net
+  }
+  [$stage findITerm A] connect $ring_net
+  [$stage findITerm Y] connect $stage_net
+  $stage setLocation $ring_x [expr {$ring_y + $stages * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+  $stage setPlacementStatus PLACED
+  estimate_parasitics -placement
+  incr stages
+}
+puts [format "clock tree: ring_clk delayed by %d buffers, mean latency %.1f ps against %.1f ps of clk" \
+  $stages $ring_latency $core_latency]
 
 # Port budgets count from the mean clock arrival at the registers, which the
 # constraints can only find once the tree stands, so they are read again.
@@ -93,11 +231,17 @@ set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 
 # The case analysis on scan_en is lifted so that the flow also repairs hold
-# on the scan paths, which the shift mode times at every corner.
+# on the scan paths, which the shift mode times at every corner. The func
+# bound on crossings would then take scan_en to the ring flops as a crossing
+# from clk, which exists in no mode, so its setup is left to the shift mode.
 unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en] -to [get_clocks ring_clk]
 
 estimate_parasitics -placement
 repair_timing_helper
+
+# the repair moves cells off sagging rails, the locked buffer among them
+lock_at [port_sink $ready_pin] $locked
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

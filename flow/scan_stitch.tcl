@@ -230,10 +230,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set flops [concat $flops $ring_order]
   }
 
-  # scan_out was tied low until now: drop the tie logic behind it
+  # scan_out was tied low until now: drop the tie logic behind it. The last
+  # flop may also drive logic, so the port gets a buffer of its own.
   set old_net [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect [net_of [[lindex $flops end] findITerm QN]]
+  set out_buffer [odb::dbInst_create $block [$db findMaster BUFx2$suffix] "scan_out_buffer_$chain"]
+  [$out_buffer findITerm A] connect [net_of [[lindex $flops end] findITerm QN]]
+  set out_net [odb::dbNet_create $block "scan_out_$chain"]
+  [$out_buffer findITerm Y] connect $out_net
+  $scan_out connect $out_net
+  lassign [$scan_out getFirstPinLocation] found pin_x pin_y
+  set core [$block getCoreArea]
+  place_at $out_buffer [list [expr {min(max($pin_x, [$core xMin]), [$core xMax])}] \
+    [expr {min(max($pin_y, [$core yMin]), [$core yMax])}]]
   while {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
     set driver ""
     set sinks 0

@@ -5,3 +5,10 @@ place-2,2026-12-19,place,6,-19.8,-169.3,1.4,0,-,40786,6360,barred cells kept out
 synthesis_size,2026-12-19,synthesis,6,2,0,-,-,-,36724,5414,estimate of the layout (ideal clocks -80 ps before buffering); cell area without the macros; M = 4 to 8 in synthesis_size.rst
 place-m7,2026-12-19,place,7,-15.0,-108.2,4.1,0,-,44303,14947,trial of seven multipliers for the cell count; area with macros
 place-m8,2026-12-19,place,8,62.0,0.0,3.6,0,-,48107,15584,eight multipliers come nearest 50000 placed cells; area with macros
+cts-1,2026-12-19,cts,8,-49.3,-49.3,5.2,-,-,-,-,ICGx1 clock gates left the pln_ port registers 77 ps after the mean and the port gate enable 49 ps short; gates taken to ICGx4
+route-1,2026-12-20,final,8,-8.8,-8.8,5.5,0,0,55450,8361,GDS reached; one failing end from pln_ready to the port clock gate enable; cell area without macros
+route-2,2026-12-20,final,8,9.8,0.0,1.7,0,0,55880,8398,pln_ready input buffer locked at the pin; layout of signoff-1
+signoff-1,2026-12-20,signoff,8,12.1,0.0,1.8,0,0,55880,8398,SIGNOFF FAIL: IR drop 6.0% VDD 5.5% VSS; clock slew 74.6 ps at TT; scan_out without buffers; configuration entries missing
+route-3,2026-12-20,final,8,14.3,0.0,7.1,0,0,54310,8241,memory clock drivers; M8 and M9 mesh 2.0 um every 7.2 um; scan_out buffers; layout of signoff-2
+signoff-2,2026-12-20,signoff,8,20.7,0.0,-183.8,0,0,54310,8241,SIGNOFF FAIL: shift-mode hold from ring node flops to core synchronizers and scan_out[15] (ring tree 258 ps shorter); crossing entry; IR 1.62% VDD 1.63% VSS
+route-4,2026-12-20,final,8,19.8,0.0,7.2,0,0,54412,8257,ring tree delayed at its root by ten BUFx4 to the core tree's mean latency; layout of signoff-3

@@ -30,11 +30,12 @@ synth = "build/synth/triangle_setup.v"
 def = "build/flow/results/asap7/triangle_setup/base/6_final.def"
 gds = "build/flow/results/asap7/triangle_setup/base/6_final.gds"
 
-# Each rail is fed at bump sites 50 um apart, on the M9 straps that are the
-# block's supply pins (make bump-sites prints these from the layout).
+# Each rail is fed at bump sites 50 um apart, on the crossings of its M9
+# straps, which are the block's supply pins, with its M8 straps (make
+# bump-sites prints these from the layout).
 [power]
-sources.VDD = [["M9", 29.880, 18.580], ["M9", 29.880, 68.580], ["M9", 29.880, 118.580], ["M9", 94.680, 18.580], ["M9", 94.680, 68.580], ["M9", 94.680, 118.580], ["M9", 137.880, 18.580], ["M9", 137.880, 68.580], ["M9", 137.880, 118.580], ["M9", 181.080, 18.580], ["M9", 181.080, 68.580], ["M9", 181.080, 118.580]]
-sources.VSS = [["M9", 5.080, 43.580], ["M9", 5.080, 93.580], ["M9", 69.880, 43.580], ["M9", 69.880, 93.580], ["M9", 113.080, 43.580], ["M9", 113.080, 93.580], ["M9", 156.280, 43.580], ["M9", 156.280, 93.580], ["M9", 199.480, 43.580], ["M9", 199.480, 93.580]]
+sources.VDD = [["M9", 35.480, 21.080], ["M9", 35.480, 71.480], ["M9", 35.480, 121.880], ["M9", 85.880, 21.080], ["M9", 85.880, 71.480], ["M9", 85.880, 121.880], ["M9", 136.280, 21.080], ["M9", 136.280, 71.480], ["M9", 136.280, 121.880], ["M9", 186.680, 21.080], ["M9", 186.680, 71.480], ["M9", 186.680, 121.880]]
+sources.VSS = [["M9", 10.280, 46.280], ["M9", 10.280, 96.680], ["M9", 60.680, 46.280], ["M9", 60.680, 96.680], ["M9", 111.080, 46.280], ["M9", 111.080, 96.680], ["M9", 161.480, 46.280], ["M9", 161.480, 96.680], ["M9", 211.880, 46.280], ["M9", 211.880, 96.680]]
 
 # signals stay on M7 and below, M8 and M9 carry the supply alone
 [routing]
@@ -74,5 +75,4 @@ reason = "bits 31:27 of a command are ignored by the interface; the command hold
 scheme = "other"
 from = ["u_ring_node.ring_out*"]
 to = ["scan_out*"]
-modes = ["func"]
-reason = "a scan output is read only in the shift mode, where both clocks run in phase from the tester and are timed together"
+reason = "a scan output is read only in the shift mode, where both clocks run in phase from the tester and the path is timed from ring_clk to the port"
