@@ -112,3 +112,10 @@ scan-shift: $(SCAN_SHIFT_INPUTS)
 reset-xcheck: $(RESET_XCHECK_INPUTS)
 	$(RESET_XCHECK)
 include ci.mk
+
+# the README's picture, from the final layout
+.PHONY: doc-picture
+
+doc-picture: $(FLOW_RESULTS)/6_final.def scripts/layout_picture.tcl
+	PICTURE_DEF=$< PICTURE=$(FLOW_WORK)/final.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init scripts/layout_picture.tcl
+	convert $(FLOW_WORK)/final.png -resize 640x -colors 64 doc/layout.png

@@ -7,8 +7,8 @@ core clock, one ring clock and a scan interface, six SRAM macros inside,
 and its supply on the M9 straps. Port behaviour is given in the interface
 manual (doc/interface.rst) and the floorplan and clock tree in the
 specification (doc/specification.rst, section Floorplan and clocking).
-Figures below are those of run route-3 (``runs/route-1.rst``) unless
-another run is named.
+Figures below are those of run route-4 (``runs/route-1.rst``), which
+passed sign-off as run signoff-3 (``runs/signoff-1.rst``).
 
 Views
 -----
@@ -89,20 +89,23 @@ Clocks and port budgets
      - 943 ps
      - 10 ns
      - 378
-     - 209
+     - 210
    * - ``ring_clk``
      - 4 ns, asynchronous to ``clk``
      - 10 ns, in phase with ``clk``
-     - 120
-     - 61
+     - 366
+     - 206
 
 The insertion delays are those of the clock report (``make clock-report``)
-on the clock tree's placement, before routing. Every port budget counts
+on the clock tree's placement, before routing. The ring tree is delayed at
+its root to the core tree's latency, because both clocks shift in phase in
+the ``shift`` mode and the scan chains and synchronizers cross between
+them there. Every port budget counts
 from the mean clock arrival at the block's registers, not from the clock
 pin, so the integrator's timing of a port is the budget below plus that
 mean. The registers behind the ports lie within 11 ps of the mean at SS
 and at FF. The exception is the clock gate behind ``pln_ready``, which is
-clocked 145 ps (SS) and 81 ps (FF) before the mean, so that the port
+clocked 146 ps (SS) and 81 ps (FF) before the mean, so that the port
 register behind it is clocked at the mean.
 
 .. list-table::
@@ -171,8 +174,25 @@ low, so that the core copies no configuration before the ring node has
 been reset. The cycle-level behaviour of each reset alone is in the
 interface manual (section Clocks and resets).
 
-What is not signed off
-----------------------
+Sign-off status
+---------------
 
-The block is not signed off. The last sign-off run and every open item are
-in ``runs/signoff-1.rst`` and ``signoff/pending``.
+Run signoff-3 (``make signoff`` from a clean build) gave SIGNOFF PASS, and
+the project's own checks passed with it: the floorplan check, the clock
+report, the scan shift through all 16 chains of the final netlist and the
+four-state reset check. Its worst setup slack was +23.9 ps (``func``, SS,
+from ``pln_ready`` to the output clock gate), its worst hold slack +4.6 ps
+(``shift``, FF), and the IR drop 1.64%.
+
+The following rest on estimates or were not checked:
+
+* The memories have a typical timing view only, derated by 10%, and draw
+  the 3 mW of the limits, so timing on memory paths, power and IR drop are
+  estimates.
+* The IR drop holds only for the bump assumption above.
+* ASAP7 has no antenna rules, and no LVS deck that extracts devices: the
+  GDS's metal and vias were traced to the cells' pins.
+* The DRC deck ran on 62 of the die's 308 windows, and 56,696 markers fell
+  in the 14 rules that stock blocks also break, which are not judged.
+* The timing models leave out the path exceptions that have ``-through``
+  or ``-to``, so they may be tighter than the block.

@@ -597,7 +597,8 @@ clock tree hooks ``flow/cts_prepare.tcl`` and ``flow/cts_repair.tcl``.
 ``scripts/check_floorplan.tcl`` holds every placed layout to the rules of
 this section (``make check-floorplan``) and ``scripts/clock_report.tcl``
 reports the tree (``make clock-report``). Figures below are those of run
-route-3 at eight multipliers (``runs/route-1.rst``).
+route-4 at eight multipliers (``runs/route-1.rst``), which passed sign-off
+as run signoff-3 (``runs/signoff-1.rst``).
 
 Outline
 ~~~~~~~
@@ -780,13 +781,14 @@ the die, and the VSS sites on the same grid shifted by 25 um in both
 directions, each on the nearest crossing of its rail's M9 and M8 straps
 (``make bump-sites``).
 This is an assumption about the raster engine's bumps, stated in the
-integration notes (doc/integration.rst).
+integration notes (doc/integration.rst). With it the drop of route-4 is
+1.62% on VDD and 1.64% on VSS, worst at the command queue (run signoff-3).
 
 Signals are routed on M2 to M7, clock nets on M4 to M7, and M8 and M9 carry
-the supply alone. Global routing of route-3 found free tracks on every
-gcell edge (432 edges used part of the quarter of each layer that it keeps
+the supply alone. Global routing of route-4 found free tracks on every
+gcell edge (399 edges used part of the quarter of each layer that it keeps
 in reserve, most of them in the channel in front of plane buffer banks 0
-and 1), and detailed routing ended with no violation and 421 mm of wire.
+and 1), and detailed routing ended with no violation and 425 mm of wire.
 
 Clocks
 ~~~~~~
@@ -817,7 +819,7 @@ propagated clocks, so that the port budgets count from the mean clock
 arrival of the built tree, and setup and hold are repaired at both corners
 with 5 ps of hold margin.
 
-.. list-table:: Clock tree of route-3, from the clock report on the tree's placement
+.. list-table:: Clock tree of route-4, from the clock report on the tree's placement
    :header-rows: 1
 
    * - Quantity
@@ -827,28 +829,28 @@ with 5 ps of hold margin.
      - 651, 9
      -
    * - ``clk``: insertion delay at the flip-flops, mean (ps)
-     - 377.7
-     - 209.4
+     - 378.0
+     - 209.6
    * - ``clk``: earliest to latest flip-flop (ps)
-     - 365.1 to 405.2
-     - 196.5 to 219.8
+     - 367.4 to 406.1
+     - 196.5 to 219.9
    * - ``clk``: port registers against the mean (ps)
-     - -3.8 to +10.8
-     - -8.5 to +10.4
+     - -3.8 to +11.3
+     - -8.5 to +10.2
    * - ``clk``: memories against the mean (ps)
-     - +6.4 to +39.0
-     - +0.2 to +17.8
-   * - ``ring_clk``: buffers, levels
-     - 9, 2
+     - +6.1 to +38.7
+     - +0.1 to +17.6
+   * - ``ring_clk``: buffers with the delay chain, levels
+     - 19, 12
      -
    * - ``ring_clk``: insertion delay, mean (ps)
-     - 120.3
-     - 60.9
+     - 365.9
+     - 206.4
    * - ``ring_clk``: skew (ps)
      - 1.2
-     - 1.4
+     - 1.7
 
-The output clock gate is clocked 145 ps (SS) before the mean, so that the
+The output clock gate is clocked 146 ps (SS) before the mean, so that the
 port register behind it is clocked at the mean. Its enable therefore has
 less than the 302 ps that the ``pln_`` budget leaves, and placement had put
 the input buffer of ``pln_ready`` 37 um inside the block, where the port's
@@ -870,8 +872,8 @@ The case analysis on ``scan_en`` is lifted for the repairs after the tree,
 so that hold is also repaired on the scan paths, which the ``shift`` mode
 times at both corners. Its setup to the ring node's flip-flops is left out
 of these repairs, because the ``func`` bound on crossings would take it as
-a crossing from ``clk`` that exists in no mode. The repairs added 4,259
-hold buffers after the tree and 1,068 after global routing, most of them
+a crossing from ``clk`` that exists in no mode. The repairs added 4,297
+hold buffers after the tree and 1,041 after global routing, most of them
 on scan inputs.
 
 Scan

@@ -1,5 +1,5 @@
 Runs cts-1 and route-1 to route-4: clock tree, routing and GDS at eight multipliers
-==================================================================================
+===================================================================================
 
 These runs took the eight-multiplier netlist from placement through the
 clock tree, global and detailed routing, fill, the final report and the GDS
@@ -32,9 +32,10 @@ before the tree is built. The tree's skew then fell to 10.6 ps (route-1 and
 route-2) and the port registers came within 5 ps of the mean at SS.
 
 The same run joined plane buffer bank 0 to a leaf whose driver was nearest,
-49.6 um away. The choice now goes by the nearest pin of each leaf net. Bank
-0 still has no flip-flop near its clock pin and is clocked 63 ps after the
-mean at SS, which its read paths absorb.
+49.6 um away. Route-1 and route-2 chose by the nearest pin of each leaf
+net, but bank 0 has no flip-flop near its clock pin and was still clocked
+63 ps after the mean at SS. Route-3 gives each memory a driver of its own
+(below).
 
 Port clock gate
 ---------------

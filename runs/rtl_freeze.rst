@@ -1,0 +1,43 @@
+RTL freeze
+==========
+
+The RTL is frozen at the state of ``rtl/`` in commit d9c1dda, the last
+commit that changed it. From here on an RTL change needs a reason from a
+report, a review or a failing test, and it is made as an ECO: the frozen
+RTL and scripts stay as they are, and the change is a patch under ``eco/``
+that the build applies to a copy.
+
+The freeze rests on these results for that RTL at eight multipliers:
+
+* the testbench's ten runs pass, with 100% of lines and branches covered
+  and 28 of 30 mutants caught over all modules and 20 of 20 in control
+  logic (run function-1, ``runs/function-1.rst``);
+* the synthesized and placed netlists are proved equal to the RTL (``make
+  equivalence`` and ``make equivalence-place``, exit 0);
+* the routed layout passes sign-off's setup, hold, crossing, structure and
+  RTL checks in both modes (runs signoff-2 and signoff-3,
+  ``runs/signoff-1.rst``).
+
+The outline that the 52% starting utilization gives, as measured by the
+sign-off placement check of run signoff-3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Die
+     - 218.21
+     - 137.16
+     - 29,930
+   * - Core
+     - 216.05
+     - 135.00
+     - 29,167
+
+The RTL changes that the runs called for before the freeze were the
+defined value of the plane buffer's unused index (for equivalence without
+allowances), the reset of ``pln_external`` (from the four-state reset
+check) and the default of eight multipliers (from the cell count).
