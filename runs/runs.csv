@@ -13,3 +13,5 @@ route-3,2026-12-20,final,8,14.3,0.0,7.1,0,0,54310,8241,memory clock drivers; M8 
 signoff-2,2026-12-20,signoff,8,20.7,0.0,-183.8,0,0,54310,8241,SIGNOFF FAIL: shift-mode hold from ring node flops to core synchronizers and scan_out[15] (ring tree 258 ps shorter); crossing entry; IR 1.62% VDD 1.63% VSS
 route-4,2026-12-20,final,8,19.8,0.0,7.2,0,0,54412,8257,ring tree delayed at its root by ten BUFx4 to the core tree's mean latency; layout of signoff-3
 signoff-3,2026-12-20,signoff,8,23.9,0.0,4.6,0,0,54412,8257,SIGNOFF PASS from a clean build; own checks pass; IR 1.62% VDD 1.64% VSS; hold is that of the shift mode at FF
+place-3,2026-12-20,place,8,-9.2,-19.7,3.0,0,-,48008,15614,the CI flow at the RTL of d9c1dda; equivalence of the placed netlist exit 0; early sign-off passes; area with macros
+function-1,2026-12-20,function,8,-,-,-,-,-,-,-,bench 14 of 14; coverage 100% lines and branches; mutants 28 of 30 and 20 of 20 in control logic

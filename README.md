@@ -40,8 +40,8 @@ route-4), drawn by `make doc-picture` from the final DEF.
 
 ## Status
 
-Run signoff-3 (`make signoff` after `make clean`, on the commit that
-added it and the RTL of commit d9c1dda) ended in **SIGNOFF PASS**: 28
+Run signoff-3 (`make signoff` after `make clean`, on the sources of commit
+0f889e4, whose RTL is that of commit d9c1dda) ended in **SIGNOFF PASS**: 28
 checks passed, and frozen, antenna (ASAP7 has no antenna rules), rebuilt,
 levels, faults and record had nothing to judge. The project's own checks in
 the same run passed too: the floorplan check, the clock report (sign-off's figures:
