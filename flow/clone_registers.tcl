@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] scan_chain.tcl]
+
 # this stage of the stock flow leaves the barred cells free for its repair
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -40,6 +42,13 @@ set min_spread 20.0
 set share_span 20.0
 set max_copies 3
 
+# a trial run raises the slack below which a register counts as missing
+# timing, to exercise cloning and restitching on a design that meets it
+set slack_margin 0.0
+if {[info exists ::env(CLONE_SLACK_MARGIN)]} {
+  set slack_margin $::env(CLONE_SLACK_MARGIN)
+}
+
 set candidates {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]] || [[$inst findITerm QN] getNet] eq "NULL"} {
@@ -64,7 +73,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set slack [output_slack $inst]
-  if {$slack >= 0} {
+  if {$slack >= $slack_margin} {
     continue
   }
 
@@ -126,7 +135,8 @@ foreach candidate [lsort -integer -index 0 [lsort -real -index 1 $candidates]] {
     }
     incr copy
     set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_clone$copy"]
-    foreach pin {D CLK SE SI} {
+    # the scan input is left to the restitch below
+    foreach pin {D CLK SE} {
       set net [[$inst findITerm $pin] getNet]
       if {$net ne "NULL"} {
         [$clone findITerm $pin] connect $net
@@ -146,6 +156,167 @@ foreach candidate [lsort -integer -index 0 [lsort -real -index 1 $candidates]] {
     lappend clones $clone
   }
   lappend record [list $inst $fanout $copies $slack $clones]
+}
+
+# Restitch: every clone joins the scan chain straight after its original,
+# and the chains are cut again within one flop of each other, so that each
+# clone is a scan element of its own.
+proc scan_successor {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set through [passes_through $inst]
+      if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {$pin eq "SI"} {
+          lappend found $inst
+        }
+      } elseif {[$inst getName] eq "scan_lockup" || [string match scan_out_buffer_* [$inst getName]]} {
+        lappend found $inst
+      } elseif {[llength $through] == 2 && [[lindex $through 1] getNet] ne "NULL"} {
+        lappend pending [[lindex $through 1] getNet]
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    error "scan: [llength $found] scan elements follow net [$net getName]"
+  }
+  return [lindex $found 0]
+}
+
+proc chain_elements {block chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set elements {}
+  while 1 {
+    set element [scan_successor $net]
+    lappend elements $element
+    if {[string match scan_out_buffer_* [$element getName]]} {
+      return $elements
+    }
+    set net [[$element findITerm [expr {[$element getName] eq "scan_lockup" ? "Q" : "QN"}]] getNet]
+  }
+}
+
+if {[llength $record] > 0} {
+  set chains 16
+  set core_order {}
+  set ring_order {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set elements [chain_elements $block $chain]
+    set ends($chain) [lindex $elements end]
+    set previous "scan_in"
+    set in_ring 0
+    foreach element [lrange $elements 0 end-1] {
+      set before($element) $previous
+      set previous $element
+      if {[$element getName] eq "scan_lockup"} {
+        set in_ring 1
+      } elseif {$in_ring} {
+        lappend ring_order $element
+      } else {
+        lappend core_order $element
+      }
+    }
+    set before($ends($chain)) $previous
+  }
+  set ring_domain [dict create]
+  foreach flop $ring_order {
+    dict set ring_domain $flop 1
+  }
+
+  foreach entry $record {
+    set clones [lindex $entry 4]
+    set inst [lindex $clones 0]
+    set copies [lrange $clones 1 end]
+    if {[dict exists $ring_domain $inst]} {
+      set index [lsearch -exact $ring_order $inst]
+      set ring_order [linsert $ring_order [expr {$index + 1}] {*}$copies]
+      foreach clone $copies {
+        dict set ring_domain $clone 1
+      }
+    } else {
+      set index [lsearch -exact $core_order $inst]
+      if {$index < 0} {
+        error "scan: [$inst getName] is on no chain"
+      }
+      set core_order [linsert $core_order [expr {$index + 1}] {*}$copies]
+    }
+  }
+
+  set lockup [$block findInst scan_lockup]
+  set cut [cut_chains $core_order [llength $ring_order] $chains $ring_domain]
+  set changed 0
+  set old_nets {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set elements [lindex $cut $chain]
+    if {$chain == $chains - 1} {
+      lappend elements $lockup {*}$ring_order
+    }
+    lappend elements $ends($chain)
+    set previous "scan_in"
+    foreach element $elements {
+      if {![info exists before($element)] || $before($element) ne $previous} {
+        if {$previous eq "scan_in"} {
+          set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        } elseif {$previous eq $lockup} {
+          set net [net_of [$lockup findITerm Q]]
+        } else {
+          set net [net_of [$previous findITerm QN]]
+        }
+        if {$element eq $lockup} {
+          set pin [$element findITerm D]
+        } elseif {$element eq $ends($chain)} {
+          set pin [$element findITerm A]
+        } else {
+          set pin [$element findITerm SI]
+        }
+        if {[$pin getNet] ne "NULL"} {
+          lappend old_nets [$pin getNet]
+          $pin disconnect
+        }
+        $pin connect $net
+        incr changed
+      }
+      set previous $element
+    }
+  }
+
+  # repeaters that the new links left without loads
+  set removed 0
+  set gone [dict create]
+  while {[llength $old_nets] > 0} {
+    set old_nets [lassign $old_nets net]
+    if {[dict exists $gone $net] || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq "" || [llength [passes_through $driver]] != 2} {
+      continue
+    }
+    set input [[lindex [passes_through $driver] 0] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    dict set gone $net 1
+    if {$input ne "NULL"} {
+      lappend old_nets $input
+    }
+    incr removed
+  }
+  puts "scan: [llength $core_order] core and [llength $ring_order] ring flops restitched after cloning, $changed links changed, $removed repeaters removed"
 }
 
 estimate_parasitics -placement

@@ -60,7 +60,7 @@ export POST_FINAL_REPORT_TCL = $(flow_dir)/final_timing.tcl
 # stage that sources them.
 hook_results = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
 $(hook_results)/2_1_floorplan.odb: $(flow_dir)/outline.tcl $(flow_dir)/scan_replace.tcl $(flow_dir)/parasitics.tcl
-$(hook_results)/3_3_place_gp.odb: $(flow_dir)/scan_stitch.tcl
-$(hook_results)/3_6_place_repair_timing.odb: $(flow_dir)/clone_registers.tcl
+$(hook_results)/3_3_place_gp.odb: $(flow_dir)/scan_stitch.tcl $(flow_dir)/scan_chain.tcl
+$(hook_results)/3_6_place_repair_timing.odb: $(flow_dir)/clone_registers.tcl $(flow_dir)/scan_chain.tcl
 $(hook_results)/4_1_cts.odb: $(flow_dir)/cts_prepare.tcl $(flow_dir)/cts_repair.tcl
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/base/6_report.log: $(flow_dir)/final_timing.tcl
