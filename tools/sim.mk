@@ -73,3 +73,33 @@ define RESET_XCHECK
 	done; \
 	test $$failed -eq 0
 endef
+
+# Cloning trial: the cloning stage again on the placed design, with the slack
+# below which a register counts as missing timing raised until some are
+# cloned, then a trace of the scan chains of its netlist. It passes only if
+# registers were cloned and every flop, clones included, is on a chain.
+CLONE_TRIAL_WORK = $(abspath $(FLOW_WORK))/clone-trial
+CLONE_TRIAL_RESULTS = $(CLONE_TRIAL_WORK)/results/asap7/triangle_setup/base
+CLONE_TRIAL_MARGIN ?= 60
+
+.PHONY: clone-trial
+
+clone-trial: $(FLOW_RESULTS)/3_5_place_dp.odb $(FLOW_RESULTS)/3_place.sdc $(CELL_MODELS)
+	rm -rf $(CLONE_TRIAL_WORK)
+	mkdir -p $(CLONE_TRIAL_RESULTS)
+	cp $(FLOW_RESULTS)/3_5_place_dp.odb $(FLOW_RESULTS)/3_place.sdc $(CLONE_TRIAL_RESULTS)/
+	$(FLOW_MAKE) WORK_HOME=$(CLONE_TRIAL_WORK) CLONE_SLACK_MARGIN=$(CLONE_TRIAL_MARGIN) \
+	    do-3_6_place_repair_timing > $(CLONE_TRIAL_WORK)/cloning.log 2>&1 \
+	    || { tail $(CLONE_TRIAL_WORK)/cloning.log; exit 1; }
+	grep '^cloning:\|^scan:' $(CLONE_TRIAL_WORK)/cloning.log
+	DATABASE=$(CLONE_TRIAL_RESULTS)/3_6_place_repair_timing.odb NETLIST=$(CLONE_TRIAL_WORK)/cloned.v \
+	    $(LAYPNR) -exit -no_init flow/write_netlist.tcl > $(CLONE_TRIAL_WORK)/netlist.log 2>&1 \
+	    || { tail $(CLONE_TRIAL_WORK)/netlist.log; exit 1; }
+	cp $(CLONE_TRIAL_WORK)/reports/asap7/triangle_setup/base/clone_registers.csv $(CLONE_TRIAL_WORK)/
+	@rows=$$(tail -n +2 $(CLONE_TRIAL_WORK)/clone_registers.csv | wc -l); \
+	recorded=$$(tail -n +2 $(CLONE_TRIAL_WORK)/clone_registers.csv | awk -F, '{ total += $$3 } END { print total + 0 }'); \
+	clones=$$(grep -c -E '^ *SDFH[^ ]* [^ ]*_clone[0-9]+ ' $(CLONE_TRIAL_WORK)/cloned.v); \
+	echo "clone trial: $$rows registers cloned, $$recorded clones recorded, $$clones clone flops in the netlist"; \
+	[ $$rows -gt 0 ] && [ $$clones -eq $$recorded ] || { echo "clone trial: FAIL"; exit 1; }
+	$(PYTHON) tests/dft/scan_chains.py $(CLONE_TRIAL_WORK)/cloned.v --models $(CELL_MODELS) $(SCAN_MEMORY_MODELS) \
+	    --output $(CLONE_TRIAL_WORK)/scan_chains.svh
