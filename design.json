@@ -72,7 +72,9 @@
       "+test=config +seed=5",
       "+test=slots",
       "+test=burst",
-      "+test=hazard +seed=6"
+      "+test=hazard +seed=6",
+      "+test=transfer +seed=7",
+      "+test=alignment"
     ]
   },
   "spec": "doc/specification.rst",

@@ -203,7 +203,10 @@ Planes
 ------
 
 The beats of one triangle leave in the order 0, 1, 2, and ``pln_external``
-has the same value on all three. ``pln_external`` is 0 whenever
+has the same value on all three. Each edge plane is non-negative inside the
+triangle's visible part, whatever its winding, because the engine takes the
+sign of the determinant out of the edge planes (specification, section Plane
+layout). A pixel is covered where all three edge planes are non-negative. ``pln_external`` is 0 whenever
 ``pln_valid`` is 0, and ``pln_data`` is undefined then. The port register that drives
 ``pln_valid``, ``pln_data`` and ``pln_external`` loads in every cycle in
 which ``pln_valid`` is 0 or ``pln_ready`` is 1. Each beat is offered until

@@ -184,6 +184,20 @@ first. Coefficient ``8 n + q`` travels in beat n at ``pln_data[32 q + 31 :
 Beat 0 therefore holds a_0 to b_2, beat 1 holds c_2 and pa_0 to pa_2, and
 beat 2 holds pb_2 to zc.
 
+The edge planes leave with the sign of det taken out. When the sign bit of
+det is 1, the sign bits of the nine edge coefficients are inverted on their
+way to the plane buffer, zeros included. The barycentric, 1/w and z/w planes
+are computed from the adjugate rows before that inversion, and nothing else
+changes. At a pixel (X, Y, 1) the barycentric coordinates are the edge values
+divided by det, and the point of the triangle on that pixel's ray lies in
+front of the eye exactly when all three are non-negative. A pixel is
+therefore covered, for bounded and external triangles alike and for either
+winding, where all three edge planes are non-negative, and the part of an
+external triangle behind the eye has all three negative. This holds for
+the exact adjugate. The coefficients are rounded, so a pixel within a few
+units in the last place of an edge can fall on either side of it, and ties
+at zero are the rasterizer's rule.
+
 Organization
 ------------
 

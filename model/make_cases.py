@@ -213,6 +213,9 @@ def special_triangles():
                   vertex_bits(0.0, 0.0, 0.5, 2.0 ** 60)], model.REASON_SENT, False)
     both_facings("subnormal z read as zero", replace_component(RIGHT, 6, 0x00000003), model.REASON_SENT, False)
     both_facings("subnormal x read as zero", replace_component(RIGHT, 0, 0x80000010), model.REASON_SENT, False)
+    unit = [vertex_bits(0.0, 0.0, 0.5, 1.0), vertex_bits(0.0, 1.0, 0.5, 1.0), vertex_bits(1.0, 0.0, 0.5, 1.0)]
+    add("edge signs, unit triangle of det -1", unit, model.REASON_SENT, False, det=MINUS_ONE)
+    add("edge signs, unit triangle of det +1", reversed_winding(unit), model.REASON_SENT, False, det=ONE)
 
     # external
     both_facings("external, w 1 1 -1", with_w(PERSPECTIVE, (ONE, ONE, MINUS_ONE)), model.REASON_SENT, True)
@@ -223,6 +226,8 @@ def special_triangles():
     both_facings("external, w1 positive subnormal", with_w(RIGHT, (ONE, 0x00000001, ONE)), model.REASON_SENT, True)
     both_facings("external, w2 negative subnormal", with_w(PERSPECTIVE, (ONE, TWO, 0x807FFFFF)),
                  model.REASON_SENT, True)
+    both_facings("external, edge signs, w 1 2 -1", [vertex_bits(0.0, 0.0, 0.5, 1.0), vertex_bits(0.0, 2.0, 0.5, 2.0),
+                                                    vertex_bits(-3.0, 1.0, 0.5, -1.0)], model.REASON_SENT, True)
 
     # non-finite inputs
     specials = (0x7FC00000, 0x7F800001, 0xFFC00000, POSITIVE_INFINITY, NEGATIVE_INFINITY)
@@ -386,6 +391,41 @@ def add_rounding(a, b, subtract):
     return exact_rounding(terms)
 
 
+# products at the flush boundary, with the product that the rules give
+MULTIPLY_FLUSH_CASES = (
+    ("0x1.fffffep-64 * 0x1p-63 is exact below 2^-126 and flushes, where a subnormal result would round up",
+     0x1FFFFFFF, 0x20000000, POSITIVE_ZERO),
+    ("the same, negative first operand", 0x9FFFFFFF, 0x20000000, NEGATIVE_ZERO),
+    ("operands swapped, the second negative", 0x20000000, 0x9FFFFFFF, NEGATIVE_ZERO),
+    ("the same, both negative", 0x9FFFFFFF, 0xA0000000, POSITIVE_ZERO),
+    ("significand product 2^47 - 326 rounds up to exactly 2^-126", 0x1FB50F52, 0x2034FA95, 0x00800000),
+    ("the same, negative", 0x9FB50F52, 0x2034FA95, 0x80800000),
+    ("significand product 2^47 - 2^22, a tie, rounds up to the even 2^-126", 0x1FDA1700, 0x20164000, 0x00800000),
+    ("the same, negative", 0x1FDA1700, 0xA0164000, 0x80800000),
+    ("significand product 2^47 - 4817239 rounds down below 2^-126 and flushes, where a subnormal result would "
+     "round up", 0x1FB504F3, 0x203504F3, POSITIVE_ZERO),
+    ("the same, negative", 0x9FB504F3, 0x203504F3, NEGATIVE_ZERO),
+)
+
+# reciprocals at the underflow, with the quotient of the procedure
+RECIPROCAL_FLUSH_CASES = (
+    ("y2 = 0x0FFFFFFF rounds up, and the carry lifts the exponent from 0 to 1", 0x7E800000, 0x00800000),
+    ("the same, negative", 0xFE800000, 0x80800000),
+    ("y2 = 0x0FFFFFDF rounds without a carry, so the result flushes", 0x7E800001, POSITIVE_ZERO),
+    ("the same, negative", 0xFE800001, NEGATIVE_ZERO),
+)
+
+
+def checked(cases, compute):
+    records = []
+    for comment, *operands, wanted in cases:
+        got = compute(*operands)
+        if got != wanted:
+            raise AssertionError(f"directed case '{comment}': model gives {got:08x}, expected {wanted:08x}")
+        records.append((comment, list(operands) + [wanted]))
+    return records
+
+
 def multiply_vectors():
     generator = random.Random(3003)
     pairs = [(a, b) for a in SPECIAL_VALUES for b in SPECIAL_VALUES]
@@ -447,7 +487,8 @@ def multiply_vectors():
     for _ in range(500):
         pairs.append((generator.getrandbits(32), generator.getrandbits(32)))
 
-    return [(None, [a, b, model.fp_multiply(a, b)]) for a, b in pairs]
+    directed = checked(MULTIPLY_FLUSH_CASES, model.fp_multiply)
+    return directed + [(None, [a, b, model.fp_multiply(a, b)]) for a, b in pairs]
 
 
 def add_vectors():
@@ -560,7 +601,8 @@ def reciprocal_vectors():
     for _ in range(600):
         divisors.append(generator.getrandbits(32))
 
-    return [(None, [divisor, model.reciprocal(divisor)]) for divisor in divisors]
+    directed = checked(RECIPROCAL_FLUSH_CASES, model.reciprocal)
+    return directed + [(None, [divisor, model.reciprocal(divisor)]) for divisor in divisors]
 
 
 # output files

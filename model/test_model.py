@@ -11,11 +11,14 @@ from tse_model import (
     REASON_FACING,
     REASON_NONFINITE,
     REASON_SENT,
+    SIGN_BIT,
     fp_add,
     fp_multiply,
     reciprocal,
+    reciprocal_iteration,
     reciprocal_seed,
     setup_triangle,
+    value_of,
 )
 
 ONE = 0x3F800000
@@ -69,6 +72,46 @@ class MultiplyTest(unittest.TestCase):
         self.assertEqual(fp_multiply(0xA0000000, 0x1F800000), NEGATIVE_ZERO)
         self.assertEqual(fp_multiply(0x3F7FFFFF, SMALLEST_NORMAL), POSITIVE_ZERO)
         self.assertEqual(fp_multiply(0x2034F93B, 0x1FB510AC), SMALLEST_NORMAL)
+
+    def test_flush_before_gradual_underflow(self):
+        # an IEEE multiply with subnormals rounds these to 2^-126, and the engine flushes them
+        cases = ((0x1FFFFFFF, 0x20000000, POSITIVE_ZERO), (0x9FFFFFFF, 0x20000000, NEGATIVE_ZERO),
+                 (0x20000000, 0x9FFFFFFF, NEGATIVE_ZERO), (0x9FFFFFFF, 0xA0000000, POSITIVE_ZERO),
+                 (0x1FB504F3, 0x203504F3, POSITIVE_ZERO), (0x9FB504F3, 0x203504F3, NEGATIVE_ZERO))
+        for a, b, wanted in cases:
+            with self.subTest(a=hex(a), b=hex(b)):
+                self.assertEqual(fp_multiply(a, b), wanted)
+                ieee = numpy.array([a], numpy.uint32).view(numpy.float32) * numpy.array([b], numpy.uint32).view(
+                    numpy.float32)
+                self.assertEqual(int(ieee.view(numpy.uint32)[0]) & ~SIGN_BIT, SMALLEST_NORMAL)
+
+    def test_rounding_onto_smallest_normal(self):
+        # significand products below 2^47 at exponent fields adding to 127 lie just under 2^-126
+        limit = 1 << 47
+        found = {}
+        for significand_a in range(0xB504F3, 0xB60000):
+            significand_b = -(-(limit - (1 << 23)) // significand_a)
+            while significand_a * significand_b < limit:
+                below = limit - significand_a * significand_b
+                kind = "up" if below <= 1 << 22 else "down"
+                if kind not in found:
+                    found[kind] = (significand_a, significand_b)
+                significand_b += 1
+            if len(found) == 2:
+                break
+        self.assertEqual(set(found), {"up", "down"})
+        for kind, (significand_a, significand_b) in found.items():
+            a = (63 << 23) | (significand_a - (1 << 23))
+            b = (64 << 23) | (significand_b - (1 << 23))
+            exact = Fraction(significand_a * significand_b, 1 << 173)
+            self.assertLess(exact, Fraction(1, 1 << 126))
+            with self.subTest(kind=kind, a=hex(a), b=hex(b)):
+                wanted = SMALLEST_NORMAL if kind == "up" else POSITIVE_ZERO
+                self.assertEqual(fp_multiply(a, b), wanted)
+                self.assertEqual(fp_multiply(a | SIGN_BIT, b), wanted | SIGN_BIT)
+        self.assertEqual(fp_multiply(0x1FB50F52, 0x2034FA95), SMALLEST_NORMAL)
+        self.assertEqual(fp_multiply(0x1FDA1700, 0x20164000), SMALLEST_NORMAL)
+        self.assertEqual(fp_multiply(0x1FDA1700, 0xA0164000), 0x80800000)
 
     def test_overflow_boundary(self):
         self.assertEqual(fp_multiply(0x5F000000, 0x5F800000), 0x7F000000)
@@ -171,6 +214,19 @@ class ReciprocalTest(unittest.TestCase):
         self.assertEqual(reciprocal(SMALLEST_NORMAL), 0x7E800000)
         self.assertEqual(reciprocal(0x00FFFFFF), 0x7E000000)
 
+    def test_underflow_carry(self):
+        # for 2^126 the fraction bits of y2 are all ones with the guard set, so rounding carries into exponent 1
+        estimate = reciprocal_iteration(0x7E800000)
+        self.assertEqual(estimate, 0x0FFFFFFF)
+        self.assertEqual(((estimate >> 4) & 0x7FFFFF, (estimate >> 3) & 1), (0x7FFFFF, 1))
+        self.assertEqual(reciprocal(0x7E800000), SMALLEST_NORMAL)
+        self.assertEqual(reciprocal(0xFE800000), 0x80800000)
+        estimate = reciprocal_iteration(0x7E800001)
+        self.assertEqual(estimate, 0x0FFFFFDF)
+        self.assertEqual((estimate >> 4) & 0x7FFFFF, 0x7FFFFD)
+        self.assertEqual(reciprocal(0x7E800001), POSITIVE_ZERO)
+        self.assertEqual(reciprocal(0xFE800001), NEGATIVE_ZERO)
+
     def test_specials(self):
         self.assertEqual(reciprocal(POSITIVE_ZERO), POSITIVE_INFINITY)
         self.assertEqual(reciprocal(NEGATIVE_ZERO), NEGATIVE_INFINITY)
@@ -199,6 +255,42 @@ class TriangleTest(unittest.TestCase):
         self.assertEqual(result.reason, REASON_SENT)
         self.assertTrue(result.sent)
         self.assertFalse(result.external)
+
+    def test_edge_sign_follows_det(self):
+        unit = (vertex(0, 0, HALF, ONE), vertex(0, ONE, HALF, ONE), vertex(ONE, 0, HALF, ONE))
+        mirror = (unit[0], unit[2], unit[1])
+        third = Fraction(1, 3)
+        for vertices, det in ((unit, 0xBF800000), (mirror, ONE)):
+            with self.subTest(det=hex(det)):
+                result = setup_triangle(vertices)
+                self.assertEqual((result.det, result.reason), (det, REASON_SENT))
+                values = [Fraction(value_of(c)) for c in result.coefficients]
+                for i in range(3):
+                    a, b, c = values[3 * i:3 * i + 3]
+                    self.assertEqual(a * third + b * third + c, third)
+                    pa, pb, pc = values[9 + 3 * i:12 + 3 * i]
+                    self.assertEqual(pa * third + pb * third + pc, third)
+
+                # the barycentric planes come from the adjugate before the inversion
+                flip = SIGN_BIT if det & SIGN_BIT else 0
+                for q in range(9):
+                    self.assertEqual(result.coefficients[9 + q], fp_multiply(result.coefficients[q] ^ flip, result.r))
+                self.assertEqual(result.coefficients[18:21], (0, 0, ONE))
+        self.assertEqual(setup_triangle(unit).coefficients[3], NEGATIVE_ZERO)
+        self.assertEqual(setup_triangle(mirror).coefficients[4], POSITIVE_ZERO)
+
+    def test_edge_sign_of_external_triangles(self):
+        # every row of the adjugate times p0 + p1 + p2 gives det, so the emitted rows give |det|
+        external = (vertex(0, 0, HALF, ONE), vertex(0, TWO, HALF, TWO), vertex(0xC0400000, ONE, HALF, 0xBF800000))
+        for vertices in (external, (external[0], external[2], external[1])):
+            result = setup_triangle(vertices)
+            self.assertEqual(result.reason, REASON_SENT)
+            self.assertTrue(result.external)
+            total = [sum(Fraction(value_of(v[k])) for v in vertices) for k in (0, 1, 3)]
+            values = [Fraction(value_of(c)) for c in result.coefficients[:9]]
+            for i in range(3):
+                row = values[3 * i:3 * i + 3]
+                self.assertEqual(sum(row[k] * total[k] for k in range(3)), abs(Fraction(value_of(result.det))))
 
     def test_beat_layout(self):
         result = setup_triangle(RIGHT_TRIANGLE, 0, 0)

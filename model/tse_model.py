@@ -234,6 +234,10 @@ def compute_planes(vertices):
         w_plane.append(fp_add(fp_add(p[0], p[1]), p[2]))
         z_plane.append(fp_add(fp_add(multiply(z[0], p[0]), multiply(z[1], p[1])), multiply(z[2], p[2])))
 
+    # edge planes leave positive inside for either winding
+    if sign_of(det):
+        edges = [edge ^ SIGN_BIT for edge in edges]
+
     return tuple(edges + barycentric + w_plane + z_plane), det, r
 
 

@@ -16,6 +16,7 @@ module classifier
   output logic                             result_valid,
   output logic                             result_send,
   output logic                             result_external,
+  output logic                             result_negative,
   output logic [2:0]                       result_reason
 );
 
@@ -150,6 +151,12 @@ module classifier
       result_send <= reason == REASON_SENT;
       result_external <= any_positive[VERTEX_COPIES-1] && !all_positive[VERTEX_COPIES-1];
       result_reason <= reason;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase[DECIDE_OFFSET % INTERVAL]) begin
+      result_negative <= det_negative[DET_COPIES-1];
     end
   end
 

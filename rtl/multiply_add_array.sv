@@ -132,9 +132,15 @@ module multiply_add_array
 
   // results
   logic [RESULTS-1:0][31:0] check;
+  logic                     result_negative;
 
+  // the edge planes leave with the sign of det taken out
   for (genvar index = 0; index < RESULTS; index++) begin : result
-    assign result_planes[32 * index +: 32] = source[result_source(MULTIPLIERS, index)];
+    if (index < 9) begin : edge_plane
+      assign result_planes[32 * index +: 32] = source[result_source(MULTIPLIERS, index)] ^ {result_negative, 31'd0};
+    end else begin : other_plane
+      assign result_planes[32 * index +: 32] = source[result_source(MULTIPLIERS, index)];
+    end
     assign check[index] = source[check_source(MULTIPLIERS, index)];
   end
 
@@ -154,6 +160,7 @@ module multiply_add_array
     .result_valid(result_valid),
     .result_send(result_send),
     .result_external(result_external),
+    .result_negative(result_negative),
     .result_reason(result_reason)
   );
 

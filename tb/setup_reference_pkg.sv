@@ -259,8 +259,10 @@ package setup_reference_pkg;
                                         fp_multiply(z[2], coefficient[15 + column]));
     end
 
+    // edge planes with the sign of det taken out, zeros included
     for (int n = 0; n < 24; n++)
-      result.beats[n / 8][32 * (n % 8) +: 32] = coefficient[n];
+      result.beats[n / 8][32 * (n % 8) +: 32] = (n < 9 && det[31]) ? {~coefficient[n][31], coefficient[n][30:0]}
+                                                                    : coefficient[n];
     result.det = det;
     result.r = r;
     result.external = (positive[0] || positive[1] || positive[2]) && !(positive[0] && positive[1] && positive[2]);

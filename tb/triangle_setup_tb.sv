@@ -26,6 +26,11 @@ module triangle_setup_tb;
   // the output FIFO reads the oldest triangle's third beat while pln_ready is low
   localparam int STALL_EXTRA_TRIANGLES = 1;
 
+  // rounding allowances of the edge sign check: 2^-22, 2^-21 and 2^-120
+  localparam real EDGE_ROW_ALLOWANCE = 2.384185791015625e-7;
+  localparam real EDGE_DET_ALLOWANCE = 4.76837158203125e-7;
+  localparam real EDGE_FLUSH_ALLOWANCE = 7.52316384526264e-37;
+
   // bench timing inside each cycle
   localparam real TEST_NS = 0.05;
   localparam real DRIVE_NS = 0.10;
@@ -58,6 +63,7 @@ module triangle_setup_tb;
   localparam int TAG_OLD = 0;
   localparam int TAG_NEW = 1;
   localparam int TAG_ANY = 2;
+  localparam int TAG_MIDDLE = 3;
 
   function automatic int specified_latency(int multipliers);
     case (multipliers)
@@ -159,6 +165,10 @@ module triangle_setup_tb;
       first_error = message;
     if (errors <= 25)
       $display("ERROR cycle %0d (%0t): %s", cycle, $realtime, message);
+  endfunction
+
+  function automatic real absolute(real value);
+    return value < 0.0 ? -value : value;
   endfunction
 
   function automatic void note(string message);
@@ -548,7 +558,8 @@ module triangle_setup_tb;
     int fate;
     longint closed;
     longint offered;
-    int tag;
+    logic [3:0] tags;
+    bit latency_checked;
   } command_record_t;
 
   Expected expected [$];
@@ -564,8 +575,11 @@ module triangle_setup_tb;
   logic [2:0] config_now = 3'd0;
   logic [2:0] config_old = 3'd0;
   logic [2:0] config_new = 3'd0;
+  logic [2:0] config_middle = 3'd0;
   bit config_window = 1'b0;
-  bit config_switched = 1'b0;
+  bit config_three = 1'b0;
+  int config_level = 0;
+  int middle_shown = 0;
   int window_resolved [$];
   int core_limit = DEFAULT_LIMIT;
 
@@ -610,7 +624,18 @@ module triangle_setup_tb;
       return config_old;
     if (tag == 2'(TAG_NEW))
       return config_new;
+    if (tag == 2'(TAG_MIDDLE))
+      return config_middle;
     return config_now;
+  endfunction
+
+  // order of the configurations in a window: old, then the first of two writes, then the last
+  function automatic int tag_level(logic [1:0] tag);
+    if (tag == 2'(TAG_MIDDLE))
+      return 1;
+    if (tag == 2'(TAG_NEW))
+      return 2;
+    return 0;
   endfunction
 
   function automatic alternative_t make_alternative(logic [2:0][127:0] vertices, logic [1:0] tag);
@@ -626,14 +651,25 @@ module triangle_setup_tb;
   function automatic void add_alternatives(Expected entry, logic [2:0][127:0] vertices);
     if (config_window) begin
       entry.alternatives.push_back(make_alternative(vertices, 2'(TAG_OLD)));
+      if (config_three)
+        entry.alternatives.push_back(make_alternative(vertices, 2'(TAG_MIDDLE)));
       entry.alternatives.push_back(make_alternative(vertices, 2'(TAG_NEW)));
     end else begin
       entry.alternatives.push_back(make_alternative(vertices, 2'(TAG_ANY)));
     end
   endfunction
 
+  // once a triangle has shown a configuration, no later one may use an older one
   function automatic bit tag_allowed(logic [1:0] tag);
-    return !(tag == 2'(TAG_OLD) && config_switched);
+    return tag == 2'(TAG_ANY) || tag_level(tag) >= config_level;
+  endfunction
+
+  // culled triangles leave nothing at the port, so any two culled alternatives look alike
+  function automatic bit same_outcome(alternative_t first, alternative_t second);
+    if (first.result.reason != 3'(REASON_SENT) && second.result.reason != 3'(REASON_SENT))
+      return 1'b1;
+    return first.result.reason == second.result.reason && first.result.beats == second.result.beats
+           && first.result.external == second.result.external;
   endfunction
 
   function automatic bit record_gone(command_record_t record, longint at);
@@ -775,7 +811,8 @@ module triangle_setup_tb;
     record.accepted = cycle;
     record.issue = -1;
     record.slots = data[26:0];
-    record.tag = TAG_ANY;
+    record.tags = 4'(1 << TAG_ANY);
+    record.latency_checked = 1'b0;
     record.maybe_sent = 1'b0;
     foreach (entry.alternatives[a])
       if (entry.alternatives[a].result.reason == 3'(REASON_SENT))
@@ -853,19 +890,28 @@ module triangle_setup_tb;
   function automatic void resolve(Expected entry, int choice);
     alternative_t chosen;
     command_record_t record;
+    int lowest;
     chosen = entry.alternatives[choice];
     count_result(int'(chosen.result.reason), chosen.result.external);
-    if (chosen.tag == 2'(TAG_NEW))
-      foreach (entry.alternatives[a])
-        if (entry.alternatives[a].tag == 2'(TAG_OLD) && entry.alternatives[a].result.reason != chosen.result.reason)
-          config_switched = 1'b1;
+
+    // the configurations that could have given this outcome; the oldest of them is the
+    // least that the core has surely reached
     record = records[entry.index];
-    record.tag = TAG_ANY;
+    record.tags = '0;
+    lowest = 3;
     foreach (entry.alternatives[a])
-      if (entry.alternatives[a].tag != chosen.tag && entry.alternatives[a].tag != 2'(TAG_ANY)
-          && chosen.tag != 2'(TAG_ANY) && entry.alternatives[a].result != chosen.result)
-        record.tag = int'(chosen.tag);
-    if (record.tag != TAG_ANY)
+      if (tag_allowed(entry.alternatives[a].tag) && same_outcome(entry.alternatives[a], chosen)) begin
+        record.tags[entry.alternatives[a].tag] = 1'b1;
+        if (entry.alternatives[a].tag == 2'(TAG_ANY))
+          lowest = 0;
+        else if (tag_level(entry.alternatives[a].tag) < lowest)
+          lowest = tag_level(entry.alternatives[a].tag);
+      end
+    if (lowest < 3 && lowest > config_level)
+      config_level = lowest;
+    if (lowest == tag_level(2'(TAG_MIDDLE)))
+      middle_shown++;
+    if (!record.tags[TAG_ANY])
       window_resolved.push_back(entry.index);
     if (chosen.result.reason == 3'(REASON_SENT)) begin
       record.fate = FATE_SENT;
@@ -985,6 +1031,8 @@ module triangle_setup_tb;
     end
     if (uncontended(entry.index, in_array)) begin
       latency_checks++;
+      record.latency_checked = 1'b1;
+      records[entry.index] = record;
       phase = frame_phase(record.accepted);
       if (in_array)
         phase_in_array[phase]++;
@@ -1043,6 +1091,91 @@ module triangle_setup_tb;
     stray_beats = 2;
   endfunction
 
+  // edge planes of every sent triangle, judged from the vertices alone
+
+  logic [255:0] first_beat_data = '0;
+  int edge_sign_checks = 0;
+  int edge_sign_negative = 0;
+  int edge_sign_external = 0;
+
+  // a finite binary32 value as the engine reads it, so a subnormal is a zero
+  function automatic real engine_real(logic [31:0] bits);
+    if (bits[30:23] == 8'h00)
+      return 0.0;
+    return $bitstoreal({bits[31], 11'(int'(bits[30:23]) + 896), bits[22:0], 29'd0});
+  endfunction
+
+  // Each adjugate row times p0 + p1 + p2 is det, so an edge plane with the sign of det taken out
+  // is |det| / W at the pixel (sum x / W, sum y / W) when W = sum w > 0, for external triangles
+  // too. Rounding moves a coefficient by at most about 2u (u = 2^-24) of the magnitudes of its
+  // two products, and det by about 5u of its own terms, which bounds |det| whenever rounding has
+  // turned its sign. The allowance takes 4u and 8u of these, and 2^-120 for flushed products.
+  function automatic void check_edge_signs(Expected entry, int choice, logic [255:0] beat, logic [31:0] last);
+    logic [2:0][127:0] vertices;
+    real x [3];
+    real y [3];
+    real w [3];
+    real coefficient [9];
+    real size_a [3];
+    real size_b [3];
+    real size_c [3];
+    real sum_x;
+    real sum_y;
+    real sum_w;
+    real magnitude;
+    real det_terms;
+    real value;
+    real allowance;
+    int j;
+    int k;
+
+    vertices = entry.alternatives[choice].vertices;
+    sum_x = 0.0;
+    sum_y = 0.0;
+    sum_w = 0.0;
+    magnitude = 1.0;
+    for (int i = 0; i < 3; i++) begin
+      x[i] = engine_real(vertices[i][31:0]);
+      y[i] = engine_real(vertices[i][63:32]);
+      w[i] = engine_real(vertices[i][127:96]);
+      sum_x += x[i];
+      sum_y += y[i];
+      sum_w += w[i];
+      magnitude += absolute(x[i]) + absolute(y[i]) + absolute(w[i]);
+    end
+    if (sum_w <= 0.0)
+      return;
+    for (int q = 0; q < 8; q++)
+      coefficient[q] = engine_real(beat[32 * q +: 32]);
+    coefficient[8] = engine_real(last);
+
+    det_terms = 0.0;
+    for (int i = 0; i < 3; i++) begin
+      j = (i + 1) % 3;
+      k = (i + 2) % 3;
+      size_a[i] = absolute(y[j] * w[k]) + absolute(w[j] * y[k]);
+      size_b[i] = absolute(w[j] * x[k]) + absolute(x[j] * w[k]);
+      size_c[i] = absolute(x[j] * y[k]) + absolute(y[j] * x[k]);
+      det_terms += absolute(x[i]) * size_a[i];
+    end
+
+    for (int i = 0; i < 3; i++) begin
+      value = coefficient[3 * i] * (sum_x / sum_w) + coefficient[3 * i + 1] * (sum_y / sum_w) + coefficient[3 * i + 2];
+      allowance = (EDGE_ROW_ALLOWANCE * (size_a[i] * absolute(sum_x) + size_b[i] * absolute(sum_y) + size_c[i] * sum_w)
+                   + EDGE_DET_ALLOWANCE * det_terms + EDGE_FLUSH_ALLOWANCE * magnitude) / sum_w;
+      if (value < -allowance) begin
+        fail($sformatf("%s: edge plane %0d is %g at the centroid (%g, %g), below 0 by more than the allowance %g",
+                       describe(entry, choice), i, value, sum_x / sum_w, sum_y / sum_w, allowance));
+        break;
+      end
+    end
+    edge_sign_checks++;
+    if (entry.alternatives[choice].result.det[31])
+      edge_sign_negative++;
+    if (entry.alternatives[choice].result.external)
+      edge_sign_external++;
+  endfunction
+
   function automatic void take_beat(logic [255:0] data, logic external, longint offered);
     command_record_t record;
     last_transfer = cycle;
@@ -1052,12 +1185,15 @@ module triangle_setup_tb;
       return;
     end
     if (current_beat == 0) begin
+      first_beat_data = data;
       take_first_beat(data, external, offered);
       return;
     end
     if (data != current.alternatives[current_alternative].result.beats[current_beat]
         || external != current.alternatives[current_alternative].result.external)
       report_beat(current, current_alternative, current_beat, data, external);
+    if (current_beat == 1)
+      check_edge_signs(current, current_alternative, first_beat_data, data[31:0]);
     current_beat++;
     if (current_beat == 3) begin
       record = records[current.index];
@@ -1130,6 +1266,7 @@ module triangle_setup_tb;
   int first_cycle_beats = 0;
   int ring_control = 0;
   int ring_limit = DEFAULT_LIMIT;
+  int double_writes = 0;
 
   always @(negedge rst_n) begin
     core_reset_fell = cycle;
@@ -1323,7 +1460,8 @@ module triangle_setup_tb;
     count_facing = 0;
     config_now = 3'(ring_control);
     config_window = 1'b0;
-    config_switched = 1'b0;
+    config_three = 1'b0;
+    config_level = 0;
     core_limit = limit_in_effect(ring_limit);
     if (core_limit > 0)
       producer_limit = core_limit;
@@ -1816,31 +1954,50 @@ module triangle_setup_tb;
   endtask
 
   // the core may take the new value at any point from now on
-  task automatic begin_config_change(logic [2:0] value);
+  task automatic begin_config_change(logic [2:0] value, bit two_writes = 1'b0, logic [2:0] middle = 3'd0);
     int existing;
     wait_config_settled();
     config_old = config_now;
+    config_middle = middle;
     config_new = value;
     config_window = 1'b1;
-    config_switched = 1'b0;
+    config_three = two_writes;
+    config_level = 0;
     window_resolved.delete();
     foreach (expected[e]) begin
       existing = expected[e].alternatives.size();
       for (int a = 0; a < existing; a++) begin
         expected[e].alternatives[a].tag = 2'(TAG_OLD);
+        if (two_writes)
+          expected[e].alternatives.push_back(make_alternative(expected[e].alternatives[a].vertices,
+                                                              2'(TAG_MIDDLE)));
         expected[e].alternatives.push_back(make_alternative(expected[e].alternatives[a].vertices, 2'(TAG_NEW)));
       end
       refresh_maybe_sent(expected[e]);
     end
   endtask
 
-  // the classifier samples the configuration in offset R - 1 of its triangle: before the
-  // write's data word it has the old value, from the bound after it the new one
-  function automatic void end_config_change(realtime written, realtime taken);
+  // Whether a configuration can be the one sampled in [starts, ends]: the old one until the
+  // bound after the first write, the first written one from its data word to the bound after
+  // the second, and the last one from its data word on.
+  function automatic bit tag_possible(int tag, realtime starts, realtime ends, realtime middle_from,
+                                      realtime middle_until, realtime new_from, realtime old_until);
+    case (tag)
+      TAG_OLD: return starts < old_until;
+      TAG_MIDDLE: return config_three && ends > middle_from && starts < middle_until;
+      TAG_NEW: return ends > new_from;
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  // the classifier samples the configuration in offset R - 1 of its triangle
+  function automatic void close_config_window(realtime middle_from, realtime middle_until, realtime new_from,
+                                              realtime old_until);
     realtime starts;
     realtime ends;
     alternative_t kept [$];
     command_record_t record;
+    bit possible;
     foreach (expected[e]) begin
       record = records[expected[e].index];
       if (record.issue < 0)
@@ -1848,13 +2005,10 @@ module triangle_setup_tb;
       starts = core_edge_time(record.issue + result_offset - 1);
       ends = core_edge_time(record.issue + result_offset);
       kept.delete();
-      foreach (expected[e].alternatives[a]) begin
-        if (expected[e].alternatives[a].tag == 2'(TAG_OLD) && starts >= taken)
-          continue;
-        if (expected[e].alternatives[a].tag == 2'(TAG_NEW) && ends <= written)
-          continue;
-        kept.push_back(expected[e].alternatives[a]);
-      end
+      foreach (expected[e].alternatives[a])
+        if (tag_possible(int'(expected[e].alternatives[a].tag), starts, ends, middle_from, middle_until, new_from,
+                         old_until))
+          kept.push_back(expected[e].alternatives[a]);
       expected[e].alternatives = kept;
       refresh_maybe_sent(expected[e]);
     end
@@ -1864,15 +2018,23 @@ module triangle_setup_tb;
         continue;
       starts = core_edge_time(record.issue + result_offset - 1);
       ends = core_edge_time(record.issue + result_offset);
-      if (record.tag == TAG_OLD && starts >= taken)
-        fail($sformatf("triangle %0d was classified with the old configuration after the new one reached the core",
-                       window_resolved[n]));
-      if (record.tag == TAG_NEW && ends <= written)
-        fail($sformatf("triangle %0d was classified with a configuration written after it", window_resolved[n]));
+      possible = 1'b0;
+      for (int tag = 0; tag < 4; tag++)
+        if (record.tags[tag] && tag_possible(tag, starts, ends, middle_from, middle_until, new_from, old_until))
+          possible = 1'b1;
+      if (!possible)
+        fail($sformatf("triangle %0d was classified with a configuration (tags %b) that the core could not hold then",
+                       window_resolved[n], record.tags));
     end
     window_resolved.delete();
     config_now = config_new;
     config_window = 1'b0;
+    config_three = 1'b0;
+  endfunction
+
+  // before the write's data word the core has the old value, from the bound after it the new one
+  function automatic void end_config_change(realtime written, realtime taken);
+    close_config_window(0.0, 0.0, written, taken);
   endfunction
 
   task automatic wait_until(realtime moment);
@@ -1928,6 +2090,32 @@ module triangle_setup_tb;
     if (change)
       end_config_change(ring_edge_time(write.data_edge), ring_edge_time(write.data_edge + HANDSHAKE_USE_CYCLES));
     check_status_clear(write.data_edge);
+  endtask
+
+  // two CONTROL writes in consecutive packets, the second header straight after the first
+  // data word: triangles may take the first value or skip it, but never go back to an older one
+  task automatic set_control_twice(logic [15:0] first, logic [15:0] second);
+    RingTransaction first_write;
+    RingTransaction second_write;
+    logic [15:0] value;
+    begin_config_change(second[2:0], 1'b1, first[2:0]);
+    first_write = queue_packet(1'b1, CONTROL, first);
+    second_write = queue_packet(1'b1, CONTROL, second);
+    wait_ring(second_write);
+    if (!first_write.served || !second_write.served)
+      fail("ring writes of CONTROL in consecutive packets were not both served");
+    if (second_write.header_edge != first_write.data_edge + 1)
+      fail("bench: the second CONTROL write did not follow the first directly");
+    wait_until(ring_edge_time(second_write.data_edge + HANDSHAKE_USE_CYCLES));
+    close_config_window(ring_edge_time(first_write.data_edge),
+                        ring_edge_time(second_write.data_edge + HANDSHAKE_USE_CYCLES),
+                        ring_edge_time(second_write.data_edge),
+                        ring_edge_time(first_write.data_edge + HANDSHAKE_USE_CYCLES));
+    ring_read(CONTROL, value);
+    if (value != 16'(second[2:0]))
+      fail($sformatf("CONTROL reads %h after writes of %h and %h", value, first, second));
+    check_status_clear(second_write.data_edge);
+    double_writes++;
   endtask
 
   // the producer follows the larger of the old and new limit until the new one has
@@ -2209,9 +2397,9 @@ module triangle_setup_tb;
 
   // special values and every cull reason
 
-  localparam int SPECIAL_TRIANGLES = 33;
+  localparam int SPECIAL_TRIANGLES = 37;
 
-  task automatic push_content(logic [2:0][127:0] content);
+  task automatic push_content(logic [2:0][127:0] content, longint not_before = 0);
     int slots [3];
     int waited;
     wait_for_room();
@@ -2229,12 +2417,13 @@ module triangle_setup_tb;
       end
       push_vertex(slots[i], content[i]);
     end
-    push_command(slots[0], slots[1], slots[2]);
+    push_command(slots[0], slots[1], slots[2], not_before);
   endtask
 
   task automatic test_special();
     setup_result_t probe;
     int reasons [5];
+    int negative_before;
     logic [2:0] settings [8];
 
     // the bench's own reference must cull the reciprocal underflow case
@@ -2246,6 +2435,12 @@ module triangle_setup_tb;
     if (probe.reason != 3'(REASON_NONFINITE) || probe.beats[2][95:64] != 32'h7F80_0000)
       fail($sformatf("bench reference: the 1/w overflow case gives wa %h, %s", probe.beats[2][95:64],
                      reason_name(int'(probe.reason))));
+    probe = setup_triangle(source.special_triangle(33), 2'd0, 1'b0);
+    if (probe.det != 32'hBF80_0000 || probe.beats[1][31:0] != 32'h8000_0000
+        || probe.beats[0] != {32'h8000_0000, 32'h3F80_0000, 32'h8000_0000, 32'h3F80_0000, 32'h8000_0000,
+                              32'h3F80_0000, 32'hBF80_0000, 32'hBF80_0000})
+      fail($sformatf("bench reference: the unit triangle of det -1 gives det %h and edge planes %h %h", probe.det,
+                     probe.beats[0], probe.beats[1][31:0]));
     reasons = '{0, 0, 0, 0, 0};
     for (int n = 0; n < SPECIAL_TRIANGLES; n++) begin
       probe = setup_triangle(source.special_triangle(n), 2'd3, 1'b0);
@@ -2259,6 +2454,7 @@ module triangle_setup_tb;
     ready_mode = READY_RANDOM;
     ready_percent = 70;
     foreach (settings[s]) begin
+      negative_before = edge_sign_negative;
       set_control(16'(settings[s]));
       for (int n = 0; n < SPECIAL_TRIANGLES; n++)
         push_content(source.special_triangle(n));
@@ -2267,6 +2463,9 @@ module triangle_setup_tb;
       for (int n = 0; n < 16; n++)
         push_triangle(STYLE_MIXED, KIND_RANDOM_BITS);
       check_counters($sformatf("special values, cull mode %0d winding %0d", settings[s][1:0], settings[s][2]));
+      if ((settings[s] == 3'b000 || settings[s] == 3'b101) && edge_sign_negative == negative_before)
+        fail($sformatf("no triangle of det < 0 had its edge signs checked with cull mode %0d winding %0d",
+                       settings[s][1:0], settings[s][2]));
       ready_mode = READY_RANDOM;
     end
     if (count_facing == 0 || count_nonfinite == 0 || count_behind == 0 || count_degenerate == 0 || count_external == 0)
@@ -2820,6 +3019,107 @@ module triangle_setup_tb;
       fail($sformatf("after raising LIMIT the stalled engine took %0d more commands, expected %0d", accepted, more));
   endtask
 
+  // configuration transfers from the ring
+
+  task automatic test_transfer();
+    logic [15:0] pairs [8][2];
+    int start;
+    prefill_slots();
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    start_traffic(KIND_NORMAL);
+
+    // CONTROL written twice in a row, also back to the value it had
+    pairs = '{'{16'h0001, 16'h0002}, '{16'h0006, 16'h0002}, '{16'h0001, 16'h0005}, '{16'h0002, 16'h0005},
+              '{16'h0000, 16'h0006}, '{16'h0001, 16'h0006}, '{16'h0005, 16'h0001}, '{16'h0000, 16'h0001}};
+    foreach (pairs[n]) begin
+      step(150 + 37 * n);
+      ring_step(n % 4);
+      set_control_twice(pairs[n][0], pairs[n][1]);
+    end
+    set_control(16'h0000);
+    stop_traffic();
+    wait_idle();
+
+    // a core reset alone takes the ring's LIMIT, and the queue follows it from the first
+    // cycle in which cmd_ready is 1
+    set_limit(16'd3);
+    start_traffic(KIND_NORMAL);
+    step(300);
+    hold_both_ports();
+    core_reset_pulse(12, 1'b1);
+    step(400);
+    stop_traffic();
+    wait_idle();
+    core_reset_pulse(5, 1'b0);
+    ready_mode = READY_LOW;
+    stall_fill(3);
+    ready_mode = READY_HIGH;
+    wait_idle();
+
+    // with LIMIT 0, cmd_ready stays 0 after a core reset, so it never opens on the reset value
+    set_limit(16'd0);
+    start = commands_transferred;
+    producer_depth = 10;
+    for (int n = 0; n < 5; n++)
+      push_sent_indexed();
+    core_reset_pulse(7, 1'b0);
+    for (int n = 0; n < 400; n++) begin
+      step();
+      if (cmd_ready)
+        fail("cmd_ready is 1 after a core reset with LIMIT 0");
+    end
+    if (commands_transferred != start)
+      fail($sformatf("%0d commands accepted after a core reset with LIMIT 0", commands_transferred - start));
+    set_limit(16'd169);
+    producer_depth = 1;
+    check_counters("after configuration transfers");
+    note($sformatf("%0d double CONTROL writes, %0d triangles classified with the first of the two values",
+                   double_writes, middle_shown));
+  endtask
+
+  // plane buffer alignment: a triangle whose hold still runs when the next one is written
+  task automatic test_alignment();
+    longint first_at;
+    longint second_at;
+    int first;
+    int pairs;
+    int skipped;
+    ready_mode = READY_HIGH;
+    pairs = 0;
+    skipped = 0;
+    for (int phase = interval - 1; phase >= 0; phase--) begin
+      for (int offset = 0; offset < interval; offset++) begin
+        // the second command comes in the frame after the first one's issue, three or more
+        // cycles after it and never in the phase in which cmd_ready is 0
+        if (phase == interval - 3 || interval - phase + offset < 3 || offset == interval - 3) begin
+          skipped++;
+          continue;
+        end
+        wait_idle(20);
+        first_at = cycle_at_phase(phase, 12);
+        second_at = first_at + interval - phase + offset;
+        first = commands_transferred;
+        push_content(source.make_triangle(KIND_NORMAL), first_at);
+        push_content(source.make_triangle(KIND_NORMAL), second_at);
+        wait_idle(20);
+        pairs++;
+        for (int index = first; index < first + 2; index++) begin
+          if (!records.exists(index) || records[index].accepted != (index == first ? first_at : second_at))
+            fail($sformatf("alignment: command %0d was not transferred in its planned cycle", index));
+          else if (!records[index].latency_checked)
+            fail($sformatf("alignment: the latency of command %0d (frame phase %0d) was not checked", index,
+                           frame_phase(records[index].accepted)));
+        end
+        if (records.exists(first + 1) && records[first + 1].issue != records[first].issue + interval)
+          fail($sformatf("alignment: commands %0d and %0d issued %0d cycles apart", first, first + 1,
+                         records[first + 1].issue - records[first].issue));
+      end
+    end
+    note($sformatf("alignment: %0d pairs at I = %0d, %0d transfer cycles left out", pairs, interval, skipped));
+    check_counters("plane buffer alignment");
+  endtask
+
   // transfers placed by hand: a vertex write meeting a command that names its slot
 
   function automatic void manual_vertex(int slot, logic [127:0] data);
@@ -3150,6 +3450,8 @@ module triangle_setup_tb;
       "slots": test_slots();
       "burst": test_burst();
       "hazard": test_hazard();
+      "transfer": test_transfer();
+      "alignment": test_alignment();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (triangles_checked == 0)
@@ -3158,6 +3460,8 @@ module triangle_setup_tb;
                    triangles_checked, triangles_lost, latency_checks));
     note($sformatf("ready rules checked in %0d cycles (vtx_ready) and %0d cycles (cmd_ready), %0d ring words dropped",
                    vertex_ready_checks, command_ready_checks, ring_words_dropped));
+    note($sformatf("edge planes non-negative at the centroid on %0d sent triangles, %0d of det < 0 and %0d external",
+                   edge_sign_checks, edge_sign_negative, edge_sign_external));
     finish_run();
   end
 

@@ -276,6 +276,22 @@ package triangle_source_pkg;
         32: vertices = {pack_vertex(32'd0, 32'h4480_0000, 32'd0, one),
                         pack_vertex(32'h8AC0_0000, 32'd0, 32'd0, 32'hBF80_0000),
                         pack_vertex(32'h0AC0_0003, 32'd0, 32'd0, one)};
+        // unit triangles of det -1 and +1, whose edge planes are +1/3 at the centroid
+        33, 34: begin
+          vertices[0] = pack_vertex(32'd0, 32'd0, half, one);
+          vertices[1] = pack_vertex(32'd0, one, half, one);
+          vertices[2] = pack_vertex(one, 32'd0, half, one);
+          if (n == 34)
+            vertices[2:1] = {vertices[1], vertices[2]};
+        end
+        // external triangles of det +6 and -6, with a positive sum of w
+        35, 36: begin
+          vertices[0] = pack_vertex(32'd0, 32'd0, half, one);
+          vertices[1] = pack_vertex(32'd0, 32'h4000_0000, half, 32'h4000_0000);
+          vertices[2] = pack_vertex(32'hC040_0000, one, half, 32'hBF80_0000);
+          if (n == 36)
+            vertices[2:1] = {vertices[1], vertices[2]};
+        end
         default: ;
       endcase
       return vertices;

@@ -1008,6 +1008,113 @@ module ring_tb;
     expect_register(1, 8'h00, 16'd2);
   endtask
 
+  // core copies of one node's configuration, each new value once
+  logic [11:0] copies [$];
+  bit          copies_on;
+  int          copy_node;
+  int          consecutive_checked;
+  int          consecutive_first_taken;
+
+  initial begin
+    copies_on = 1'b0;
+    copy_node = 0;
+    consecutive_checked = 0;
+    consecutive_first_taken = 0;
+  end
+
+  always @(negedge clk) begin
+    if (copies_on && (copies.size() == 0 || copies[copies.size() - 1] != core_config_of(copy_node))) begin
+      copies.push_back(core_config_of(copy_node));
+    end
+  end
+
+  // Two CONTROL writes in consecutive packets, the second header right after the first data
+  // word. The core may skip the first value, but it never goes back to an older one, and it
+  // ends on the second. A write back to the old value makes old and second alike.
+  task automatic consecutive_writes();
+    logic [2:0]  first;
+    logic [2:0]  second;
+    logic [2:0]  old;
+    logic [2:0]  order [3];
+    logic [8:0]  limit;
+    int          level;
+    int          next;
+    for (int n = 0; n < NODES; n++) begin
+      for (int k = 0; k < 12; k++) begin
+        ring_cycles(20);
+        old = model_control[n];
+        limit = model_limit[n];
+        first = 3'(old + 1 + k % 3);
+        second = k % 2 == 0 ? old : 3'(first + 3);
+        order = '{old, first, second};
+        copy_node = n;
+        copies.delete();
+        copies_on = 1'b1;
+        ring_cycles(k % 6);
+        send_queue.push_back(header_word(1'b1, 1'b0, n, 8'h00));
+        send_queue.push_back(16'(first));
+        send_queue.push_back(header_word(1'b1, 1'b0, n, 8'h00));
+        send_queue.push_back(16'(second));
+        ring_cycles(4 + 2 * NODES + int'(ARRIVAL_BOUND) + 2);
+        copies_on = 1'b0;
+        level = 0;
+        foreach (copies[c]) begin
+          next = -1;
+          for (int l = 2; l >= level; l--) begin
+            if (copies[c] == {limit, order[l]}) begin
+              next = l;
+            end
+          end
+          if (next < 0) begin
+            fail($sformatf("node %0d core went %h after writes of %h and %h to a CONTROL of %h", n, copies[c], first,
+                           second, old));
+            break;
+          end
+          if (next == 1 && level == 0) begin
+            consecutive_first_taken++;
+          end
+          level = next;
+        end
+        if (core_config_of(n) != {limit, second}) begin
+          fail($sformatf("node %0d core holds %h after writes of %h and %h", n, core_config_of(n), first, second));
+        end
+        consecutive_checked++;
+      end
+    end
+  endtask
+
+  // a core reset alone takes the ring's LIMIT, from the first cycle in which config_valid is 1
+  task automatic limit_after_core_reset();
+    bit seen [NODES];
+    for (int n = 0; n < NODES; n++) begin
+      write_and_poll(n, 8'h01, 16'(3 + n));
+    end
+    ring_cycles(4);
+    rst_n = 1'b0;
+    core_resets++;
+    #(7 * core_period + 211);
+    rst_n = 1'b1;
+    seen = '{default: 1'b0};
+    for (int cycle = 0; cycle < int'(VALID_BOUND) * ring_period / core_period + 8; cycle++) begin
+      @(negedge clk);
+      for (int n = 0; n < NODES; n++) begin
+        if (config_valid[n] && !seen[n]) begin
+          seen[n] = 1'b1;
+          if (command_limit[n] != 9'(3 + n)) begin
+            fail($sformatf("node %0d command_limit %0d when config_valid rose after a core reset, LIMIT is %0d", n,
+                           command_limit[n], 3 + n));
+          end
+        end
+      end
+    end
+    for (int n = 0; n < NODES; n++) begin
+      if (!seen[n]) begin
+        fail($sformatf("node %0d config_valid did not rise after a core reset", n));
+      end
+      write_and_poll(n, 8'h01, 16'd169);
+    end
+  endtask
+
   // resets at chosen points of node 0's handshake
   task automatic wait_for_phase(input int phase);
     logic request_before;
@@ -1079,6 +1186,8 @@ module ring_tb;
     ring_cycles(30);
 
     directed_registers();
+    consecutive_writes();
+    limit_after_core_reset();
     random_polls(200);
 
     // each reset alone, at every phase of the handshake, under traffic
@@ -1122,9 +1231,14 @@ module ring_tb;
     $display("FIGURE ring_resets %0d", ring_resets);
     $display("FIGURE core_resets %0d", core_resets);
     $display("FIGURE first_accesses_after_ring_reset %0d", first_ring_accesses);
+    $display("FIGURE consecutive_control_writes %0d", consecutive_checked);
+    $display("FIGURE consecutive_first_value_taken %0d", consecutive_first_taken);
     if (arrival_max > ARRIVAL_BOUND || status_max >= STATUS_BOUND || age_max > AGE_BOUND || valid_max > VALID_BOUND
         || round_max > ROUND_BOUND) begin
       fail("a measured time exceeds its bound");
+    end
+    if (consecutive_checked < 3 * NODES || consecutive_first_taken == 0) begin
+      fail("too few consecutive CONTROL writes were checked, or none had its first value taken");
     end
     if (arrivals < 50 || status_pending_reads < 50 || status_reads < 100 || counter_reads < 100 || ring_resets < 50 || core_resets < 50) begin
       fail("too few events were checked");
