@@ -103,3 +103,32 @@ clone-trial: $(FLOW_RESULTS)/3_5_place_dp.odb $(FLOW_RESULTS)/3_place.sdc $(CELL
 	[ $$rows -gt 0 ] && [ $$clones -eq $$recorded ] || { echo "clone trial: FAIL"; exit 1; }
 	$(PYTHON) tests/dft/scan_chains.py $(CLONE_TRIAL_WORK)/cloned.v --models $(CELL_MODELS) $(SCAN_MEMORY_MODELS) \
 	    --output $(CLONE_TRIAL_WORK)/scan_chains.svh
+
+# The top-level testbench at another multiplier count, from a copy of the
+# bench whose top passes its own MULTIPLIERS to the engine. Sign-off runs
+# the bench at the design's default only.
+BENCH_MULTIPLIERS ?= 6
+BENCH_RUNS ?= alignment workload
+BENCH_WORK = build/bench-m$(BENCH_MULTIPLIERS)
+BENCH_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+BENCH_FILES = tb/setup_reference_pkg.sv tb/triangle_source_pkg.sv
+
+.PHONY: bench-multipliers
+
+bench-multipliers:
+	rm -rf $(BENCH_WORK)
+	mkdir -p $(BENCH_WORK)
+	sed -e 's/^module triangle_setup_tb;/module triangle_setup_tb #(parameter int MULTIPLIERS = 8);/' \
+	    -e 's/^  triangle_setup dut (/  triangle_setup #(.MULTIPLIERS(MULTIPLIERS)) dut (/' \
+	    tb/triangle_setup_tb.sv > $(BENCH_WORK)/triangle_setup_tb.sv
+	grep -q '^module triangle_setup_tb #(parameter int MULTIPLIERS' $(BENCH_WORK)/triangle_setup_tb.sv
+	grep -q 'MULTIPLIERS(MULTIPLIERS)) dut' $(BENCH_WORK)/triangle_setup_tb.sv
+	@for run in $(BENCH_RUNS); do \
+	    log=$(BENCH_WORK)/$$run.log; \
+	    timeout $(SIM_TIME_LIMIT_S) $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(SIM_SEED) \
+	        --timescale 1ns/1ps --top triangle_setup_tb -G MULTIPLIERS=$(BENCH_MULTIPLIERS) +test=$$run \
+	        tb/models/*.sv $(BENCH_RTL) $(BENCH_FILES) $(BENCH_WORK)/triangle_setup_tb.sv > $$log 2>&1; \
+	    status=$$?; \
+	    grep "^FIGURE\|^BENCH" $$log; \
+	    $(call sim_verdict,$$log,BENCH) || exit 1; \
+	done
