@@ -1,11 +1,11 @@
 Design review
 =============
 
-The architecture was reviewed before design work by reviewers who had no
-part in it and were given only the requirements and the plan. Each finding
-below came with a failing case worked by hand. The table keeps the finding,
-its severity, the fix now in the specification and the testbench run or flow
-run that covers it. Run names are the testbench's plusargs.
+The architecture was read against the requirements before design work,
+and each finding below came with a failing case worked by hand. The table
+keeps the finding, its severity, the fix now in the specification and the
+testbench run or flow run that covers it. Run names are the testbench's
+plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -105,6 +105,89 @@ run that covers it. Run names are the testbench's plusargs.
        and plane buffer bank 2 west of the output stage.
      - the floorplan check (orientation, channel widths, keep-outs) and
        global routing with no overflow at the macro channels
+
+Second reading of the plan
+--------------------------
+
+A second reading of the plan against the requirements gave five more cases,
+again worked by hand. Each was turned into a directed test or a flow check
+and run on the design. Two needed a change, and three were already handled
+by the design as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 28 27
+
+   * - No.
+     - Failing case
+     - Outcome
+     - Change or reason
+     - Covered by
+   * - 9
+     - Vertices (0, 0, 1), (0, 1, 1), (1, 0, 1) with culling off give det =
+       -1, and raw adjugate rows are -1/3 at the centroid. A rasterizer that
+       tests for non-negative edges drops every triangle with a negative
+       determinant, and one that takes either sign draws the part of an
+       external triangle that lies behind the eye.
+     - fixed
+     - The sign bits of the nine edge coefficients are inverted when det is
+       negative, so every edge plane is non-negative where the triangle is
+       visible. The barycentric planes come from the adjugate before the
+       inversion (specification, section Plane layout).
+     - the model's own test (the triangle above, its mirror and an external
+       pair); run ``test=special`` (triangles with det < 0 under cull mode 0
+       and under winding 1 with back faces culled); in every run, each
+       sent triangle's edge planes checked for sign at an inside point,
+       apart from the reference
+   * - 10
+     - Two CONTROL writes in consecutive packets, the second arriving while
+       the first is held for the crossing, so the core keeps the first mode.
+       A core reset alone returns the core's LIMIT to 169 while the ring
+       register holds 64, and the producer then overruns the slots.
+     - already handled
+     - The handshake repeats without a trigger and loads the registers'
+       current values at every round, so a second write goes across in the
+       next round. After a core reset ``cmd_ready`` stays 0 until the first
+       round has copied the ring's values.
+     - run ``test=transfer`` (double CONTROL writes in traffic, also back to
+       the old value; LIMIT 3 and LIMIT 0 across a core reset); the ring
+       unit testbench (double writes, and LIMIT in the core at the first
+       copy after a reset)
+   * - 11
+     - At an interval of 7, triangle A with hold 6 is read from the plane
+       buffer in W + 7, where triangle B, issued one frame later, writes
+       with priority, so A's first beat leaves at L + 1.
+     - already handled
+     - The beats are read into the output FIFO in W + 1 to W + 4 whatever
+       the hold, and the hold is applied to the first beat at the FIFO's
+       head, so no later write meets A's reads.
+     - run ``test=alignment`` at eight multipliers (every frame phase for A,
+       every transfer cycle for B in the frame after A's issue), and the
+       same run and ``test=workload`` at six multipliers
+       (``make bench-multipliers``)
+   * - 12
+     - A register cloned after the scan chains are stitched copies the
+       original's scan input, and its output drives only functional loads.
+       It shifts in parallel with the original, so a fault at its D pin is
+       observed by no chain, and no shift test shows it.
+     - fixed
+     - The cloning stage leaves the clone's scan input to a restitch, which
+       puts every clone on the chain behind its original and cuts the 16
+       chains again within one flip-flop.
+     - ``make clone-trial`` (the cloning stage with a raised slack margin,
+       then a trace of every chain); the chain trace and shift simulation on
+       the routed netlist in ``make signoff``
+   * - 13
+     - 0x1.fffffep-64 times 0x1p-63 is 0x1.fffffep-127 exactly. Rounded to
+       24 bits it is below 2^-126 and flushed, while a binary32 multiply
+       with subnormals followed by a flush rounds it up to 2^-126 and keeps
+       it.
+     - already handled
+     - The specification's number format rounds with an unbounded exponent
+       and flushes afterwards, and the model and the multiplier and
+       reciprocal do so.
+     - directed multiply and reciprocal records at the boundary in the
+       arithmetic unit testbench, and in the model's own test
 
 Changes after the review
 ------------------------
