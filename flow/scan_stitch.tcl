@@ -104,7 +104,21 @@ set cut [cut_chains [along_curve $core_flops] [llength $ring_order] $chains $rin
 for {set chain 0} {$chain < $chains} {incr chain} {
   set members($chain) [lindex $cut $chain]
 }
-set ring_order [move_first_stage_back $ring_order $ring_domain]
+
+# The last chain ends on the ring flop nearest the end of the curve that
+# drives ring_out, so that the one crossing from ring_clk to scan_out[15]
+# keeps its name from one placement to the next.
+set last_out -1
+for {set index [expr {[llength $ring_order] - 1}]} {$index >= 0} {incr index -1} {
+  if {[string match {u_ring_node.ring_out*} [string map {\\ ""} [[lindex $ring_order $index] getName]]]} {
+    set last_out $index
+    break
+  }
+}
+if {$last_out < 0} {
+  error "scan: no ring_out flop to end the last chain"
+}
+set ring_order [concat [lreplace $ring_order $last_out $last_out] [list [lindex $ring_order $last_out]]]
 
 proc stitch {previous flop} {
   [$flop findITerm SI] connect [net_of [$previous findITerm QN]]
