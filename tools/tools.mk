@@ -92,3 +92,42 @@ equivalence: $(EQUIVALENCE_NETLIST) $(SYNTH_NETLIST)
 	  echo "log_file: eqcheck.log"; } > $(EQUIVALENCE_DIR)/job.yaml
 	cd $(EQUIVALENCE_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
 	    status=$$?; tail -5 run.log; echo "equivalence exit $$status"; test $$status -eq 0
+
+# Equivalence of a netlist that holds register clones. The checker pairs
+# registers one to one, so the proof takes two jobs: the netlist with its
+# clones folded back into their originals against the RTL, and then the
+# cloned netlist as golden against the folded one. The second shows that
+# the two agree when each clone powers up like its original, which holds
+# from the first clock edge on, since a clone loads its original's D.
+CLONED_NETLIST ?= build/flow/clone-trial/cloned.v
+CLONE_EQUIVALENCE_HOME ?= build/flow/clone-equivalence
+
+.PHONY: equivalence-clones
+
+equivalence-clones: $(CLONED_NETLIST) $(SYNTH_NETLIST)
+	rm -rf $(CLONE_EQUIVALENCE_HOME)
+	mkdir -p $(CLONE_EQUIVALENCE_HOME)
+	$(PYTHON) scripts/merge_clones.py $(CLONED_NETLIST) --output $(CLONE_EQUIVALENCE_HOME)/single.v
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(CLONE_EQUIVALENCE_HOME)/single.v \
+	    EQUIVALENCE_HOME=$(CLONE_EQUIVALENCE_HOME)
+	@home=$$(cd $(CLONE_EQUIVALENCE_HOME) && pwd -P); job=$$home/copies; \
+	mkdir -p $$job/in; \
+	$(PYTHON) tools/strip_outputs.py $$home/single.v $(SCAN_OUTPUTS) > $$job/in/single.v; \
+	$(PYTHON) tools/strip_outputs.py $(CLONED_NETLIST) $(SCAN_OUTPUTS) > $$job/in/cloned.v; \
+	cp $$home/equivalence/in/ref.v.boxes $$job/in/boxes.v; \
+	{ echo "input_paths:"; \
+	  echo "  - ['in/cloned.v', 'in/boxes.v']"; \
+	  echo "  - ['in/single.v', 'in/boxes.v']"; \
+	  echo "verilog_design1_top: '$(SYNTH_TOP)'"; \
+	  echo "verilog_design2_top: '$(SYNTH_TOP)'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "clock: ['clk', 'ring_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: $(EQUIVALENCE_WALL_S)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $$job/job.yaml; \
+	cd $$job && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	status=$$?; tail -3 run.log; echo "equivalence of the clones exit $$status"; test $$status -eq 0
