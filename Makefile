@@ -61,7 +61,7 @@ SIGNOFF_CORES ?= 8
 signoff: views
 	status=0; \
 	signoff run signoff/triangle_setup.toml -j $(SIGNOFF_CORES) --record || status=1; \
-	$(MAKE) --no-print-directory -k check-floorplan clock-report scan-shift reset-xcheck clone-trial || status=1; \
+	$(MAKE) --no-print-directory -k check-floorplan clock-report scan-shift reset-xcheck clone-trial equivalence-clones || status=1; \
 	exit $$status
 
 check-floorplan: $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/3_place.def

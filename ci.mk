@@ -1,4 +1,4 @@
-# the README's test command: function checks, the flow through placement,
+# the README's test command: function checks, the flow through placement and the cloning trial,
 # equivalence of the placed netlist, early sign-off and the floorplan check
 CI_OUT ?= build/ci
 UNIT_BENCHES = arith_tb array_tb ring_tb reset_control_tb memory_tb
@@ -24,6 +24,6 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function
 
 ci-layout:
-	$(MAKE) --no-print-directory place check-floorplan FLOW_RECORDS=$(CI_OUT)/records
+	$(MAKE) --no-print-directory place check-floorplan clone-trial FLOW_RECORDS=$(CI_OUT)/records
 	$(MAKE) --no-print-directory equivalence-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out $(CI_OUT)/early
