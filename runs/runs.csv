@@ -15,3 +15,6 @@ route-4,2026-12-20,final,8,19.8,0.0,7.2,0,0,54412,8257,ring tree delayed at its 
 signoff-3,2026-12-20,signoff,8,23.9,0.0,4.6,0,0,54412,8257,SIGNOFF PASS from a clean build; own checks pass; IR 1.62% VDD 1.64% VSS; hold is that of the shift mode at FF
 place-3,2026-12-20,place,8,-9.2,-19.7,3.0,0,-,48008,15614,the CI flow at the RTL of d9c1dda; equivalence of the placed netlist exit 0; early sign-off passes; area with macros
 function-1,2026-12-20,function,8,-,-,-,-,-,-,-,bench 14 of 14; coverage 100% lines and branches; mutants 28 of 30 and 20 of 20 in control logic
+signoff-4,2026-12-20,signoff,8,17.6,0.0,4.0,0,0,-,8187,SIGNOFF FAIL: crossings only; chain 15 ended on the ring reset synchronizer after the new placement; RTL of f39c2ad (edge plane sign)
+clone-trial,2026-12-20,place,8,-,-,-,-,-,-,-,cloning stage with a 60 ps slack margin on the placed design of signoff-5; 24 registers cloned and restitched; chains 650 to 651 and none off a chain; see clone-trial.rst
+signoff-5,2026-12-20,signoff,8,28.2,0.0,1.0,0,0,54557,8231,SIGNOFF PASS; layout made again from global placement after signoff-4; own checks pass; chain 15 ends on a ring_out flop; worst hold at ring_in[14] at FF; SLVT 9.2%
