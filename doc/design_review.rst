@@ -174,9 +174,10 @@ by the design as built.
      - The cloning stage leaves the clone's scan input to a restitch, which
        puts every clone on the chain behind its original and cuts the 16
        chains again within one flip-flop.
-     - ``make clone-trial`` (the cloning stage with a raised slack margin,
-       then a trace of every chain); the chain trace and shift simulation on
-       the routed netlist in ``make signoff``
+     - ``make clone-trial`` in CI and in ``make signoff`` (the cloning
+       stage with a raised slack margin, then a trace of every chain of its
+       netlist); the chain trace and shift simulation on the routed netlist
+       in ``make signoff``; ``make equivalence-clones``
    * - 13
      - 0x1.fffffep-64 times 0x1p-63 is 0x1.fffffep-127 exactly. Rounded to
        24 bits it is below 2^-126 and flushed, while a binary32 multiply

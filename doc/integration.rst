@@ -7,8 +7,8 @@ core clock, one ring clock and a scan interface, six SRAM macros inside,
 and its supply on the M9 straps. Port behaviour is given in the interface
 manual (doc/interface.rst) and the floorplan and clock tree in the
 specification (doc/specification.rst, section Floorplan and clocking).
-Figures below are those of run route-4 (``runs/route-1.rst``), which
-passed sign-off as run signoff-3 (``runs/signoff-1.rst``).
+Figures below are those of the layout that passed sign-off as run
+signoff-5 (``runs/signoff-5.rst``).
 
 Views
 -----
@@ -88,13 +88,13 @@ Clocks and port budgets
    * - ``clk``
      - 943 ps
      - 10 ns
-     - 378
-     - 210
+     - 368
+     - 206
    * - ``ring_clk``
      - 4 ns, asynchronous to ``clk``
      - 10 ns, in phase with ``clk``
      - 366
-     - 206
+     - 209
 
 The insertion delays are those of the clock report (``make clock-report``)
 on the clock tree's placement, before routing. The ring tree is delayed at
@@ -103,9 +103,9 @@ the ``shift`` mode and the scan chains and synchronizers cross between
 them there. Every port budget counts
 from the mean clock arrival at the block's registers, not from the clock
 pin, so the integrator's timing of a port is the budget below plus that
-mean. The registers behind the ports lie within 11 ps of the mean at SS
-and at FF. The exception is the clock gate behind ``pln_ready``, which is
-clocked 146 ps (SS) and 81 ps (FF) before the mean, so that the port
+mean. Sign-off measured 35.2 ps of skew among the registers behind the
+ports. The exception is the clock gate behind ``pln_ready``, which is
+clocked 138 ps (SS) and 72 ps (FF) before the mean, so that the port
 register behind it is clocked at the mean.
 
 .. list-table::
@@ -177,12 +177,14 @@ interface manual (section Clocks and resets).
 Sign-off status
 ---------------
 
-Run signoff-3 (``make signoff`` from a clean build) gave SIGNOFF PASS, and
-the project's own checks passed with it: the floorplan check, the clock
-report, the scan shift through all 16 chains of the final netlist and the
-four-state reset check. Its worst setup slack was +23.9 ps (``func``, SS,
-from ``pln_ready`` to the output clock gate), its worst hold slack +4.6 ps
-(``shift``, FF), and the IR drop 1.64%.
+Run signoff-5 (``make signoff``) gave SIGNOFF PASS, and the project's own
+checks passed with it: the floorplan check, the clock report, the scan
+shift through all 16 chains of the final netlist, the four-state reset
+check and the cloning trial. Its worst setup slack was +28.2 ps (``func``,
+SS), its worst hold slack +1.0 ps (``ring_in[14]``, FF), and the IR drop
+1.61%. The hold slack at ``ring_in`` assumes the port's minimum input
+delay of 0, so ring wiring at the top should not arrive earlier than that
+with respect to ``ring_clk`` at the pin.
 
 The following rest on estimates or were not checked:
 
@@ -192,7 +194,7 @@ The following rest on estimates or were not checked:
 * The IR drop holds only for the bump assumption above.
 * ASAP7 has no antenna rules, and no LVS deck that extracts devices: the
   GDS's metal and vias were traced to the cells' pins.
-* The DRC deck ran on 62 of the die's 308 windows, and 56,696 markers fell
-  in the 14 rules that stock blocks also break, which are not judged.
+* The DRC deck ran on 62 of the die's 308 windows, and 56,815 markers fell
+  in the 13 rules that stock blocks also break, which are not judged.
 * The timing models leave out the path exceptions that have ``-through``
   or ``-to``, so they may be tighter than the block.

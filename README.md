@@ -17,49 +17,61 @@ every five cycles and the arithmetic never stalls.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed design that run signoff-3 signed off (layout
-route-4), drawn by `make doc-picture` from the final DEF.
+The picture is the routed design that run signoff-5 signed off, drawn by
+`make doc-picture` from the final DEF.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| Core clock at SS (0.63 V, 100 C), 28 ps setup uncertainty, 5% OCV | 943 ps | setup slack +23.9 ps at SS, +104.5 at TT, +149.3 at FF (func) | signoff-3 |
-| Hold, 8 ps uncertainty, at SS and FF | met | hold slack +4.6 ps worst (shift at FF), +7.2 ps in func at FF | signoff-3 |
-| Throughput | at most 42 multiplier slots per triangle | 5 cycles x 8 multipliers = 40 | bench run `test=workload`, signoff-3 |
-| Latency, command to first beat, uncontended | at most 68 cycles | 56, on every uncontended triangle | bench run `test=workload`, signoff-3 |
-| Size | about 50,000 cells | 44,602 cells synthesized; 54,412 standard cells routed (without taps and fill) | signoff-3, route-4 |
-| Outline | 1.6:1, 52% starting utilization | die 218.21 x 137.16 um (29,930 um2), core 216.05 x 135.00 um (29,167 um2) | signoff-3 |
-| Static IR drop, 3 mW per memory, bumps 50 um apart | at most 3% per rail | 1.64% on VDD (11.5 mV); an estimate, since the memories' power is the stated 3 mW | signoff-3 |
-| Vt mix | SLVT at most 35% of cells | 8.8% SLVT, 17.9% LVT, 73.3% RVT | `scripts/netlist_summary.py` on route-3 |
-| Scan | 16 chains balanced within one flip-flop | 6 chains of 650 and 10 of 649, shifted clean | `make scan-shift`, signoff-3 |
-| Layers | signals on M1 to M7 | no signal above M7 | signoff-3, routing |
-| Coverage | 90% of lines and branches | 100% and 100% | function-1 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 20 of 20 | function-1 |
+| Core clock at SS (0.63 V, 100 C), 28 ps setup uncertainty, 5% OCV | 943 ps | setup slack +28.2 ps at SS, +114.9 at TT, +157.0 at FF (func) | signoff-5 |
+| Hold, 8 ps uncertainty, at SS and FF | met | hold slack +1.0 ps worst (`ring_in[14]` at FF, both modes), +17.7 ps at SS | signoff-5 |
+| Throughput | at most 42 multiplier slots per triangle | 5 cycles x 8 multipliers = 40 | bench run `test=workload`, signoff-5 |
+| Latency, command to first beat, uncontended | at most 68 cycles | 56, on every uncontended triangle | bench runs `test=workload` and `test=alignment`, signoff-5 |
+| Size | about 50,000 cells | 44,750 cells synthesized; 54,557 standard cells routed (without taps and fill) | signoff-5 |
+| Outline | 1.6:1, 52% starting utilization | die 218.21 x 137.16 um (29,930 um2), core 216.05 x 135.00 um (29,167 um2) | signoff-3, unchanged in signoff-5 |
+| Static IR drop, 3 mW per memory, bumps 50 um apart | at most 3% per rail | 1.61% (11.2 mV); an estimate, since the memories' power is the stated 3 mW | signoff-5 |
+| Vt mix | SLVT at most 35% of cells | 9.2% SLVT, 19.1% LVT, 71.8% RVT | `scripts/netlist_summary.py` on the routed netlist of signoff-5 |
+| Scan | 16 chains balanced within one flip-flop | 7 chains of 650 and 9 of 649, shifted clean | `make scan-shift`, signoff-5 |
+| Register cloning | a record of each cloned register | none cloned at 943 ps; the cloning trial clones 24 and keeps every clone on a chain | signoff-5, `runs/clone-trial.rst` |
+| Layers | signals on M1 to M7 | no signal above M7 | signoff-5, routing |
+| Coverage | 90% of lines and branches | 100% and 100% | signoff-5 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 20 of 20 | signoff-5 |
 
 
 ## Status
 
-Run signoff-3 (`make signoff` after `make clean`, on the sources of commit
-0f889e4, whose RTL is that of commit d9c1dda) ended in **SIGNOFF PASS**: 28
-checks passed, and frozen, antenna (ASAP7 has no antenna rules), rebuilt,
-levels, faults and record had nothing to judge. The project's own checks in
-the same run passed too: the floorplan check, the clock report (sign-off's figures:
-clock skew 31.6 ps, port skew 26.4 ps), the scan shift
-through all 16 chains of the routed netlist, and the four-state reset check
-on the synthesized and the routed netlist. The excerpts and the runs before
-it are in `runs/signoff-1.rst` and `runs/runs.csv`.
+Run signoff-5 (`make signoff` on the sources of commit df942b6, whose
+RTL is that of commit f39c2ad) ended in **SIGNOFF PASS**: 28 checks passed,
+and frozen, antenna (ASAP7 has no antenna rules), rebuilt, levels, faults
+and record had nothing to judge. Synthesis and the floorplan were made
+from empty build folders, and the layout from global placement on, after
+the stitch change that run signoff-4 called for. The project's own checks
+in the same run passed too: the floorplan check, the clock report
+(sign-off's figures: clock skew 44.7 ps, port skew 35.2 ps, clock slew
+37.4 ps), the scan shift through all 16 chains of the routed netlist, the
+four-state reset check on the synthesized and the routed netlist, and the
+cloning trial. The two-job equivalence of the trial's cloned netlist
+(`make equivalence-clones`) passed after it. The excerpts are in
+`runs/signoff-5.rst`, and the runs before it in `runs/signoff-1.rst` and
+`runs/runs.csv`.
 
-The RTL is frozen (`runs/rtl_freeze.rst`). Figures on memory paths, power
-and IR drop rest on the memories' typical-only timing views and the stated
-3 mW per memory, and are estimates.
+The RTL is frozen (`runs/rtl_freeze.rst`); the freeze was lifted once for
+the edge plane sign found in the second reading of the plan
+(`doc/design_review.rst`). Figures on memory paths, power and IR drop rest
+on the memories' typical-only timing views and the stated 3 mW per memory,
+and are estimates.
 
 Open items:
 
-- No register was cloned at 943 ps, because placement met timing; the
-  cloning stage and its record (`runs/clone_registers.csv`, empty) were
-  shown to work only at a trial clock of 760 ps (run place-760), and
-  equivalence was proved on a netlist without clones.
+- No register is cloned at 943 ps, because placement meets timing, so the
+  record (`runs/clone_registers.csv`) is empty. The cloning stage, its
+  restitch of the scan chains and the equivalence of a cloned netlist are
+  shown by the cloning trial with a 60 ps slack margin
+  (`runs/clone-trial.rst`). That equivalence holds when each clone powers
+  up like its original, which it does from the first clock edge.
+- The worst hold slack is +1.0 ps, at `ring_in[14]` at FF, against +4.6 ps
+  in signoff-3.
 - Two mutants survive (27, 30); neither changes any behaviour at the ports
   at eight multipliers (`runs/function-1.rst`).
 - A triangle whose three new vertex slots all fall in one bank takes six
@@ -75,12 +87,15 @@ Python 3.
 
 | Command | Result |
 | --- | --- |
-| `make ci` | the test command: model and unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, equivalence of the placed netlist, `signoff run --early` on it and the floorplan check |
+| `make ci` | the test command: model and unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and the cloning trial, equivalence of the placed netlist and `signoff run --early` on it |
 | `make synth` | netlist in `build/synth/` |
 | `make place`, `make final` | layout through placement, or to the GDS, in `build/flow/` |
 | `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/views/` |
 | `make signoff` | everything from the RTL to the GDS, then the whole sign-off run and the project's own checks |
 | `make scan-shift`, `make reset-xcheck` | shift through every scan chain, and the four-state reset check, on a netlist |
+| `make clone-trial` | the cloning stage on the placed design with a 60 ps slack margin, then a trace of every scan chain of its netlist |
+| `make equivalence-clones` | equivalence of the cloning trial's netlist with the RTL, in two jobs |
+| `make bench-multipliers` | the testbench's alignment and workload runs at six multipliers (`BENCH_MULTIPLIERS`) |
 
 `build/` holds every generated result and is never committed.
 
