@@ -240,6 +240,20 @@ set_false_path -setup -from [get_ports scan_en] -to [get_clocks ring_clk]
 estimate_parasitics -placement
 repair_timing_helper
 
+# The ring input flops are clocked about 20 ps after the mean arrival that
+# the ring ports' budget counts from, at FF, and after routing ring_in kept
+# only 1.0 ps of hold (run signoff-5). Each ring_in bit gets one more
+# buffer at its port, which costs nothing against its 2 ns budget.
+set ring_inputs 0
+foreach port [get_ports ring_in*] {
+  insert_buffer -net [get_nets -of_objects $port] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name ring_in_hold
+  incr ring_inputs
+}
+if {$ring_inputs != 16} {
+  error "clock tree: $ring_inputs ring_in ports found, 16 expected"
+}
+estimate_parasitics -placement
+
 # the repair moves cells off sagging rails, the locked buffer among them
 lock_at [port_sink $ready_pin] $locked
 detailed_placement
