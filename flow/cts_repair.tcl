@@ -252,6 +252,23 @@ foreach port [get_ports ring_in*] {
 if {$ring_inputs != 16} {
   error "clock tree: $ring_inputs ring_in ports found, 16 expected"
 }
+
+# In the shift mode both clocks come in phase from the tester, and the
+# counter snapshot takes its bits from clk flops. Those paths kept 1.1 ps of
+# hold at FF (run signoff-6), and the flow, which times the clocks as
+# asynchronous, repairs no hold on them. Each snapshot bit gets a buffer
+# before its D, well inside the crossing's bound of one core period.
+set snapshot_bits 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  if {[string match {u_ring_node.snapshot*} $name] && [[$inst getMaster] isSequential]} {
+    insert_buffer -load_pins [get_pins "$name/D"] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name snapshot_hold
+    incr snapshot_bits
+  }
+}
+if {$snapshot_bits != 96} {
+  error "clock tree: $snapshot_bits snapshot flops found, 96 expected"
+}
 estimate_parasitics -placement
 
 # the repair moves cells off sagging rails, the locked buffer among them
