@@ -21,17 +21,17 @@ The freeze rests on these results for that RTL at eight multipliers:
 
 * the testbench's twelve runs pass, with 100% of lines and branches
   covered and 28 of 30 mutants caught over all modules and 20 of 20 in
-  control logic (run signoff-5);
+  control logic (runs signoff-5 to signoff-7);
 * the synthesized and placed netlists are proved equal to the RTL (``make
   equivalence`` and ``make equivalence-place``, exit 0);
-* the routed layout passes sign-off in both modes (run signoff-5,
-  ``runs/signoff-1.rst``).
+* the routed layout passes sign-off in both modes (runs signoff-5 to
+  signoff-7, ``runs/signoff-5.rst``).
 
 The first freeze rested on the same checks for the RTL of d9c1dda (runs
 function-1, signoff-2 and signoff-3).
 
 The outline that the 52% starting utilization gives, as measured by the
-sign-off placement check of run signoff-3 and unchanged in run signoff-5:
+sign-off placement check of run signoff-3 and unchanged in run signoff-7:
 
 .. list-table::
    :header-rows: 1

@@ -18,3 +18,5 @@ function-1,2026-12-20,function,8,-,-,-,-,-,-,-,bench 14 of 14; coverage 100% lin
 signoff-4,2026-12-20,signoff,8,17.6,0.0,4.0,0,0,-,8187,SIGNOFF FAIL: crossings only; chain 15 ended on the ring reset synchronizer after the new placement; RTL of f39c2ad (edge plane sign)
 clone-trial,2026-12-20,place,8,-,-,-,-,-,-,-,cloning stage with a 60 ps slack margin on the placed design of signoff-5; 24 registers cloned and restitched; chains 650 to 651 and none off a chain; see clone-trial.rst
 signoff-5,2026-12-20,signoff,8,28.2,0.0,1.0,0,0,54557,8231,SIGNOFF PASS; layout made again from global placement after signoff-4; own checks pass; chain 15 ends on a ring_out flop; worst hold at ring_in[14] at FF; SLVT 9.2%
+signoff-6,2026-12-20,signoff,8,28.8,0.0,1.1,0,0,-,8230,SIGNOFF PASS; one more buffer on each ring_in bit (ring_in hold +13.5 ps); worst hold now clk to ring_clk snapshot paths in the shift mode at FF
+signoff-7,2026-12-20,signoff,8,28.5,0.0,4.1,0,0,54650,8237,SIGNOFF PASS; a buffer before each snapshot bit (clk to ring_clk hold +9.1 ps in shift at FF); worst hold scan_in[13] at FF; own checks pass; SLVT 9.2%

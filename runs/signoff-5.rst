@@ -1,5 +1,5 @@
-Runs signoff-4 and signoff-5: sign-off after the edge plane sign
-================================================================
+Runs signoff-4 to signoff-7: sign-off after the edge plane sign
+===============================================================
 
 The edge planes now leave with the sign of det taken out (design review,
 row 9), which changed the RTL, and the cloning stage now restitches the
@@ -90,3 +90,63 @@ against the 8 ps of uncertainty already taken off. It meets the limit,
 but an integrator whose ring wiring is faster than the port's zero
 minimum input delay has little room. The mutant survivors are the same
 two as in function-1 (``runs/function-1.rst``).
+
+Signoff-6 and signoff-7
+-----------------------
+
+Signoff-5 met hold by 1.0 ps at ``ring_in[14]`` at FF. The ring input
+flops are clocked about 20 ps after the mean arrival that the ring ports'
+budget counts from, and the flow's own hold repair had ended at +1.5 ps
+there. Each ``ring_in`` bit now gets one more buffer after the clock tree
+(commit 9dbb499), and run signoff-6 passed with ``ring_in`` at +13.5 ps.
+Its worst hold was then +1.1 ps in the ``shift`` mode at FF, on the 96
+paths from the counters' holding register (``clk``) to the ring node's
+snapshot (``ring_clk``). Both clocks come in phase in that mode, but the
+flow times them as asynchronous and repairs no hold between them. Each
+snapshot bit now gets a buffer before its D (commit c7e6f11), well inside
+the crossing's bound of one core period. Both changes are in the clock
+tree stage, and each run made the layout again from there.
+
+.. code-block:: text
+
+   SIGNOFF PASS triangle_setup: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Worst hold slack at FF in the shift mode, by the clocks of the path (ps)
+   :header-rows: 1
+
+   * - Path
+     - signoff-5
+     - signoff-6
+     - signoff-7
+   * - ``ring_in`` to ring flops
+     - +1.0
+     - +13.5
+     - +13.6
+   * - ``clk`` flops to ``ring_clk`` flops
+     - not read
+     - +1.1
+     - +9.1
+   * - ``ring_clk`` flops to ``clk`` flops
+     - not read
+     - +29.3
+     - +29.8
+   * - ports to ``clk`` flops (``scan_in``)
+     - not read
+     - +7.5
+     - +4.1
+   * - ``clk`` flops to ``clk`` flops
+     - not read
+     - +6.5
+     - +6.6
+
+The figures come from sign-off's path table of each run (``sta.tsv``),
+sorted by the clocks of start and end. The table of signoff-5 was
+overwritten by the next run before it was sorted, so only its worst path
+is known.
+
+Run signoff-7 gave setup slack +28.5 ps at SS, +113.7 at TT and +155.8 at
+FF, worst hold +4.1 ps (``scan_in[13]`` at FF), clock skew 44.5 ps, port
+skew 35.1 ps, clock slew 37.2 ps, IR drop 1.61% (11.2 mV), power 67.3 mW,
+54,650 standard cells routed (SLVT 9.2%), coverage 100% of lines and
+branches and 28 of 30 mutants. The own checks passed as in signoff-5, and
+the cloning trial gave the same 24 clones and chains.
