@@ -8,7 +8,7 @@ and its supply on the M9 straps. Port behaviour is given in the interface
 manual (doc/interface.rst) and the floorplan and clock tree in the
 specification (doc/specification.rst, section Floorplan and clocking).
 Figures below are those of the layout that passed sign-off as run
-signoff-5 (``runs/signoff-5.rst``).
+signoff-7 (``runs/signoff-5.rst``).
 
 Views
 -----
@@ -103,7 +103,7 @@ the ``shift`` mode and the scan chains and synchronizers cross between
 them there. Every port budget counts
 from the mean clock arrival at the block's registers, not from the clock
 pin, so the integrator's timing of a port is the budget below plus that
-mean. Sign-off measured 35.2 ps of skew among the registers behind the
+mean. Sign-off measured 35.1 ps of skew among the registers behind the
 ports. The exception is the clock gate behind ``pln_ready``, which is
 clocked 138 ps (SS) and 72 ps (FF) before the mean, so that the port
 register behind it is clocked at the mean.
@@ -177,14 +177,15 @@ interface manual (section Clocks and resets).
 Sign-off status
 ---------------
 
-Run signoff-5 (``make signoff``) gave SIGNOFF PASS, and the project's own
+Run signoff-7 (``make signoff``) gave SIGNOFF PASS, and the project's own
 checks passed with it: the floorplan check, the clock report, the scan
 shift through all 16 chains of the final netlist, the four-state reset
-check and the cloning trial. Its worst setup slack was +28.2 ps (``func``,
-SS), its worst hold slack +1.0 ps (``ring_in[14]``, FF), and the IR drop
-1.61%. The hold slack at ``ring_in`` assumes the port's minimum input
-delay of 0, so ring wiring at the top should not arrive earlier than that
-with respect to ``ring_clk`` at the pin.
+check and the cloning trial. Its worst setup slack was +28.5 ps (``func``,
+SS), its worst hold slack +4.1 ps (``scan_in[13]``, FF), and the IR drop
+1.61%. In the ``shift`` mode the block expects ``clk`` and ``ring_clk`` in
+phase at its pins: paths from ``clk`` flops to ``ring_clk`` flops keep
++9.1 ps of hold at FF and paths the other way +29.8 ps, which bounds the
+skew between the two pins that the tester's clock may have.
 
 The following rest on estimates or were not checked:
 

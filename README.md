@@ -17,44 +17,44 @@ every five cycles and the arithmetic never stalls.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed design that run signoff-5 signed off, drawn by
+The picture is the routed design that run signoff-7 signed off, drawn by
 `make doc-picture` from the final DEF.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| Core clock at SS (0.63 V, 100 C), 28 ps setup uncertainty, 5% OCV | 943 ps | setup slack +28.2 ps at SS, +114.9 at TT, +157.0 at FF (func) | signoff-5 |
-| Hold, 8 ps uncertainty, at SS and FF | met | hold slack +1.0 ps worst (`ring_in[14]` at FF, both modes), +17.7 ps at SS | signoff-5 |
-| Throughput | at most 42 multiplier slots per triangle | 5 cycles x 8 multipliers = 40 | bench run `test=workload`, signoff-5 |
-| Latency, command to first beat, uncontended | at most 68 cycles | 56, on every uncontended triangle | bench runs `test=workload` and `test=alignment`, signoff-5 |
-| Size | about 50,000 cells | 44,750 cells synthesized; 54,557 standard cells routed (without taps and fill) | signoff-5 |
-| Outline | 1.6:1, 52% starting utilization | die 218.21 x 137.16 um (29,930 um2), core 216.05 x 135.00 um (29,167 um2) | signoff-3, unchanged in signoff-5 |
-| Static IR drop, 3 mW per memory, bumps 50 um apart | at most 3% per rail | 1.61% (11.2 mV); an estimate, since the memories' power is the stated 3 mW | signoff-5 |
-| Vt mix | SLVT at most 35% of cells | 9.2% SLVT, 19.1% LVT, 71.8% RVT | `scripts/netlist_summary.py` on the routed netlist of signoff-5 |
-| Scan | 16 chains balanced within one flip-flop | 7 chains of 650 and 9 of 649, shifted clean | `make scan-shift`, signoff-5 |
-| Register cloning | a record of each cloned register | none cloned at 943 ps; the cloning trial clones 24 and keeps every clone on a chain | signoff-5, `runs/clone-trial.rst` |
-| Layers | signals on M1 to M7 | no signal above M7 | signoff-5, routing |
-| Coverage | 90% of lines and branches | 100% and 100% | signoff-5 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 20 of 20 | signoff-5 |
+| Core clock at SS (0.63 V, 100 C), 28 ps setup uncertainty, 5% OCV | 943 ps | setup slack +28.5 ps at SS, +113.7 at TT, +155.8 at FF (func) | signoff-7 |
+| Hold, 8 ps uncertainty, at SS and FF | met | hold slack +4.1 ps worst (`scan_in[13]` at FF), +19.3 ps at SS | signoff-7 |
+| Throughput | at most 42 multiplier slots per triangle | 5 cycles x 8 multipliers = 40 | bench run `test=workload`, signoff-7 |
+| Latency, command to first beat, uncontended | at most 68 cycles | 56, on every uncontended triangle | bench runs `test=workload` and `test=alignment`, signoff-7 |
+| Size | about 50,000 cells | 44,750 cells synthesized; 54,650 standard cells routed (without taps and fill) | signoff-7 |
+| Outline | 1.6:1, 52% starting utilization | die 218.21 x 137.16 um (29,930 um2), core 216.05 x 135.00 um (29,167 um2) | signoff-3, unchanged in signoff-7 |
+| Static IR drop, 3 mW per memory, bumps 50 um apart | at most 3% per rail | 1.61% (11.2 mV); an estimate, since the memories' power is the stated 3 mW | signoff-7 |
+| Vt mix | SLVT at most 35% of cells | 9.2% SLVT, 19.0% LVT, 71.8% RVT | `scripts/netlist_summary.py` on the routed netlist of signoff-7 |
+| Scan | 16 chains balanced within one flip-flop | 7 chains of 650 and 9 of 649, shifted clean | `make scan-shift`, signoff-7 |
+| Register cloning | a record of each cloned register | none cloned at 943 ps; the cloning trial clones 24 and keeps every clone on a chain | signoff-7, `runs/clone-trial.rst` |
+| Layers | signals on M1 to M7 | no signal above M7 | signoff-7, routing |
+| Coverage | 90% of lines and branches | 100% and 100% | signoff-7 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 20 of 20 | signoff-7 |
 
 
 ## Status
 
-Run signoff-5 (`make signoff` on the sources of commit df942b6, whose
+Run signoff-7 (`make signoff` on the sources of commit c7e6f11, whose
 RTL is that of commit f39c2ad) ended in **SIGNOFF PASS**: 28 checks passed,
 and frozen, antenna (ASAP7 has no antenna rules), rebuilt, levels, faults
 and record had nothing to judge. Synthesis and the floorplan were made
-from empty build folders, and the layout from global placement on, after
-the stitch change that run signoff-4 called for. The project's own checks
-in the same run passed too: the floorplan check, the clock report
-(sign-off's figures: clock skew 44.7 ps, port skew 35.2 ps, clock slew
-37.4 ps), the scan shift through all 16 chains of the routed netlist, the
-four-state reset check on the synthesized and the routed netlist, and the
-cloning trial. The two-job equivalence of the trial's cloned netlist
-(`make equivalence-clones`) passed after it. The excerpts are in
-`runs/signoff-5.rst`, and the runs before it in `runs/signoff-1.rst` and
-`runs/runs.csv`.
+from empty build folders for run signoff-4, and the layout again from
+global placement (signoff-5) and from the clock tree (signoff-6 and
+signoff-7) as the runs before called for. The project's own checks in the
+same run passed too: the floorplan check, the clock report (sign-off's
+figures: clock skew 44.5 ps, port skew 35.1 ps, clock slew 37.2 ps), the
+scan shift through all 16 chains of the routed netlist, the four-state
+reset check on the synthesized and the routed netlist, the cloning trial
+and the two-job equivalence of the trial's cloned netlist. The excerpts
+are in `runs/signoff-5.rst`, and the runs before them in
+`runs/signoff-1.rst` and `runs/runs.csv`.
 
 The RTL is frozen (`runs/rtl_freeze.rst`); the freeze was lifted once for
 the edge plane sign found in the second reading of the plan
@@ -70,8 +70,10 @@ Open items:
   shown by the cloning trial with a 60 ps slack margin
   (`runs/clone-trial.rst`). That equivalence holds when each clone powers
   up like its original, which it does from the first clock edge.
-- The worst hold slack is +1.0 ps, at `ring_in[14]` at FF, against +4.6 ps
-  in signoff-3.
+- The worst hold slack is +4.1 ps, at `scan_in[13]` at FF. In the shift
+  mode, where both clocks come in phase, paths from `clk` to `ring_clk`
+  flops keep +9.1 ps and the other way +29.8 ps, so the two clocks must
+  reach the block's pins in phase within those figures during shift.
 - Two mutants survive (27, 30); neither changes any behaviour at the ports
   at eight multipliers (`runs/function-1.rst`).
 - A triangle whose three new vertex slots all fall in one bank takes six
