@@ -85,3 +85,16 @@ max = 8
 [[goal]]
 figure = "bench_latency_cycles"
 max = 68
+
+# outline at 52% starting utilization of the frozen netlist: die 218.21 x 137.16 um;
+# the bound leaves room for rounding to the placement grid
+[[goal]]
+figure = "die_area_um2"
+max = 29940
+
+# 1.6:1, long side east-west
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.58
+max = 1.62
