@@ -18,28 +18,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# core at 52% utilization, 1.6 to 1 with the long side east to west, in whole sites and rows
-foreach lib [$db getLibs] {
-  set found [$lib findSite $::env(PLACE_SITE)]
-  if {$found ne "NULL"} {
-    set site $found
-  }
-}
-set site_width [expr {[$site getWidth] / $units}]
-set row_height [expr {[$site getHeight] / $units}]
-set utilization 0.52
-set aspect_ratio 1.6
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {round(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $aspect_ratio / $row_height) * $row_height}]
+# The outline is fixed, since the integrator places it: die 218.214 x 137.160 um,
+# core 216.054 x 135.000 um with four rows on every side. It was derived once
+# from the frozen netlist at 52% starting utilization and 1.6 to 1.
+set ::env(CORE_AREA) "1.080 1.080 217.134 136.080"
+set ::env(DIE_AREA) "0 0 218.214 137.160"
 
-# four rows between core and die on every side
-set margin [expr {4 * $row_height}]
-set core_right [expr {$margin + $core_width}]
-set core_top [expr {$margin + $core_height}]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin $core_right $core_top]
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" [expr {$core_right + $margin}] [expr {$core_top + $margin}]]
-
+set core_width 216.054
+set core_height 135.000
 utl::report [format "outline: cells with scan %.1f um2, macros %.1f um2, core %.3f x %.3f um at %.1f%%" \
   $cell_area $macro_area $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -51,6 +51,31 @@ proc areas {block} {
   return [list [microns [$core dx]] [microns [$core dy]] $cells $macros $count]
 }
 
+# the specification's fixed outline, in um
+set die_box {0 0 218.214 137.160}
+set core_box {1.080 1.080 217.134 136.080}
+
+proc box_microns {box} {
+  return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+proc check_outline {block} {
+  foreach {name box wanted} [list die [$block getDieArea] $::die_box core [$block getCoreArea] $::core_box] {
+    set found [box_microns $box]
+    set differs 0
+    foreach value $found target $wanted {
+      if {abs($value - $target) > 0.0005} {
+        set differs 1
+      }
+    }
+    if {$differs} {
+      fail "$name is [lmap value $found {format %.3f $value}], not the fixed $wanted"
+    } else {
+      note "$name [lmap value $found {format %.3f $value}]"
+    }
+  }
+}
+
 proc check_all {} {
   set config_file $::env(CHECK_CONFIG)
   set platform $::env(FLOW_HOME)/platforms/asap7
@@ -79,6 +104,7 @@ proc check_all {} {
 
   # starting utilization and outline, from the floorplan
   set block [read_layout $::env(CHECK_FLOORPLAN)]
+  check_outline $block
   lassign [areas $block] width height cells macros count
   set start [expr {100.0 * ($cells + $macros) / ($width * $height)}]
   note [format "floorplan: core %.2f x %.2f um, %d cells of %.0f um2, macros %.0f um2, utilization %.1f%%" \
@@ -91,6 +117,7 @@ proc check_all {} {
   }
 
   set block [read_layout $::env(CHECK_PLACED)]
+  check_outline $block
   check_placed $block
 }
 
