@@ -49,9 +49,14 @@ $(FLOW_PLACE_REPORT): $(FLOW_RESULTS)/3_place.odb flow/place_report.tcl
 $(FLOW_RESULTS)/%.v: $(FLOW_RESULTS)/%.odb flow/write_netlist.tcl
 	DATABASE=$< NETLIST=$@ $(LAYPNR) -exit -no_init flow/write_netlist.tcl > $@.log 2>&1 || { tail $@.log; rm -f $@; exit 1; }
 
-# equivalence of the placed netlist (scan stitched, registers cloned) with the RTL
+# equivalence of the placed netlist (scan stitched, registers cloned) with the
+# RTL, in two jobs where it holds clones
 equivalence-place: $(FLOW_RESULTS)/3_place.v
-	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$< EQUIVALENCE_HOME=$(FLOW_WORK)/place-equivalence
+	if grep -q -E '^ *SDFH[^ ]* [^ ]*_clone[0-9]+ ' $<; then \
+	    $(MAKE) --no-print-directory equivalence-clones CLONED_NETLIST=$< CLONE_EQUIVALENCE_HOME=$(FLOW_WORK)/place-equivalence; \
+	else \
+	    $(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$< EQUIVALENCE_HOME=$(FLOW_WORK)/place-equivalence; \
+	fi
 
 # Hand-off views, one corner a session. The timing models are written from
 # the constraints without set_driving_cell, which the model would otherwise
