@@ -84,8 +84,14 @@ set_output_delay {*}$core -min 0 $plane_outputs
 set scan_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core -max $scan_budget $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
-set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+    scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay {*}$core -max $scan_budget $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+
+# chain 15 ends on ring_clk flip-flops behind its lockup latch, so its output is timed against the ring clock
+set_output_delay {*}$ring -max $scan_budget [get_ports {scan_out[15]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[15]}]
 
 # south: ring
 set_input_delay {*}$ring -max $ring_budget [get_ports ring_in*]

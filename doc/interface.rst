@@ -118,8 +118,8 @@ Ports
    * - ``scan_out``
      - out
      - 16
-     - clk
-     - scan chain outputs
+     - clk, ring_clk for bit 15
+     - scan chain outputs; chain 15 ends on ``ring_clk`` flip-flops
 
 A transfer takes place on a rising edge of ``clk`` at which valid and ready
 are both 1. The offering side holds valid and the data until the transfer.
