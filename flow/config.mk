@@ -46,8 +46,10 @@ export CONSTRAINTS_SDC = $(SDC_FILE)
 export CTS_ARGS = -sink_clustering_enable -balance_levels -repair_clock_nets $(CTS_SKEW_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# hold is repaired at both corners with a few ps in hand
-export HOLD_SLACK_MARGIN = 5
+# Hold is repaired at both corners with 10 ps in hand. Sign-off, with its
+# own extraction, found up to 7 ps less on paths that the flow had left at
+# 5 ps (runs signoff-8 and clone-1).
+export HOLD_SLACK_MARGIN = 10
 
 # signals on M2 to M7, M8 and M9 for the supply only
 export MIN_ROUTING_LAYER = M2

@@ -253,6 +253,18 @@ if {$ring_inputs != 16} {
   error "clock tree: $ring_inputs ring_in ports found, 16 expected"
 }
 
+# The scan inputs kept 2.3 ps of hold at FF after routing, at scan_in[9]
+# (run signoff-8), against the flow's margin of 5 ps. Each
+# gets one more buffer at its port as well, well inside its budget.
+set scan_inputs 0
+foreach port [get_ports scan_in*] {
+  insert_buffer -net [get_nets -of_objects $port] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name scan_in_hold
+  incr scan_inputs
+}
+if {$scan_inputs != 16} {
+  error "clock tree: $scan_inputs scan_in ports found, 16 expected"
+}
+
 # In the shift mode both clocks come in phase from the tester, and the
 # counter snapshot takes its bits from clk flops. Those paths kept 1.1 ps of
 # hold at FF (run signoff-6), and the flow, which times the clocks as
