@@ -30,7 +30,7 @@ committed. ``make signoff`` builds them too and then runs the sign-off.
    * - ``triangle_setup_ss.lib``
      - timing model at SS (0.63 V, 100 C), from extracted parasitics
    * - ``triangle_setup_ff.lib``
-     - timing model at FF (0.77 V, 25 C), from extracted parasitics
+     - timing model at FF (0.77 V, 0 C), from extracted parasitics
    * - ``triangle_setup.v``
      - final netlist, without fill and tap cells
    * - ``triangle_setup.spef``
@@ -51,27 +51,33 @@ Outline and pins
 ----------------
 
 The die is 218.21 x 137.16 um (core 216.05 x 135.00 um, 1.08 um margin on
-every side). Signal pins are on M4 and M6 on the west and east edges and on
-M5 on the south edge. No signal is routed above M7.
+every side). Signal pins are placed by port group as below, and
+``make check-views`` checks the LEF against this table. No signal is routed
+above M7.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Edge
+     - Layers
      - Span along the edge (um)
    * - ``cmd_``
      - west
+     - M4, M6
      - 53.1 to 68.9
    * - ``vtx_``
      - west
+     - M4, M6
      - 69.0 to 134.0
    * - ``pln_``
      - east
+     - M4, M6
      - 49.9 to 87.3
    * - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``ring_``,
        ``scan_``
      - south
+     - M5
      - 19.6 to 173.9, ``clk`` at 109.12
 
 Clocks and port budgets

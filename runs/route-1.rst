@@ -6,7 +6,7 @@ clock tree, global and detailed routing, fill, the final report and the GDS
 (``make final``), and then the hand-off views (``make views``). The flow ran
 on 8 threads. From the netlist to the GDS it took about three minutes, and
 detailed routing 14 s. Timing is that of the ``func`` mode with 5% on-chip
-variation at SS (0.63 V, 100 C) and FF (0.77 V, 25 C), loaded together in
+variation at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), loaded together in
 the flow. Figures of the final report come from the extracted parasitics,
 read once for each corner (``flow/final_timing.tcl``).
 
