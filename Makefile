@@ -15,8 +15,6 @@ place: floorplan
 	$(FLOW_MAKE) place place_repair_timing
 	cp -p $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_RESULTS)/3_place.def $(FLOW_PLACE_REPORT)
-	mkdir -p $(FLOW_RECORDS)
-	cp $(FLOW_REPORTS)/clone_registers.csv $(FLOW_RECORDS)/clone_registers.csv
 
 cts: place
 	$(FLOW_MAKE) cts
@@ -40,6 +38,7 @@ VIEWS = $(addprefix $(VIEWS_DIR)/triangle_setup,.gds .lef _ss.lib _ff.lib .v .sp
 
 views: final
 	$(MAKE) --no-print-directory $(VIEWS)
+	$(MAKE) --no-print-directory check-views
 
 $(VIEWS_DIR)/triangle_setup.gds: $(FLOW_RESULTS)/6_final.gds
 	mkdir -p $(@D)
@@ -53,16 +52,60 @@ $(VIEWS_DIR)/triangle_setup.spef: $(FLOW_RESULTS)/6_final.spef
 	mkdir -p $(@D)
 	cp $< $@
 
+# The views as the integrator reads them. The memories have a typical view
+# only, so the standard cell libraries alone give each model's corner.
+VIEWS_DEF ?= $(FLOW_RESULTS)/6_final.def
+
+.PHONY: check-views
+
+check-views: $(VIEWS_DEF)
+	@status=0; \
+	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --def $(VIEWS_DEF) --notes doc/integration.rst \
+	    --slow-libs $(filter-out $(MEMORY_LIBS),$(CORNER_LIBS_slow)) \
+	    --fast-libs $(filter-out $(MEMORY_LIBS),$(CORNER_LIBS_fast)) || status=1; \
+	log=$$(CHECK_NETLIST=$(VIEWS_DIR)/triangle_setup.v CHECK_SDC=$(VIEWS_DIR)/triangle_setup.sdc \
+	    CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_LIBS="$(CORNER_LIBS_slow)" \
+	    $(OPENROAD) -exit -no_init scripts/check_views_sdc.tcl 2>&1) || status=1; \
+	echo "$$log" | grep "^FAIL\|^sdc:" || { echo "$$log" | tail -5; status=1; }; \
+	echo "$$log" | grep -q "^sdc:" || status=1; \
+	exit $$status
+
 # sign-off from a clean checkout: synthesis, layout to GDS and views, the
 # sign-off command and the project's own checks; each runs even if one before
 # failed, and the target fails if any did
 SIGNOFF_CORES ?= 8
+SIGNOFF_OUT ?= build/signoff/triangle_setup
 
 signoff: views
 	status=0; \
-	signoff run signoff/triangle_setup.toml -j $(SIGNOFF_CORES) --record || status=1; \
-	$(MAKE) --no-print-directory -k check-floorplan clock-report scan-shift reset-xcheck clone-trial equivalence-clones || status=1; \
+	signoff run signoff/triangle_setup.toml -j $(SIGNOFF_CORES) --release || status=1; \
+	$(MAKE) --no-print-directory -k check-floorplan clock-report scan-shift reset-xcheck clone-record clone-trial equivalence-clones || status=1; \
 	exit $$status
+
+# The figures that sign-off compares with, rewritten only after a change
+# that moves them. The file is then committed.
+.PHONY: record
+
+record: views
+	signoff run signoff/triangle_setup.toml -j $(SIGNOFF_CORES) --record
+
+# cloning record: the registers that the cloning stage considered, with their
+# slack before and after cloning at placement and at sign-off, read with
+# sign-off's slow-corner parasitics
+CLONE_RECORD_WORK = $(FLOW_WORK)/clone-record
+
+.PHONY: clone-record
+
+clone-record: $(FLOW_RESULTS)/6_final.def scripts/clone_slack.tcl scripts/clone_record.py
+	mkdir -p $(CLONE_RECORD_WORK) $(FLOW_RECORDS)
+	$(PYTHON) scripts/clone_record.py select $(FLOW_REPORTS)/clone_candidates.csv --output $(CLONE_RECORD_WORK)/registers.csv
+	@SIGNOFF_MODE=func SLACK_DEF=$< SLACK_LEFS="$(LAYOUT_LEFS)" SLACK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
+	SLACK_SDC=$(FLOW_SDC) SLACK_LIBS="$(CORNER_LIBS_slow)" SLACK_REGISTERS=$(CLONE_RECORD_WORK)/registers.csv \
+	SLACK_OUT=$(CLONE_RECORD_WORK)/signoff_slack.csv $(OPENROAD) -exit -no_init scripts/clone_slack.tcl \
+	    > $(CLONE_RECORD_WORK)/slack.log 2>&1 || { tail -3 $(CLONE_RECORD_WORK)/slack.log; exit 1; }
+	@grep "^clone slack" $(CLONE_RECORD_WORK)/slack.log
+	$(PYTHON) scripts/clone_record.py join $(FLOW_REPORTS)/clone_candidates.csv $(FLOW_REPORTS)/clone_registers.csv \
+	    $(CLONE_RECORD_WORK)/signoff_slack.csv --output $(FLOW_RECORDS)/clone_registers.csv
 
 check-floorplan: $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/3_place.def
 	CHECK_FLOORPLAN=$(FLOW_RESULTS)/2_floorplan.def CHECK_PLACED=$(FLOW_RESULTS)/3_place.def \
@@ -75,7 +118,8 @@ LAYOUT_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
               $(foreach memory,fakeram_256x128 fakeram7_256x32 fakeram7_64x256,$(ASAP7_DIR)/lef/$(memory).lef)
 MEMORY_LIBS = $(foreach memory,fakeram_256x128 fakeram7_256x32 fakeram7_64x256,$(ASAP7_DIR)/lib/NLDM/$(memory).lib)
 CORNER_LIBS_slow = $(sort $(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*)) $(MEMORY_LIBS)
-CORNER_LIBS_fast = $(sort $(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*VT_FF_nldm_2*)) $(MEMORY_LIBS)
+# the flow and sign-off read the 211120 release of the FF SIMPLE library, not the later RVT one
+CORNER_LIBS_fast = $(filter-out %_250407.lib.gz,$(sort $(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*VT_FF_nldm_2*))) $(MEMORY_LIBS)
 CLOCK_REPORTS = $(FLOW_REPORTS)/clock_slow.txt $(FLOW_REPORTS)/clock_fast.txt
 
 clock-report: $(CLOCK_REPORTS)

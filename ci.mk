@@ -24,6 +24,6 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function
 
 ci-layout:
-	$(MAKE) --no-print-directory place check-floorplan clone-trial FLOW_RECORDS=$(CI_OUT)/records
+	$(MAKE) --no-print-directory place check-floorplan clone-trial
 	$(MAKE) --no-print-directory equivalence-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out $(CI_OUT)/early

@@ -34,21 +34,24 @@ proc functional_loads {inst} {
   return $loads
 }
 
-# A register is cloned when it misses timing and its loads spread over more
-# than one region of the array. Each copy takes an equal share of the loads,
-# cut along the longer side of their box.
+# A register is cloned when its loads spread over more than one region of
+# the array and the slack of its paths here is below the guard band, which
+# covers what those paths lost between placement and sign-off in earlier
+# runs. Each copy takes an equal share of the loads, cut along the longer
+# side of their box.
 set min_fanout 8
 set min_spread 20.0
 set share_span 20.0
 set max_copies 3
+set slack_margin 15.0
 
-# a trial run raises the slack below which a register counts as missing
-# timing, to exercise cloning and restitching on a design that meets it
-set slack_margin 0.0
+# a trial run raises the guard band, to exercise cloning and restitching
 if {[info exists ::env(CLONE_SLACK_MARGIN)]} {
   set slack_margin $::env(CLONE_SLACK_MARGIN)
 }
 
+# every register with four loads or more is listed with its slack, for the record
+set listed {}
 set candidates {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]] || [[$inst findITerm QN] getNet] eq "NULL"} {
@@ -56,7 +59,7 @@ foreach inst [$block getInsts] {
   }
   set loads [functional_loads $inst]
   set fanout [llength $loads]
-  if {$fanout < $min_fanout || [llength [[[$inst findITerm QN] getNet] getBTerms]] > 0} {
+  if {$fanout < 4 || [llength [[[$inst findITerm QN] getNet] getBTerms]] > 0} {
     continue
   }
   set xs {}
@@ -69,10 +72,12 @@ foreach inst [$block getInsts] {
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set spread [expr {$width + $height}]
-  if {$spread < $min_spread} {
+  set slack [output_slack $inst]
+  set considered [expr {$fanout >= $min_fanout && $spread >= $min_spread}]
+  lappend listed [list $inst $fanout $spread $slack $considered]
+  if {!$considered} {
     continue
   }
-  set slack [output_slack $inst]
   if {$slack >= $slack_margin} {
     continue
   }
@@ -142,7 +147,9 @@ foreach candidate [lsort -integer -index 0 [lsort -real -index 1 $candidates]] {
         [$clone findITerm $pin] connect $net
       }
     }
-    set net [odb::dbNet_create $block "[$inst getName]_clone$copy"]
+    # the net's name differs from the clone's, since the extracted parasitics
+    # name both from one map and a shared name loses the net (run clone-1)
+    set net [odb::dbNet_create $block "[$inst getName]_clone${copy}_out"]
     [$clone findITerm QN] connect $net
     foreach iterm [lindex $shares $share] {
       $iterm disconnect
@@ -327,6 +334,13 @@ foreach entry $record {
   lassign $entry inst fanout copies slack clones
   set after [tcl::mathfunc::min {*}[lmap clone $clones {output_slack $clone}]]
   puts $table [format "%s,%d,%d,%.1f,%.1f" [sta_name $inst] $fanout $copies $slack $after]
+}
+close $table
+set table [open $::env(REPORTS_DIR)/clone_candidates.csv w]
+puts $table "register,fanout,spread_um,slack_ps,considered"
+foreach entry $listed {
+  lassign $entry inst fanout spread slack considered
+  puts $table [format "%s,%d,%.1f,%.1f,%d" [sta_name $inst] $fanout $spread $slack $considered]
 }
 close $table
 puts "cloning: [llength $record] registers cloned"

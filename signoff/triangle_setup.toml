@@ -25,10 +25,14 @@ scheme = "qualified"
 from = ["u_ring_node.request_config*", "u_ring_node.counter_hold*"]
 reason = "configuration and counter words held stable while the handshake runs, captured under its synchronized request or acknowledge"
 
+# another layout build is judged with -D layout=FOLDER
+[vars]
+layout = "build/flow"
+
 [files]
 synth = "build/synth/triangle_setup.v"
-def = "build/flow/results/asap7/triangle_setup/base/6_final.def"
-gds = "build/flow/results/asap7/triangle_setup/base/6_final.gds"
+def = "$layout/results/asap7/triangle_setup/base/6_final.def"
+gds = "$layout/results/asap7/triangle_setup/base/6_final.gds"
 
 # Each rail is fed at bump sites 50 um apart, on the crossings of its M9
 # straps, which are the block's supply pins, with its M8 straps (make
