@@ -90,7 +90,8 @@ set_output_delay {*}$core -max $scan_budget $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
 
 # chain 15 ends on ring_clk flip-flops behind its lockup latch, so its output is timed against the ring clock
-set_output_delay {*}$ring -max $scan_budget [get_ports {scan_out[15]}]
+set ring_scan_budget [expr {ceil(0.3 * $ring_period)}]
+set_output_delay {*}$ring -max $ring_scan_budget [get_ports {scan_out[15]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[15]}]
 
 # south: ring

@@ -73,10 +73,3 @@ reason = "lockup latch between the last core-clock flip-flop of scan chain 15 an
 what = "unread_input"
 names = ["cmd_data[27]", "cmd_data[28]", "cmd_data[29]", "cmd_data[30]", "cmd_data[31]"]
 reason = "bits 31:27 of a command are ignored by the interface; the command holds three 9-bit slots"
-
-# scan_out[15] shows the last ring-clock flip-flop of chain 15
-[[crossing]]
-scheme = "other"
-from = ["u_ring_node.ring_out*"]
-to = ["scan_out*"]
-reason = "a scan output is read only in the shift mode, where both clocks run in phase from the tester and the path is timed from ring_clk to the port"
