@@ -67,6 +67,34 @@ def read(folder):
     return worst
 
 
+def clock_pairs(folder, mode, corner):
+    path = folder / "timing" / mode / corner / "sta.tsv"
+    try:
+        lines = [line.split("\t") for line in path.read_text().splitlines()]
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    clock_of = {}
+    for fields in lines:
+        if fields[0] == "sink" and len(fields) >= 3:
+            clock_of[fields[2].rsplit("/", 1)[0]] = fields[1]
+    if not clock_of:
+        fail(f"{path} names no clock sink")
+    worst = {}
+    for fields in lines:
+        if fields[0] != "slack" or fields[1] != "min":
+            continue
+        end, start = fields[5].rsplit("/", 1)[0], fields[6].rsplit("/", 1)[0]
+        if "/" not in fields[5] or "/" not in fields[6]:
+            continue
+        if end not in clock_of or start not in clock_of:
+            continue
+        key = (clock_of[start], clock_of[end])
+        value = float(fields[4]) * 1000.0
+        if key not in worst or value < worst[key][0]:
+            worst[key] = (value, fields[6], fields[5])
+    return worst
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("signoff_out", type=Path)
@@ -101,6 +129,24 @@ def main():
             print(f"   * - {label}")
             for cell in cells:
                 print(f"     - {cell}")
+
+    print()
+    print(f".. worst hold between flip-flops by clocks, written by scripts/port_slack.py from run {arguments.run}")
+    print()
+    print(".. list-table::")
+    print("   :header-rows: 1")
+    print()
+    print("   * - Launch clock")
+    print("     - Capture clock")
+    for corner in CORNERS:
+        print(f"     - Hold in shift at {corner} (ps)")
+    pairs = {corner: clock_pairs(arguments.signoff_out, "shift", corner) for corner in CORNERS}
+    for key in sorted(set().union(*[set(found) for found in pairs.values()])):
+        print(f"   * - ``{key[0]}``")
+        print(f"     - ``{key[1]}``")
+        for corner in CORNERS:
+            value = pairs[corner].get(key)
+            print(f"     - {value[0]:+.1f}" if value else "     - no path")
 
 
 if __name__ == "__main__":
