@@ -201,3 +201,16 @@ Each engine now has two stages, and a word leaves two ``ring_clk`` cycles
 after it arrives. The ring controller counts two cycles per engine. The
 change is covered by the ring unit testbench (three chained nodes) and by
 the ring run of the top-level testbench.
+
+The plan sized the core from the netlist at 52% utilization. The outline
+is now fixed at the figures that this gave for the frozen netlist (die
+218.214 x 137.160 um), so that a later synthesis or an ECO cannot move it.
+The floorplan check holds every layout to it.
+
+The plan's cloning stage clones high-fanout registers that miss timing
+after placement. Its rule is now derived from the runs: a register with
+eight loads or more spread over 20 um is cloned when its slack at the
+stage is below 15 ps, the largest loss from placement to sign-off seen on
+such paths (run signoff-8). No register of the delivered design comes
+within it, so the design carries no clones (specification, section
+Register cloning).

@@ -617,11 +617,15 @@ as run signoff-3 (``runs/signoff-1.rst``).
 Outline
 ~~~~~~~
 
-The core is sized from the synthesized netlist so that its cells and the
-six memories fill 52% of it, with every flip-flop counted at the area of
-the scan flip-flop that replaces it. The aspect ratio is 1.6 to 1, the
-height is a whole number of 0.27 um rows, and the die adds a margin of
-1.08 um (four rows) on every side.
+The outline is fixed, since the integrator places the block by it. It was
+derived once, from the netlist of the RTL freeze: the core holds that
+netlist's cells and the six memories at 52% utilization, with every
+flip-flop counted at the area of the scan flip-flop that replaces it. The
+aspect ratio is 1.6 to 1, the height is a whole number of 0.27 um rows, the
+width a whole number of 0.054 um sites, and the die adds a margin of
+1.08 um (four rows) on every side. ``flow/outline.tcl`` sets these figures
+and reports the utilization of the netlist at hand, and the floorplan check
+fails on any other die or core.
 
 .. list-table::
    :header-rows: 1
@@ -634,10 +638,15 @@ height is a whole number of 0.27 um rows, and the die adds a margin of
      - 7,828 um2
    * - Core area, (7,345 + 7,828) / 0.52
      - 29,179 um2
-   * - Core, width x height (500 rows)
-     - 216.05 x 135.00 um
+   * - Core, 4,001 sites x 500 rows
+     - 216.054 x 135.000 um, 29,167 um2
+   * - Core in die coordinates
+     - (1.080, 1.080) to (217.134, 136.080)
    * - Die
-     - 218.21 x 137.16 um
+     - 218.214 x 137.160 um, 29,930 um2, width over height 1.591
+
+The sign-off limits hold the die to at most 29,940 um2 and its width over
+height to 1.58 to 1.62.
 
 Memories
 ~~~~~~~~
@@ -905,7 +914,61 @@ open while ``clk`` is low. No chain ends on the first stage of a
 synchronizer, and every ``scan_out`` port is driven by a buffer of its own,
 since the last flip-flop of a chain may also drive logic. ``scan_en`` reaches the 10,396 scan enable pins of the
 flip-flops and clock gates through a buffer tree of 11 levels with at most
-44 loads a net, built during global placement. Register clones made after
-placement copy their register's data, clock, scan input and scan enable,
-so they hold the same value in every mode and are not counted in the
-chains.
+44 loads a net, built during global placement. A register clone made after
+placement takes its register's data, clock and scan enable and joins the
+chain right behind it, and the chains are then cut again to within one
+flip-flop of each other (``flow/clone_registers.tcl``), so every clone is
+a scan element of its own.
+
+Register cloning
+~~~~~~~~~~~~~~~~
+
+The cloning stage (``flow/clone_registers.tcl``) runs on the placed design
+before timing repair, with placement parasitics and the 5% OCV derate of
+sign-off. A register is cloned when it has at least eight functional
+loads, its loads spread over at least 20 um (width plus height of their
+box), and the worst slack of the paths through its output is below a guard
+band of 15 ps. Each copy takes an equal share of at least four loads, cut
+along the longer side of their box, and is placed at the middle of its
+share. A register with fewer than eight loads could give a copy less than
+four, which a repeater serves as well. The stage writes every register with
+four loads or more to ``clone_candidates.csv`` in the flow's reports, and
+``make clone-record`` adds the slack at sign-off of those it considered
+into ``runs/clone_registers.csv``.
+
+The guard band is what paths of that kind lost between the stage and
+sign-off. In run signoff-8 (the sources of run signoff-7 built again), 89
+registers with eight loads or more had paths within 100 ps of the clock at
+the stage. From the stage to sign-off's slow corner, with sign-off's own
+parasitics, their slack changed by -13.6 to +96.8 ps (median +30.6 ps).
+The largest loss, 13.6 ps, rounded up to 5 ps, gives the guard band.
+Registers with four to seven loads lost up to 37.0 ps in the same run,
+which timing repair after the stage covers.
+
+.. list-table:: Registers that the stage considered
+   :header-rows: 1
+
+   * - Run
+     - Considered
+     - Loads
+     - Lowest slack at the stage
+     - Lowest slack at sign-off
+     - Cloned
+   * - signoff-8
+     - 28 operand crossbar registers
+     - 11 to 28
+     - +24.0 ps
+     - +43.3 ps
+     - none
+
+No register comes within the guard band, so the delivered design carries
+no clones. The operand crossbar's registers, which fan out to the
+multipliers across the array, kept at least 24 ps at the stage and gained
+on the way to sign-off. The block's worst setup path at sign-off (+18.9 ps
+in run signoff-8, in the reciprocal from stage 2 to stage 3) goes through
+none of them, so cloning them cannot raise it. Run clone-1 shows the
+alternative: the stage at a 60 ps guard band on the same placement cloned
+24 of them, one copy each, and raised their slack at the stage by 23.4 to
+34.0 ps, but the layout signed off with +18.1 ps of setup, a hold miss of
+2.1 ps at SS on a scan path, and 507 more standard cells than run
+signoff-8 (``runs/signoff-8.rst``).
