@@ -20,3 +20,8 @@ clone-trial,2026-12-20,place,8,-,-,-,-,-,-,-,cloning stage with a 60 ps slack ma
 signoff-5,2026-12-20,signoff,8,28.2,0.0,1.0,0,0,54557,8231,SIGNOFF PASS; layout made again from global placement after signoff-4; own checks pass; chain 15 ends on a ring_out flop; worst hold at ring_in[14] at FF; SLVT 9.2%
 signoff-6,2026-12-20,signoff,8,28.8,0.0,1.1,0,0,-,8230,SIGNOFF PASS; one more buffer on each ring_in bit (ring_in hold +13.5 ps); worst hold now clk to ring_clk snapshot paths in the shift mode at FF
 signoff-7,2026-12-20,signoff,8,28.5,0.0,4.1,0,0,54650,8237,SIGNOFF PASS; a buffer before each snapshot bit (clk to ring_clk hold +9.1 ps in shift at FF); worst hold scan_in[13] at FF; own checks pass; SLVT 9.2%
+signoff-8,2026-12-20,signoff,8,18.9,0.0,2.3,0,0,54759,8259,SIGNOFF FAIL: exceptions (constraints edited during the run) and record (new outline figure); the sources of signoff-7 built again on a new machine; worst hold scan_in[9] at FF; basis of the cloning guard band; see signoff-8.rst
+clone-1,2026-12-20,signoff,8,18.1,0.0,-2.1,0,0,55266,8334,SIGNOFF FAIL: cloning at a 60 ps guard band on signoff-8's flow (24 clones); clone output nets named as their instances lost parasitics and stopped netlist reading; hold miss on a scan path at SS; see signoff-8.rst
+signoff-9,2026-12-20,signoff,8,15.8,0.0,7.9,0,-,-,-,stopped after crossings and sdc had failed: scan_out[15] now against ring_clk left its crossing entry matching nothing and needed 30% of the ring period as output delay; flow repairs hold to 10 ps and buffers scan_in; see release-1.0.rst
+clone-2,2026-12-20,signoff,8,10.1,0.0,6.9,0,0,55333,8323,cloning at a 60 ps guard band on the flow of signoff-9 (23 clones); equiv rtl gatesim parasitics and power pass on the cloned netlist; failed crossings sdc exceptions and record from constraint changes made during the run; see release-1.0.rst
+signoff-10,2026-12-20,signoff,8,21.2,0.0,8.5,0,0,54569,8258,SIGNOFF PASS (make record; figures written to runs/signoff.csv); no register cloned (33 considered; lowest slack at the cloning stage +25.6 ps); worst hold at FF; SLVT 8.7%

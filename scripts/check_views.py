@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Compare the hand-off LEF and Liberty views with the final netlist, the die and the integration notes."""
 
 import argparse
 import gzip
