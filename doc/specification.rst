@@ -960,15 +960,51 @@ which timing repair after the stage covers.
      - +24.0 ps
      - +43.3 ps
      - none
+   * - signoff-10 and release-1.0 (the delivered layout)
+     - 33 operand crossbar registers
+     - 11 to 28
+     - +25.6 ps
+     - +37.5 ps
+     - none
 
 No register comes within the guard band, so the delivered design carries
 no clones. The operand crossbar's registers, which fan out to the
 multipliers across the array, kept at least 24 ps at the stage and gained
-on the way to sign-off. The block's worst setup path at sign-off (+18.9 ps
-in run signoff-8, in the reciprocal from stage 2 to stage 3) goes through
-none of them, so cloning them cannot raise it. Run clone-1 shows the
-alternative: the stage at a 60 ps guard band on the same placement cloned
-24 of them, one copy each, and raised their slack at the stage by 23.4 to
-34.0 ps, but the layout signed off with +18.1 ps of setup, a hold miss of
-2.1 ps at SS on a scan path, and 507 more standard cells than run
-signoff-8 (``runs/signoff-8.rst``).
+on the way to sign-off. The block's worst setup path at sign-off goes
+through none of them (in run signoff-8, +18.9 ps in the reciprocal from
+stage 2 to stage 3), so cloning them cannot raise it. Two cloned layouts
+were made to test this, each with the stage's guard band raised to 60 ps
+(``runs/signoff-8.rst`` and ``runs/release-1.0.rst``). Run clone-1 cloned
+24 registers on the flow of signoff-8 and run clone-2 cloned 23 on the
+flow of signoff-9, one copy each, and each raised the cloned registers'
+slack at the stage by 23 to 36 ps. Both signed off worse than the same
+flow without clones.
+
+.. list-table:: Cloned layouts against the same flow without clones
+   :header-rows: 1
+
+   * - Figure
+     - signoff-8
+     - clone-1
+     - signoff-9
+     - clone-2
+   * - setup slack at SS (ps)
+     - +18.9
+     - +18.1
+     - +15.8
+     - +10.1
+   * - worst hold slack at SS, FF (ps)
+     - +8.6, +2.3
+     - -2.1, +0.6
+     - +24.7, +7.9
+     - +20.5, +6.9
+   * - standard cells routed
+     - 54,759
+     - 55,266
+     - not counted
+     - 55,333
+
+Clone-1's timing lacks the parasitics of the clones' output nets, which
+sign-off could not read then (``runs/signoff-8.rst``). Clone-2 passed
+sign-off's equivalence, gate-level simulation, parasitics and slack checks
+with its clones.

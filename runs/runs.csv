@@ -25,3 +25,4 @@ clone-1,2026-12-20,signoff,8,18.1,0.0,-2.1,0,0,55266,8334,SIGNOFF FAIL: cloning 
 signoff-9,2026-12-20,signoff,8,15.8,0.0,7.9,0,-,-,-,stopped after crossings and sdc had failed: scan_out[15] now against ring_clk left its crossing entry matching nothing and needed 30% of the ring period as output delay; flow repairs hold to 10 ps and buffers scan_in; see release-1.0.rst
 clone-2,2026-12-20,signoff,8,10.1,0.0,6.9,0,0,55333,8323,cloning at a 60 ps guard band on the flow of signoff-9 (23 clones); equiv rtl gatesim parasitics and power pass on the cloned netlist; failed crossings sdc exceptions and record from constraint changes made during the run; see release-1.0.rst
 signoff-10,2026-12-20,signoff,8,21.2,0.0,8.5,0,0,54569,8258,SIGNOFF PASS (make record; figures written to runs/signoff.csv); no register cloned (33 considered; lowest slack at the cloning stage +25.6 ps); worst hold at FF; SLVT 8.7%
+release-1.0,2026-12-20,signoff,8,21.2,0.0,8.5,0,0,54569,8258,SIGNOFF PASS --release with the record compared (clean clone of b0e7b31); lock not applicable in the clone; own checks pass (views floorplan clock scan shift reset cloning record cloning trial clone equivalence); layout equals signoff-10

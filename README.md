@@ -17,67 +17,80 @@ every five cycles and the arithmetic never stalls.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed design that run signoff-7 signed off, drawn by
+The picture is the routed design of run release-1.0, drawn by
 `make doc-picture` from the final DEF.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| Core clock at SS (0.63 V, 100 C), 28 ps setup uncertainty, 5% OCV | 943 ps | setup slack +28.5 ps at SS, +113.7 at TT, +155.8 at FF (func) | signoff-7 |
-| Hold, 8 ps uncertainty, at SS and FF | met | hold slack +4.1 ps worst (`scan_in[13]` at FF), +19.3 ps at SS | signoff-7 |
-| Throughput | at most 42 multiplier slots per triangle | 5 cycles x 8 multipliers = 40 | bench run `test=workload`, signoff-7 |
-| Latency, command to first beat, uncontended | at most 68 cycles | 56, on every uncontended triangle | bench runs `test=workload` and `test=alignment`, signoff-7 |
-| Size | about 50,000 cells | 44,750 cells synthesized; 54,650 standard cells routed (without taps and fill) | signoff-7 |
-| Outline | 1.6:1, 52% starting utilization | die 218.21 x 137.16 um (29,930 um2), core 216.05 x 135.00 um (29,167 um2) | signoff-3, unchanged in signoff-7 |
-| Static IR drop, 3 mW per memory, bumps 50 um apart | at most 3% per rail | 1.61% (11.2 mV); an estimate, since the memories' power is the stated 3 mW | signoff-7 |
-| Vt mix | SLVT at most 35% of cells | 9.2% SLVT, 19.0% LVT, 71.8% RVT | `scripts/netlist_summary.py` on the routed netlist of signoff-7 |
-| Scan | 16 chains balanced within one flip-flop | 7 chains of 650 and 9 of 649, shifted clean | `make scan-shift`, signoff-7 |
-| Register cloning | a record of each cloned register | none cloned at 943 ps; the cloning trial clones 24 and keeps every clone on a chain | signoff-7, `runs/clone-trial.rst` |
-| Layers | signals on M1 to M7 | no signal above M7 | signoff-7, routing |
-| Coverage | 90% of lines and branches | 100% and 100% | signoff-7 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 20 of 20 | signoff-7 |
+| Core clock at SS (0.63 V, 100 C), 28 ps setup uncertainty, 5% OCV | 943 ps | setup slack +21.2 ps at SS, +109.9 at TT, +155.1 at FF (func) | release-1.0 |
+| Hold, 8 ps uncertainty, at SS and FF | met | hold slack +8.5 ps worst (a scan path in multiplier 1 at FF), +18.5 ps at SS | release-1.0 |
+| Throughput | at most 42 multiplier slots per triangle | 5 cycles x 8 multipliers = 40 | bench run `test=workload`, release-1.0 |
+| Latency, command to first beat, uncontended | at most 68 cycles | 56, on every uncontended triangle | bench runs `test=workload` and `test=alignment`, release-1.0 |
+| Size | about 50,000 cells | 44,750 cells synthesized; 54,569 standard cells routed (without taps and fill) | release-1.0 |
+| Outline | 1.6:1, 52% starting utilization; die at most 29,940 um2, width over height 1.58 to 1.62 | fixed: die 218.214 x 137.160 um (29,930 um2, 1.591), core 216.054 x 135.000 um; 52.0% starting utilization | release-1.0, `make check-floorplan` |
+| Static IR drop, 3 mW per memory, bumps 50 um apart | at most 3% per rail | 1.61% (11.2 mV); an estimate, since the memories' power is the stated 3 mW | release-1.0 |
+| Vt mix | SLVT at most 35% of cells | 8.7% SLVT, 19.1% LVT, 72.2% RVT | `scripts/netlist_summary.py` on the routed netlist of release-1.0 |
+| Scan | 16 chains balanced within one flip-flop | 7 chains of 650 and 9 of 649, shifted clean | `make scan-shift`, release-1.0 |
+| Register cloning | a record of each cloned register, equivalence after cloning | none cloned: 33 registers considered, none within the 15 ps guard band (`runs/clone_registers.csv`); two cloned layouts signed off worse | release-1.0, clone-1, clone-2 |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | built and compared by `make check-views` | release-1.0 |
+| Layers | signals on M1 to M7 | no signal above M7 | release-1.0, routing |
+| Coverage | 90% of lines and branches | 100% and 100% | release-1.0 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 20 of 20 | release-1.0 |
 
+## Release 1.0
 
-## Status
+Release 1.0 is the commit that carries this section, tagged `release-1.0`.
+Run release-1.0 (`make signoff` in a clean clone of commit b0e7b31, with
+an empty build folder; the commits after it change only documents and run
+records) built synthesis, the layout to GDS and the views, and ran `signoff run
+signoff/triangle_setup.toml --release`, which compared its figures with
+the record of run signoff-10 (`runs/signoff.csv`). It ended in
+**SIGNOFF PASS**: 28 checks passed, and lock (no locked folder beside
+the clone; it passed in run signoff-10), frozen, antenna (ASAP7 has no
+antenna rules), rebuilt, levels and faults had nothing to judge. The
+project's own checks in the same run passed: the views check, the
+floorplan check, the clock report, the scan shift through all 16 chains
+of the routed netlist, the four-state reset check on the synthesized and
+the routed netlist, the cloning record, the cloning trial (29 clones,
+every one on a chain) and the two-job equivalence of the trial's cloned
+netlist.
+The excerpts are in `runs/release-1.0.rst`, the runs before it in
+`runs/runs.csv` and the other records in `runs/`.
 
-Run signoff-7 (`make signoff` on the sources of commit c7e6f11, whose
-RTL is that of commit f39c2ad) ended in **SIGNOFF PASS**: 28 checks passed,
-and frozen, antenna (ASAP7 has no antenna rules), rebuilt, levels, faults
-and record had nothing to judge. Synthesis and the floorplan were made
-from empty build folders for run signoff-4, and the layout again from
-global placement (signoff-5) and from the clock tree (signoff-6 and
-signoff-7) as the runs before called for. The project's own checks in the
-same run passed too: the floorplan check, the clock report (sign-off's
-figures: clock skew 44.5 ps, port skew 35.1 ps, clock slew 37.2 ps), the
-scan shift through all 16 chains of the routed netlist, the four-state
-reset check on the synthesized and the routed netlist, the cloning trial
-and the two-job equivalence of the trial's cloned netlist. The excerpts
-are in `runs/signoff-5.rst`, and the runs before them in
-`runs/signoff-1.rst` and `runs/runs.csv`.
+Closed in this release: the outline is fixed and held by the floorplan
+check and the sign-off limits; the cloning rule is derived from the runs
+and runs in every flow; sign-off compares with its committed record; the
+views are checked as the integrator reads them; `scan_out[15]` is timed
+against the clock of its chain's last flip-flops; the flow repairs hold
+with 10 ps in hand.
 
-The RTL is frozen (`runs/rtl_freeze.rst`); the freeze was lifted once for
-the edge plane sign found in the second reading of the plan
-(`doc/design_review.rst`). Figures on memory paths, power and IR drop rest
-on the memories' typical-only timing views and the stated 3 mW per memory,
-and are estimates.
+The RTL is frozen (`runs/rtl_freeze.rst`). Figures on memory paths, power
+and IR drop rest on the memories' typical-only timing views and the stated
+3 mW per memory, and are estimates.
 
 Open items:
 
-- No register is cloned at 943 ps, because placement meets timing, so the
-  record (`runs/clone_registers.csv`) is empty. The cloning stage, its
-  restitch of the scan chains and the equivalence of a cloned netlist are
-  shown by the cloning trial with a 60 ps slack margin
-  (`runs/clone-trial.rst`). That equivalence holds when each clone powers
-  up like its original, which it does from the first clock edge.
-- The worst hold slack is +4.1 ps, at `scan_in[13]` at FF. In the shift
-  mode, where both clocks come in phase, paths from `clk` to `ring_clk`
-  flops keep +9.1 ps and the other way +29.8 ps, so the two clocks must
-  reach the block's pins in phase within those figures during shift.
+- The delivered design carries no register clones, because no register
+  comes within the guard band (specification, section Register cloning).
+  Cloning, its scan restitch and its equivalence run in every flow as the
+  cloning trial (60 ps guard band), and two cloned layouts were signed off
+  for comparison; the cloned netlist of clone-2 passed sign-off's
+  equivalence and gate-level simulation.
+- In the shift mode the two clocks must reach the block's pins in phase,
+  within the hold margins between them that the integration notes give
+  (+19.9 ps from `clk` to `ring_clk` and +24.6 ps the other way at FF).
+- The thinnest hold margins are at the inputs at FF (integration notes,
+  Clocks and port budgets), where the block assumes a minimum input delay
+  of 0 at the mean clock arrival.
 - Two mutants survive (27, 30); neither changes any behaviour at the ports
   at eight multipliers (`runs/function-1.rst`).
 - A triangle whose three new vertex slots all fall in one bank takes six
   cycles of that bank, one more than the interval (interface manual).
+- ASAP7 has no antenna rules and no LVS deck that extracts devices, and
+  the DRC deck ran on a sample of the die's windows (integration notes,
+  Sign-off status).
 
 ## Building
 
@@ -92,10 +105,12 @@ Python 3.
 | `make ci` | the test command: model and unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and the cloning trial, equivalence of the placed netlist and `signoff run --early` on it |
 | `make synth` | netlist in `build/synth/` |
 | `make place`, `make final` | layout through placement, or to the GDS, in `build/flow/` |
-| `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/views/` |
-| `make signoff` | everything from the RTL to the GDS, then the whole sign-off run and the project's own checks |
+| `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/views/`, then `make check-views` |
+| `make signoff` | everything from the RTL to the GDS and the views, then the release sign-off run (compared with `runs/signoff.csv`) and the project's own checks |
+| `make record` | the same build and a sign-off run that rewrites `runs/signoff.csv`, after a change that moves the figures |
+| `make clone-record` | the cloning record `runs/clone_registers.csv`, after a sign-off run |
 | `make scan-shift`, `make reset-xcheck` | shift through every scan chain, and the four-state reset check, on a netlist |
-| `make clone-trial` | the cloning stage on the placed design with a 60 ps slack margin, then a trace of every scan chain of its netlist |
+| `make clone-trial` | the cloning stage on the placed design with a 60 ps guard band, then a trace of every scan chain of its netlist |
 | `make equivalence-clones` | equivalence of the cloning trial's netlist with the RTL, in two jobs |
 | `make bench-multipliers` | the testbench's alignment and workload runs at six multipliers (`BENCH_MULTIPLIERS`) |
 
