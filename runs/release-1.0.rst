@@ -58,29 +58,39 @@ signoff-9 and more cells:
    :header-rows: 1
 
    * - Figure
+     - signoff-7
      - signoff-9
      - clone-2
      - signoff-10
    * - setup slack at SS, TT, FF (ps)
+     - +28.5, +113.7, +155.8
      - +15.8, +100.9, +144.6
      - +10.1, +99.9, +143.5
      - +21.2, +109.9, +155.1
    * - worst hold slack at SS, FF (ps)
+     - +19.3, +4.1
      - +24.7, +7.9
      - +20.5, +6.9
      - +18.5, +8.5
    * - standard cells routed, area (um2)
+     - 54,650, 8,237
      - not counted
      - 55,333, 8,323
      - 54,569, 8,258
    * - buffers and inverters on the cloned registers' output nets
      - not counted
+     - not counted
      - 23
      - 23
    * - power (mW)
+     - 67.3
      - not measured
      - 67.5
      - 67.3
+
+Signoff-7's layout was built on another machine and is not at hand, so
+its repeaters were not counted; signoff-8 rebuilt its sources here with
++18.9 ps of setup at SS (``runs/signoff-8.rst``).
 
 Signoff-9's layout was replaced by signoff-10's before its cells were
 counted. Signoff-10 differs from signoff-9 only in the output delay of
