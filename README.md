@@ -41,7 +41,8 @@ The picture is the routed design of run release-1.0, drawn by
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this section, tagged `release-1.0`.
+Release 1.0 is commit a340248, which brought this section in; releases are
+named by commit.
 Run release-1.0 (`make signoff` in a clean clone of commit b0e7b31, with
 an empty build folder; the commits after it change only documents and run
 records) built synthesis, the layout to GDS and the views, and ran `signoff run
