@@ -147,6 +147,7 @@ clean:
 # own netlist checks: a shift through every scan chain, and no unknown
 # control output after reset (NETLIST= names another netlist)
 include tools/sim.mk
+include power.mk
 
 .PHONY: scan-shift reset-xcheck
 
