@@ -248,7 +248,7 @@ Units
      - reset synchronizers of both clocks and the early reset of the ready
        flops
    * - ``sram_256x128``, ``sram_256x32``, ``sram_64x256``
-     - memory wrappers
+     - memory wrappers, each with the clock gate of its memory
    * - ``clock_gate``
      - wrapper of the integrated clock gate cell, test enable on ``scan_en``
    * - ``synchronizer``
@@ -523,6 +523,223 @@ is open while either reset is asserted.
      - first beat loads the port register
    * - W + 3 + p = c + L
      - first beat offered on ``pln_valid``
+
+Clock gating
+~~~~~~~~~~~~
+
+Registers that load only in some cycles are clocked through the clock gate
+wrapper (``clock_gate``, the kit's ICGx1) instead of feeding their outputs
+back through a multiplexer. The gate's latch takes the enable while the
+clock is low, so the enable must settle before the rising edge that it lets
+through, and the gate is clocked ahead of its flip-flops by its own place in
+the tree. The enables of the arithmetic are therefore flip-flops with one
+gate after them. Those of the front end follow the issue decision of the
+cycle, as the memories' chip enables and the multiplexers that the gates
+replace did. Every gate takes ``scan_en`` as its test enable, so the
+``shift`` mode clocks every flip-flop, and a gate in front of flip-flops
+with a synchronous reset is also open while that reset is asserted.
+
+A group of flip-flops gets a gate when it holds 8 or more. The gate's clock
+pin loads the tree with 2.19 fF against 0.47 fF for a flip-flop (ICGx1 and
+DFFHQNx1 at TT), and its latch switches in every cycle. Eight flip-flops
+therefore gain once their gate is closed in more than 58% of cycles
+(2.19 / (8 x 0.47)), and a group that loads as often as a memory bank at the
+full issue rate, two cycles in five, is worth its gate only from eight bits
+up. Smaller groups keep their enable multiplexers: the plane buffer's hold
+queue (16 entries of 4 bits) and external flags (64 of 1 bit), the pointers
+and flags of the drain, the head register's hold, the flags of the vertex
+read, the count behind ``pipeline_active``, the classifier's gathered vertex
+flags, its reciprocal flags and its decision, the ring's control register
+and the handshake flags. The vertex and command input registers
+load in every cycle and stay on the free clock, since their enables would
+be the ``vtx_valid`` and ``cmd_valid`` inputs themselves, which arrive 425
+and 377 ps into the cycle. The plane port's data register stays behind the
+port gate alone, and no gate is clocked by another. A second gate in series
+for the data, opened by a loading beat, deepened that branch of the tree,
+so the port gate was clocked 54 ps earlier and the path from ``pln_ready``
+to its enable missed by 19 ps after the clock tree, for a saving of about
+0.1 mW.
+
+Memories
+^^^^^^^^
+
+A memory draws 1.345 pJ on each edge of its clock pin whether it is selected
+or not, and in release 1.0, where no memory clock was gated, the six
+memories took 18.27 mW of the 67.25 mW of the workload run. Each memory
+wrapper now clocks its memory through a gate whose enable is the memory's
+chip enable, the same net as its ``ce_in`` pin, so the memory sees an edge
+in exactly the cycles in which it is read or written. Its outputs hold
+between accesses, as they did while the chip enable was low.
+
+Arithmetic
+^^^^^^^^^^
+
+The vertex read register holds vertex 0 of a triangle in offset 2, so the
+first register of the arithmetic that takes a value of the triangle loads
+at the end of offset 2. The classifier decides at offset R - 1, where the
+units and the operand store have loaded the last results, and the plane
+buffer writes the results in offset R from registers that no longer load.
+The arithmetic's registers therefore need their clock at the end of offsets
+2 to R - 1 of every triangle in flight and at no other edge.
+
+``pipeline_active`` in ``multiply_add_array`` is high in exactly those
+cycles. A count loads R - 1 at issue and counts down to 0, and
+``pipeline_active`` is registered from a count above 1. At M = 8 (R = 48)
+it is high in offsets 2 to 47 of every triangle, 46 cycles. Triangles issue
+at least I cycles apart and 46 is more than I at every M, so the windows of
+successive triangles join: the signal stays high under a sustained workload
+and falls in offset 48 of the last triangle issued. It gates the operand
+crossbar's operand registers, every stage of the multipliers, the adders
+and the reciprocal, and the classifier's vertex and determinant flag copies
+(with their frame phase), and it is ANDed into the operand store's phase
+gates. The frame phase, the issue flags, the crossbar's selects and
+subtract flags and the classifier's decision stay on the free clock.
+
+In release 1.0 each operand store gate opened in its frame phase alone,
+and the frame counter runs whether or not a triangle is in flight, so the
+4,224 store flip-flops were clocked once in every interval at all times:
+4.34e8 edges per second in the sign-off activity, a fifth of the 2.12e9 of
+``clk``, and never in every cycle. A value that lives k intervals needs k
+registers in any case, since k triangles hold their own copy of it at
+once. Writing each copy once and holding it would load 40 registers per
+interval instead of 132 at M = 8, but every later use would then need a
+multiplexer by the triangle's age in front of the crossbar, so the shift
+is kept.
+
+A unit with no operation in a frame phase keeps its operand registers in
+that phase, by a constant of the schedule package (the phases whose
+``port_select`` is not -1 on either side). At M = 8 this is multiplier 4
+in phase 3 (the schedule uses 39 of the 40 multiplier slots), adders 2, 3
+and 4 in phase 2 and adder 5 in phases 0 to 3 (22 of 30 adder slots). The
+unit's stages behind the held operands compute the same values again, so
+they switch only their clock pins, and no later operation reads them.
+Gating those stages as well would take two more gates per unit with
+enables delayed by one and two cycles, for 9 of 70 unit slots, and is not
+done.
+
+Gates
+^^^^^
+
+The table gives every gate at M = 8 and the flip-flops behind it, 67 gates
+in all: ``clk`` clocks the 6 memory gates and 57 others, and ``ring_clk``
+clocks 4. Of the 10,398 flip-flops that synthesis keeps, 9,806 are behind
+a gate. Of the 2,074 that loaded through an enable multiplexer in release
+1.0, 1,880 are now behind a gate and 194 keep the multiplexer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gate
+     - Clock
+     - Enable
+     - Flip-flops
+   * - memory wrappers (6)
+     - ``u_clock_gate``
+     - ``clk``
+     - chip enable
+     - the memory
+   * - ``vertex_store``
+     - ``banks[b].buffer_entry[e].u_clock_gate_buffer`` (4)
+     - ``clk``
+     - a vertex enters entry e of bank b's write buffer
+     - 136 each
+   * - ``vertex_store``
+     - ``u_clock_gate_read``
+     - ``clk``
+     - ``read_done``
+     - 128
+   * - ``command_queue``
+     - ``u_clock_gate_head``
+     - ``clk``
+     - memory word or input command into the head register
+     - 27
+   * - ``command_queue``
+     - ``u_clock_gate_write``, ``u_clock_gate_read``
+     - ``clk``
+     - memory write or read, or reset
+     - 8 each
+   * - ``scheduler``
+     - ``u_clock_gate_slot``
+     - ``clk``
+     - ``issue``
+     - 18
+   * - ``plane_buffer``
+     - ``u_port_gate``
+     - ``clk``
+     - ``pln_ready``, not ``pln_valid``, or either reset
+     - 268
+   * - ``plane_buffer``
+     - ``fifo_entry[e].u_clock_gate_fifo`` (3)
+     - ``clk``
+     - a beat arrives for FIFO entry e
+     - 258 each
+   * - ``ring_node``
+     - ``u_clock_gate_serve``
+     - ``ring_clk``
+     - a packet header for this node
+     - 9
+   * - ``ring_node``
+     - ``u_clock_gate_limit``
+     - ``ring_clk``
+     - write of the limit register, or reset
+     - 9
+   * - ``ring_node``
+     - ``u_clock_gate_request``
+     - ``ring_clk``
+     - launch of a request
+     - 12
+   * - ``ring_node``
+     - ``u_clock_gate_snapshot``
+     - ``ring_clk``
+     - completion of a request, or reset
+     - 96
+   * - ``ring_node``
+     - ``u_clock_gate_config``
+     - ``clk``
+     - capture of the configuration, or reset
+     - 13
+   * - ``ring_node``
+     - ``count[n].u_clock_gate_counter`` (6)
+     - ``clk``
+     - increment of counter n, or reset
+     - 16 each
+   * - ``ring_node``
+     - ``u_clock_gate_counter_hold``
+     - ``clk``
+     - capture of the configuration
+     - 96
+   * - ``operand_store``
+     - ``gate[p].u_clock_gate`` (5)
+     - ``clk``
+     - frame phase p and ``pipeline_active``, or reset
+     - 4,224 in all
+   * - ``operand_crossbar``
+     - ``unit_port[u].u_clock_gate_operand`` (14)
+     - ``clk``
+     - ``pipeline_active`` in a phase in which unit u takes an operand
+     - 64 each
+   * - ``multiply_add_array``
+     - ``multiplier[m].u_clock_gate_multiply`` (8)
+     - ``clk``
+     - ``pipeline_active``
+     - 159 each
+   * - ``multiply_add_array``
+     - ``adder[a].u_clock_gate_add`` (6)
+     - ``clk``
+     - ``pipeline_active``
+     - 143 each
+   * - ``multiply_add_array``
+     - ``u_clock_gate_reciprocal``
+     - ``clk``
+     - ``pipeline_active``
+     - 408
+   * - ``classifier``
+     - ``u_clock_gate_vertex``, ``u_clock_gate_det``
+     - ``clk``
+     - frame phase 4 (vertex and det offsets modulo I) and
+       ``pipeline_active``
+     - 27 and 15
 
 Latency
 -------
@@ -816,11 +1033,13 @@ and 1), and detailed routing ended with no violation and 425 mm of wire.
 Clocks
 ~~~~~~
 
-``clk`` enters at the middle of the south edge and clocks 10,220
-flip-flops, 6 clock gates and the six memories. ``ring_clk`` enters on the
-south edge as well and clocks the 170 flip-flops of the ring node and the
-ring reset synchronizer. Clock wires are estimated at the resistance of M5
-(``flow/parasitics.tcl``) rather than at the platform's average wire.
+``clk`` enters at the middle of the south edge and clocks 10,228
+flip-flops and 63 clock gates, 6 of which clock the six memories.
+``ring_clk`` enters on the south edge as well and clocks the 170 flip-flops
+of the ring node and the ring reset synchronizer, 126 of them through 4
+clock gates (section Clock gating). Clock wires are estimated at the
+resistance of M5 (``flow/parasitics.tcl``) rather than at the platform's
+average wire.
 
 Before the tree is built (``flow/cts_prepare.tcl``), the memories' clock
 pins are taken off ``clk``, because the tree builder would otherwise put

@@ -5,7 +5,9 @@ module classifier
 ) (
   input  logic                             clk,
   input  logic                             rst,
+  input  logic                             scan_en,
   input  logic [interval(MULTIPLIERS)-1:0] phase,
+  input  logic                             pipeline_active,
   input  logic                             issue,
   input  logic [127:0]                     vertex_data,
   input  logic [31:0]                      det,
@@ -76,13 +78,19 @@ module classifier
   logic [VERTEX_COPIES-1:0] input_nonfinite;
   logic [VERTEX_COPIES-1:0] any_positive;
   logic [VERTEX_COPIES-1:0] all_positive;
+  logic                     vertex_clk;
 
-  always_ff @(posedge clk) begin
-    if (phase[VERTEX_OFFSET % INTERVAL]) begin
-      input_nonfinite <= VERTEX_COPIES'({input_nonfinite, gather_nonfinite | vertex_nonfinite});
-      any_positive <= VERTEX_COPIES'({any_positive, gather_any | vertex_positive});
-      all_positive <= VERTEX_COPIES'({all_positive, gather_all & vertex_positive});
-    end
+  clock_gate u_clock_gate_vertex (
+    .clk(clk),
+    .enable(phase[VERTEX_OFFSET % INTERVAL] & pipeline_active),
+    .test_enable(scan_en),
+    .gated_clk(vertex_clk)
+  );
+
+  always_ff @(posedge vertex_clk) begin
+    input_nonfinite <= VERTEX_COPIES'({input_nonfinite, gather_nonfinite | vertex_nonfinite});
+    any_positive <= VERTEX_COPIES'({any_positive, gather_any | vertex_positive});
+    all_positive <= VERTEX_COPIES'({all_positive, gather_all & vertex_positive});
   end
 
   // determinant and reciprocal flags
@@ -90,13 +98,19 @@ module classifier
   logic [DET_COPIES-1:0]      det_nonfinite;
   logic [DET_COPIES-1:0]      det_negative;
   logic [QUOTIENT_COPIES-1:0] quotient_zero;
+  logic                       det_clk;
 
-  always_ff @(posedge clk) begin
-    if (phase[DET_OFFSET % INTERVAL]) begin
-      det_zero <= DET_COPIES'({det_zero, det[30:23] == 8'd0});
-      det_nonfinite <= DET_COPIES'({det_nonfinite, &det[30:23]});
-      det_negative <= DET_COPIES'({det_negative, det[31]});
-    end
+  clock_gate u_clock_gate_det (
+    .clk(clk),
+    .enable(phase[DET_OFFSET % INTERVAL] & pipeline_active),
+    .test_enable(scan_en),
+    .gated_clk(det_clk)
+  );
+
+  always_ff @(posedge det_clk) begin
+    det_zero <= DET_COPIES'({det_zero, det[30:23] == 8'd0});
+    det_nonfinite <= DET_COPIES'({det_nonfinite, &det[30:23]});
+    det_negative <= DET_COPIES'({det_negative, det[31]});
   end
 
   always_ff @(posedge clk) begin

@@ -6,6 +6,7 @@ module command_queue
   input  logic        clk,
   input  logic        rst,
   input  logic        ready_rst,
+  input  logic        scan_en,
   input  logic        cmd_valid,
   output logic        cmd_ready,
   input  logic [31:0] cmd_data,
@@ -82,6 +83,7 @@ module command_queue
 
   sram_256x32 u_queue (
     .clk(clk),
+    .scan_en(scan_en),
     .chip_enable(queue_write || queue_read),
     .write_enable(queue_write),
     .address(queue_write ? write_address : read_address),
@@ -89,19 +91,44 @@ module command_queue
     .read_data(read_word)
   );
 
-  always_ff @(posedge clk) begin
+  logic write_clk;
+  logic read_clk;
+
+  clock_gate u_clock_gate_write (
+    .clk(clk),
+    .enable(queue_write | rst),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  clock_gate u_clock_gate_read (
+    .clk(clk),
+    .enable(queue_read | rst),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (rst) begin
       write_address <= '0;
+    end else begin
+      write_address <= write_address + 8'd1;
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (rst) begin
       read_address <= '0;
+    end else begin
+      read_address <= read_address + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       stored <= '0;
       read_pending <= 1'b0;
     end else begin
-      if (queue_write) begin
-        write_address <= write_address + 8'd1;
-      end
-      if (queue_read) begin
-        read_address <= read_address + 8'd1;
-      end
       stored <= stored + 9'(queue_write) - 9'(queue_read);
       read_pending <= queue_read;
     end
@@ -118,15 +145,26 @@ module command_queue
     end
   end
 
+  logic head_clk;
+
+  clock_gate u_clock_gate_head (
+    .clk(clk),
+    .enable(read_pending || to_head),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_register_slots <= read_pending ? read_word[26:0] : input_slots;
+  end
+
   // the hold is the frame phase of the transfer for a command that issues in
   // the first frame after it, and 0 for a command that waited behind another
   // or for a credit, which is late already
   always_ff @(posedge clk) begin
     if (read_pending) begin
-      head_register_slots <= read_word[26:0];
       head_register_hold <= '0;
     end else if (to_head) begin
-      head_register_slots <= input_slots;
       head_register_hold <= head_full || frame_phase == 4'd0 ? 4'd0 : input_phase;
     end else if (frame_phase == 4'd0) begin
       head_register_hold <= '0;

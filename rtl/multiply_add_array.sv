@@ -23,6 +23,7 @@ module multiply_add_array
   localparam int STORE = store_count(MULTIPLIERS);
   localparam int SOURCES = STORE_SOURCE + STORE;
   localparam int DET_ADDER = det_adder(MULTIPLIERS);
+  localparam int RESULT_OFFSET = result_offset(MULTIPLIERS);
 
   // frame phase, one-hot
   // the register is loaded with the phase of the next cycle, which is 0 after
@@ -37,6 +38,30 @@ module multiply_add_array
       end else begin
         phase[index] <= frame_phase == 4'((index + INTERVAL - 1) % INTERVAL);
       end
+    end
+  end
+
+  // arithmetic in use
+  // high in offsets 2 to RESULT_OFFSET - 1 after an issue, the cycles whose
+  // closing edge loads a register of the arithmetic with a value of that
+  // triangle; the count holds the cycles left after this one
+  localparam int ACTIVE_LAST = RESULT_OFFSET - 1;
+  localparam int ACTIVE_WIDTH = $clog2(ACTIVE_LAST + 1);
+
+  logic [ACTIVE_WIDTH-1:0] active_count;
+  logic                    pipeline_active;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active_count <= '0;
+      pipeline_active <= 1'b0;
+    end else begin
+      if (issue) begin
+        active_count <= ACTIVE_WIDTH'(ACTIVE_LAST);
+      end else if (active_count != '0) begin
+        active_count <= active_count - 1'b1;
+      end
+      pipeline_active <= active_count > 1;
     end
   end
 
@@ -79,6 +104,7 @@ module multiply_add_array
     .rst(rst),
     .scan_en(scan_en),
     .phase(phase),
+    .pipeline_active(pipeline_active),
     .direct(direct),
     .store(store)
   );
@@ -94,7 +120,9 @@ module multiply_add_array
     .MULTIPLIERS(MULTIPLIERS)
   ) u_operand_crossbar (
     .clk(clk),
+    .scan_en(scan_en),
     .phase(phase),
+    .pipeline_active(pipeline_active),
     .source(source),
     .multiply_a(multiply_a),
     .multiply_b(multiply_b),
@@ -105,8 +133,17 @@ module multiply_add_array
 
   // arithmetic units
   for (genvar index = 0; index < MULTIPLIERS; index++) begin : multiplier
-    fp_multiply u_multiply (
+    logic multiply_clk;
+
+    clock_gate u_clock_gate_multiply (
       .clk(clk),
+      .enable(pipeline_active),
+      .test_enable(scan_en),
+      .gated_clk(multiply_clk)
+    );
+
+    fp_multiply u_multiply (
+      .clk(multiply_clk),
       .operand_a(multiply_a[index]),
       .operand_b(multiply_b[index]),
       .product(product[index])
@@ -114,8 +151,17 @@ module multiply_add_array
   end
 
   for (genvar index = 0; index < ADDERS; index++) begin : adder
-    fp_add u_add (
+    logic add_clk;
+
+    clock_gate u_clock_gate_add (
       .clk(clk),
+      .enable(pipeline_active),
+      .test_enable(scan_en),
+      .gated_clk(add_clk)
+    );
+
+    fp_add u_add (
+      .clk(add_clk),
       .operand_a(add_a[index]),
       .operand_b(add_b[index]),
       .subtract(subtract[index]),
@@ -124,8 +170,17 @@ module multiply_add_array
   end
 
   // the determinant goes straight from its adder to the reciprocal
-  reciprocal u_reciprocal (
+  logic reciprocal_clk;
+
+  clock_gate u_clock_gate_reciprocal (
     .clk(clk),
+    .enable(pipeline_active),
+    .test_enable(scan_en),
+    .gated_clk(reciprocal_clk)
+  );
+
+  reciprocal u_reciprocal (
+    .clk(reciprocal_clk),
     .divisor(sum[DET_ADDER]),
     .quotient(quotient)
   );
@@ -149,7 +204,9 @@ module multiply_add_array
   ) u_classifier (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .phase(phase),
+    .pipeline_active(pipeline_active),
     .issue(issue),
     .vertex_data(vertex_data),
     .det(sum[DET_ADDER]),

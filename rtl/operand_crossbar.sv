@@ -4,7 +4,9 @@ module operand_crossbar
   parameter int MULTIPLIERS = 8
 ) (
   input  logic                                                      clk,
+  input  logic                                                      scan_en,
   input  logic [interval(MULTIPLIERS)-1:0]                          phase,
+  input  logic                                                      pipeline_active,
   input  logic [STORE_SOURCE+store_count(MULTIPLIERS)-1:0][31:0]    source,
   output logic [MULTIPLIERS-1:0][31:0]                              multiply_a,
   output logic [MULTIPLIERS-1:0][31:0]                              multiply_b,
@@ -27,6 +29,16 @@ module operand_crossbar
     return phases;
   endfunction
 
+  // phases in which a unit takes an operand on either side
+  function automatic logic [MAX_INTERVAL-1:0] used_phases(input int port);
+    logic [MAX_INTERVAL-1:0] phases;
+    phases = '0;
+    for (int index = 0; index < INTERVAL; index++) begin
+      phases[index] = port_select(MULTIPLIERS, port, index) >= 0 || port_select(MULTIPLIERS, port + 1, index) >= 0;
+    end
+    return phases;
+  endfunction
+
   function automatic logic [MAX_INTERVAL-1:0] subtract_phases(input int adder);
     logic [MAX_INTERVAL-1:0] phases;
     phases = '0;
@@ -45,8 +57,29 @@ module operand_crossbar
   logic [UNITS-1:0][1:0][31:0] operand;
 
   for (genvar unit = 0; unit < UNITS; unit++) begin : unit_port
+    localparam int FIRST_PORT = unit < MULTIPLIERS ? 2 * unit : 2 * (MAX_MULTIPLIERS + unit - MULTIPLIERS);
+    localparam logic [MAX_INTERVAL-1:0] USED = used_phases(FIRST_PORT);
+
+    // a unit with no operand in a phase keeps its operand registers, because
+    // the schedule reads nothing that the unit computes from them
+    logic enable;
+    logic operand_clk;
+
+    if (USED[INTERVAL-1:0] == '1) begin : every_phase
+      assign enable = pipeline_active;
+    end else begin : some_phases
+      assign enable = pipeline_active & |(phase & USED[INTERVAL-1:0]);
+    end
+
+    clock_gate u_clock_gate_operand (
+      .clk(clk),
+      .enable(enable),
+      .test_enable(scan_en),
+      .gated_clk(operand_clk)
+    );
+
     for (genvar side = 0; side < 2; side++) begin : side_port
-      localparam int PORT = unit < MULTIPLIERS ? 2 * unit + side : 2 * (MAX_MULTIPLIERS + unit - MULTIPLIERS) + side;
+      localparam int PORT = FIRST_PORT + side;
       localparam int CHOICES = port_source_count(MULTIPLIERS, PORT);
 
       if (CHOICES == 0) begin : idle
@@ -74,7 +107,7 @@ module operand_crossbar
           end
         end
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge operand_clk) begin
           value <= chosen;
         end
 

@@ -7,6 +7,7 @@ module operand_store
   input  logic                                      rst,
   input  logic                                      scan_en,
   input  logic [interval(MULTIPLIERS)-1:0]          phase,
+  input  logic                                      pipeline_active,
   input  logic [STORE_SOURCE-1:0][31:0]             direct,
   output logic [store_count(MULTIPLIERS)-1:0][31:0] store
 );
@@ -23,14 +24,14 @@ module operand_store
     return 1'b0;
   endfunction
 
-  // one clock gate per shift phase
+  // one clock gate per shift phase, open only while a triangle is in flight
   logic [INTERVAL-1:0] gated_clk;
 
   for (genvar index = 0; index < INTERVAL; index++) begin : gate
     if (shifts_in(index)) begin : used
       logic enable;
 
-      assign enable = phase[index] | rst;
+      assign enable = (phase[index] & pipeline_active) | rst;
 
       clock_gate u_clock_gate (
         .clk(clk),

@@ -126,6 +126,7 @@ module plane_buffer
 
     sram_64x256 u_bank (
       .clk(clk),
+      .scan_en(scan_en),
       .chip_enable(write || bank_read),
       .write_enable(write),
       .address(write ? write_entry : read_entry),
@@ -183,12 +184,28 @@ module plane_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (arriving) begin
-      fifo_data[fifo_write] <= arriving_data;
-      fifo_first[fifo_write] <= arriving_beat == 2'd0;
-      fifo_external[fifo_write] <= arriving_external;
+  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : fifo_entry
+    logic [255:0] beat_data;
+    logic         beat_first;
+    logic         beat_external;
+    logic         entry_clk;
+
+    clock_gate u_clock_gate_fifo (
+      .clk(clk),
+      .enable(arriving && fifo_write == 2'(entry)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      beat_data <= arriving_data;
+      beat_first <= arriving_beat == 2'd0;
+      beat_external <= arriving_external;
     end
+
+    assign fifo_data[entry] = beat_data;
+    assign fifo_first[entry] = beat_first;
+    assign fifo_external[entry] = beat_external;
   end
 
   assign fifo_count = fifo_write_lap == fifo_read_lap ? fifo_write - fifo_read : 2'(FIFO_DEPTH) - fifo_read + fifo_write;
@@ -253,6 +270,9 @@ module plane_buffer
     end
   end
 
+  // the data register stays on port_clk: a second gate in series for it
+  // deepened this branch, the tree clocked the port gate earlier, and the
+  // path from pln_ready failed, for about 0.1 mW
   always_ff @(posedge port_clk) begin
     pln_data <= next_data;
   end

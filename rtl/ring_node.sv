@@ -3,6 +3,7 @@ module ring_node #(
 ) (
   input  logic        ring_clk,
   input  logic        ring_rst,
+  input  logic        scan_en,
   input  logic [15:0] ring_in,
   output logic [15:0] ring_out,
   input  logic        clk,
@@ -73,11 +74,18 @@ module ring_node #(
     end
   end
 
-  always_ff @(posedge ring_clk) begin
-    if (serve) begin
-      serve_write <= ring_word[14];
-      serve_address <= ring_word[7:0];
-    end
+  logic serve_clk;
+
+  clock_gate u_clock_gate_serve (
+    .clk(ring_clk),
+    .enable(serve),
+    .test_enable(scan_en),
+    .gated_clk(serve_clk)
+  );
+
+  always_ff @(posedge serve_clk) begin
+    serve_write <= ring_word[14];
+    serve_address <= ring_word[7:0];
   end
 
   // configuration registers
@@ -92,14 +100,25 @@ module ring_node #(
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       control <= 3'd0;
+    end else if (control_write) begin
+      control <= ring_word[2:0];
+    end
+  end
+
+  logic limit_clk;
+
+  clock_gate u_clock_gate_limit (
+    .clk(ring_clk),
+    .enable(limit_write | ring_rst),
+    .test_enable(scan_en),
+    .gated_clk(limit_clk)
+  );
+
+  always_ff @(posedge limit_clk) begin
+    if (ring_rst) begin
       limit <= LIMIT_RESET;
     end else begin
-      if (control_write) begin
-        control <= ring_word[2:0];
-      end
-      if (limit_write) begin
-        limit <= ring_word[8:0];
-      end
+      limit <= ring_word[8:0];
     end
   end
 
@@ -140,16 +159,32 @@ module ring_node #(
   end
 
   // held stable from launch until the next launch
-  always_ff @(posedge ring_clk) begin
-    if (launch) begin
-      request_config <= {limit, control};
-    end
+  logic request_clk;
+
+  clock_gate u_clock_gate_request (
+    .clk(ring_clk),
+    .enable(launch),
+    .test_enable(scan_en),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_config <= {limit, control};
   end
 
-  always_ff @(posedge ring_clk) begin
+  logic snapshot_clk;
+
+  clock_gate u_clock_gate_snapshot (
+    .clk(ring_clk),
+    .enable(complete | ring_rst),
+    .test_enable(scan_en),
+    .gated_clk(snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
     if (ring_rst) begin
       snapshot <= '0;
-    end else if (complete) begin
+    end else begin
       snapshot <= counter_hold;
     end
   end
@@ -237,13 +272,22 @@ module ring_node #(
     acknowledge <= request_synced && (acknowledge || !rst);
   end
 
-  always_ff @(posedge clk) begin
+  logic config_clk;
+
+  clock_gate u_clock_gate_config (
+    .clk(clk),
+    .enable(capture | rst),
+    .test_enable(scan_en),
+    .gated_clk(config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     if (rst) begin
       cull_mode <= 2'd0;
       winding <= 1'b0;
       command_limit <= LIMIT_RESET;
       config_valid <= 1'b0;
-    end else if (capture) begin
+    end else begin
       cull_mode <= request_config[1:0];
       winding <= request_config[2];
       command_limit <= request_config[11:3];
@@ -278,20 +322,39 @@ module ring_node #(
   assign increment[4] = counted_valid && counted_reason == REASON_DEGENERATE;
   assign increment[5] = counted_valid && counted_reason == REASON_FACING;
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < COUNTERS; index++) begin
+  for (genvar index = 0; index < COUNTERS; index++) begin : count
+    logic [15:0] value;
+    logic        counter_clk;
+
+    clock_gate u_clock_gate_counter (
+      .clk(clk),
+      .enable(increment[index] | rst),
+      .test_enable(scan_en),
+      .gated_clk(counter_clk)
+    );
+
+    always_ff @(posedge counter_clk) begin
       if (rst) begin
-        counter[index] <= '0;
-      end else if (increment[index]) begin
-        counter[index] <= counter[index] + 16'd1;
+        value <= '0;
+      end else begin
+        value <= value + 16'd1;
       end
     end
+
+    assign counter[index] = value;
   end
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      counter_hold <= counter;
-    end
+  logic hold_clk;
+
+  clock_gate u_clock_gate_counter_hold (
+    .clk(clk),
+    .enable(capture),
+    .test_enable(scan_en),
+    .gated_clk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    counter_hold <= counter;
   end
 
 endmodule

@@ -5,6 +5,7 @@ module scheduler
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        head_valid,
   input  logic [26:0] head_slots,
   input  logic [3:0]  head_hold,
@@ -71,11 +72,18 @@ module scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      second_slot <= head_slots[17:9];
-      third_slot <= head_slots[26:18];
-    end
+  logic slot_clk;
+
+  clock_gate u_clock_gate_slot (
+    .clk(clk),
+    .enable(issue),
+    .test_enable(scan_en),
+    .gated_clk(slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    second_slot <= head_slots[17:9];
+    third_slot <= head_slots[26:18];
   end
 
   assign read_valid = issue || second_read || third_read;

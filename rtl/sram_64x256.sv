@@ -1,5 +1,6 @@
 module sram_64x256 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         chip_enable,
   input  logic         write_enable,
   input  logic [5:0]   address,
@@ -7,8 +8,18 @@ module sram_64x256 (
   output logic [255:0] read_data
 );
 
-  fakeram7_64x256 u_ram (
+  // the memory sees a clock edge only in a cycle that reads or writes it
+  logic memory_clk;
+
+  clock_gate u_clock_gate (
     .clk(clk),
+    .enable(chip_enable),
+    .test_enable(scan_en),
+    .gated_clk(memory_clk)
+  );
+
+  fakeram7_64x256 u_ram (
+    .clk(memory_clk),
     .ce_in(chip_enable),
     .we_in(write_enable),
     .addr_in(address),

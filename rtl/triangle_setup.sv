@@ -54,6 +54,7 @@ module triangle_setup #(
   ) u_ring_node (
     .ring_clk(ring_clk),
     .ring_rst(ring_rst),
+    .scan_en(scan_en),
     .ring_in(ring_in),
     .ring_out(ring_out),
     .clk(clk),
@@ -88,6 +89,7 @@ module triangle_setup #(
     .clk(clk),
     .rst(rst),
     .ready_rst(ready_rst),
+    .scan_en(scan_en),
     .cmd_valid(cmd_valid),
     .cmd_ready(cmd_ready),
     .cmd_data(cmd_data),
@@ -106,6 +108,7 @@ module triangle_setup #(
   ) u_scheduler (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .head_valid(head_valid),
     .head_slots(head_slots),
     .head_hold(head_hold),
@@ -124,6 +127,7 @@ module triangle_setup #(
     .clk(clk),
     .rst(rst),
     .ready_rst(ready_rst),
+    .scan_en(scan_en),
     .vtx_valid(vtx_valid),
     .vtx_ready(vtx_ready),
     .vtx_slot(vtx_slot),

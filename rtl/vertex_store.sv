@@ -2,6 +2,7 @@ module vertex_store (
   input  logic         clk,
   input  logic         rst,
   input  logic         ready_rst,
+  input  logic         scan_en,
   input  logic         vtx_valid,
   output logic         vtx_ready,
   input  logic [8:0]   vtx_slot,
@@ -75,6 +76,7 @@ module vertex_store (
 
     sram_256x128 u_bank (
       .clk(clk),
+      .scan_en(scan_en),
       .chip_enable(bank_read[bank] || write),
       .write_enable(!bank_read[bank]),
       .address(bank_read[bank] ? read_slot[8:1] : write_address),
@@ -94,11 +96,25 @@ module vertex_store (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (enter) begin
-        buffer_address[bank][tail] <= input_slot[8:1];
-        buffer_data[bank][tail] <= input_data;
+    for (genvar entry = 0; entry < 2; entry++) begin : buffer_entry
+      logic [7:0]   address;
+      logic [127:0] data;
+      logic         entry_clk;
+
+      clock_gate u_clock_gate_buffer (
+        .clk(clk),
+        .enable(enter && tail == 1'(entry)),
+        .test_enable(scan_en),
+        .gated_clk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        address <= input_slot[8:1];
+        data <= input_data;
       end
+
+      assign buffer_address[bank][entry] = address;
+      assign buffer_data[bank][entry] = data;
     end
 
     // room for a vertex transferred in the next cycle, even if a vertex is
@@ -165,10 +181,17 @@ module vertex_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_done) begin
-      vertex_data <= forward_done ? buffer_data[forward_bank][forward_index] : bank_data[forward_bank];
-    end
+  logic read_clk;
+
+  clock_gate u_clock_gate_read (
+    .clk(clk),
+    .enable(read_done),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    vertex_data <= forward_done ? buffer_data[forward_bank][forward_index] : bank_data[forward_bank];
   end
 
 endmodule

@@ -1,11 +1,57 @@
 RTL freeze
 ==========
 
-The RTL is frozen at the state of ``rtl/`` in commit f39c2ad, the last
-commit that changed it. From here on an RTL change needs a reason from a
-report, a review or a failing test, and it is made as an ECO: the frozen
+The RTL is frozen at the state of ``rtl/`` in this change, which adds the
+clock gating of release 1.1. From here on an RTL change needs a reason from
+a report, a review or a failing test, and it is made as an ECO: the frozen
 RTL and scripts stay as they are, and the change is a patch under ``eco/``
 that the build applies to a copy.
+
+The freeze of release 1.0, at commit f39c2ad, was lifted for the power
+figures of its sign-off. In the workload run the six memories drew
+18.27 mW of the 67.25 mW at their clock pins, since no memory clock was
+gated, and of the 10,391 flip-flops that synthesis kept, 8,317 had no
+enable and 2,074 loaded through a multiplexer that fed their own output
+back. Release 1.1 has the same function, ports, outline, clock and schedule
+(one triangle every 5 cycles at eight multipliers, a latency of 56 cycles,
+no stall in the arithmetic) and reaches its power by clock gating alone
+(specification, section Clock gating). A clock gate in each memory wrapper
+passes the clock only in cycles that read or write the memory. 26 gates
+take the place of the enable multiplexers of 1,880 flip-flops in groups of
+8 or more, and 29 clock the arithmetic only while a triangle is in flight,
+by ``pipeline_active``, which with its count adds 7 flip-flops. The
+reference model did not change.
+
+The freeze rests on these results for the RTL of this change at eight
+multipliers:
+
+* every unit testbench passes (``tests/unit/run.sh`` for each list in
+  ``tests/unit``);
+* the testbench's twelve runs pass at 5 cycles per triangle and a latency
+  of 56 cycles, with 100% of lines and branches covered and 28 of 30
+  mutants caught over all modules and 19 of 20 in control logic
+  (``signoff run --only design,bench,coverage,mutants``);
+* synthesis gives 41,974 standard cells and 6,332 um2 of standard cell
+  area, against 44,750 and 6,584 um2 for release 1.0, with 10,398
+  flip-flops and 67 clock gates, and the synthesized netlist is proved
+  equal to the RTL (``make synth equivalence``, exit 0);
+* with the window of ``pipeline_active`` cut by one cycle at its start or
+  at its end, the array's unit testbench (with gaps between issues) fails
+  at six and at eight multipliers, and with multiplier 4's operand
+  registers held in a phase in which it has an operation it fails at
+  eight, so the window and the table of unused slots leave out no edge
+  that the schedule needs.
+
+Two of the three surviving mutants only add clock edges, so neither
+changes a port: the count behind ``pipeline_active`` stopping at 2 or
+wrapping from 0 (mutant 2), and the test enable of one crossbar gate
+inverted (mutant 14). The third (mutant 104) leaves the counter snapshot
+uncleared by a ring reset alone. The testbench reads no counter between
+such a reset and the first handshake after it, where the interface manual
+says that counters read 0, so that read needs a test of its own.
+
+The layout of this RTL, the equivalence of its placed netlist and its
+sign-off were not run with these results.
 
 The first freeze, at commit d9c1dda, was lifted once. The second reading of
 the plan (design review, row 9) found that the edge planes kept the sign of
@@ -17,7 +63,8 @@ again from it (run signoff-5). The change adds one flip-flop and nine
 exclusive-OR gates on the plane buffer's write data, and the outline stayed
 the same.
 
-The freeze rests on these results for that RTL at eight multipliers:
+The freeze of release 1.0 rested on these results for its RTL at eight
+multipliers:
 
 * the testbench's twelve runs pass, with 100% of lines and branches
   covered and 28 of 30 mutants caught over all modules and 20 of 20 in

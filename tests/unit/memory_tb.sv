@@ -42,6 +42,7 @@ module memory_tb;
 
   sram_256x128 vertex_memory (
     .clk(clk),
+    .scan_en(1'b0),
     .chip_enable(vertex_enable),
     .write_enable(vertex_write),
     .address(vertex_address),
@@ -51,6 +52,7 @@ module memory_tb;
 
   sram_256x32 queue_memory (
     .clk(clk),
+    .scan_en(1'b0),
     .chip_enable(queue_enable),
     .write_enable(queue_write),
     .address(queue_address),
@@ -60,6 +62,7 @@ module memory_tb;
 
   sram_64x256 plane_memory (
     .clk(clk),
+    .scan_en(1'b0),
     .chip_enable(plane_enable),
     .write_enable(plane_write),
     .address(plane_address),

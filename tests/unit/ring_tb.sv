@@ -137,6 +137,7 @@ module ring_tb;
     ) dut (
       .ring_clk(ring_clk),
       .ring_rst(ring_rst),
+      .scan_en(1'b0),
       .ring_in(ring[n]),
       .ring_out(ring[n+1]),
       .clk(clk),
