@@ -1,11 +1,10 @@
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# The tree builder would put the memories on a macro tree of their own,
-# clocked well before the flops around them. Their clock pins are taken off
-# the clock net here and hung on a leaf of the register tree once it is
-# built (cts_repair.tcl).
-set ::detached_memory_clocks {}
+# Each memory is clocked through a clock gate of its own, which the tree
+# builder balances as any other gate. Hung straight on the clock net, the
+# memories would get a macro tree of their own, clocked well before the
+# flops around them.
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -14,13 +13,16 @@ foreach inst [$block getInsts] {
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     error "clock tree: memory [$inst getName] has no connected clk pin"
   }
-  lappend ::detached_memory_clocks [list [$inst getName] [[$iterm getNet] getName]]
-  $iterm disconnect
+  set gated 0
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set gated 1
+    }
+  }
+  if {!$gated} {
+    error "clock tree: memory [$inst getName] is not clocked through a clock gate"
+  }
 }
-if {[llength $::detached_memory_clocks] != 6} {
-  error "clock tree: expected 6 memory clock pins, found [llength $::detached_memory_clocks]"
-}
-puts "clock tree: [llength $::detached_memory_clocks] memory clock pins detached"
 
 # The clock gates come from synthesis at the smallest size, whose slow edge
 # on a gated branch put the pln_ port registers 77 ps behind the rest of the
