@@ -38,7 +38,7 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 export POST_GLOBAL_PLACE_TCL = $(flow_dir)/scan_stitch.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(flow_dir)/clone_registers.tcl
 
-# clock tree: the memories' clock pins hang on the register tree, and timing
+# clock tree: every memory is clocked through its own gate, and timing
 # is repaired after the constraints are read again with the tree in place
 export PRE_CTS_TCL = $(flow_dir)/cts_prepare.tcl
 export POST_CTS_TCL = $(flow_dir)/cts_repair.tcl
@@ -46,9 +46,10 @@ export CONSTRAINTS_SDC = $(SDC_FILE)
 export CTS_ARGS = -sink_clustering_enable -balance_levels -repair_clock_nets $(CTS_SKEW_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Hold is repaired at both corners with 10 ps in hand. Sign-off, with its
-# own extraction, found up to 7 ps less on paths that the flow had left at
-# 5 ps (runs signoff-8 and clone-1).
+# Hold is repaired at both corners with 10 ps in hand. On the routed
+# design of release 1.0, sign-off read up to 8.6 ps less hold at FF than
+# the global-route estimate of the last repair, on endpoints to which that
+# estimate gave 10 to 20 ps (runs/scan_hold.rst).
 export HOLD_SLACK_MARGIN = 10
 
 # signals on M2 to M7, M8 and M9 for the supply only
@@ -64,5 +65,5 @@ hook_results = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
 $(hook_results)/2_1_floorplan.odb: $(flow_dir)/outline.tcl $(flow_dir)/scan_replace.tcl $(flow_dir)/parasitics.tcl
 $(hook_results)/3_3_place_gp.odb: $(flow_dir)/scan_stitch.tcl $(flow_dir)/scan_chain.tcl
 $(hook_results)/3_6_place_repair_timing.odb: $(flow_dir)/clone_registers.tcl $(flow_dir)/scan_chain.tcl
-$(hook_results)/4_1_cts.odb: $(flow_dir)/cts_prepare.tcl $(flow_dir)/cts_repair.tcl
+$(hook_results)/4_1_cts.odb: $(flow_dir)/cts_prepare.tcl $(flow_dir)/cts_repair.tcl $(flow_dir)/scan_order.tcl
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/base/6_report.log: $(flow_dir)/final_timing.tcl

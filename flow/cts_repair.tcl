@@ -1,140 +1,6 @@
 set block [ord::get_db_block]
 
-proc passes_through {inst} {
-  set inputs {}
-  set outputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend inputs $iterm
-    } elseif {[$iterm isOutputSignal]} {
-      lappend outputs $iterm
-    }
-  }
-  if {[llength $inputs] == 1 && [llength $outputs] == 1 && ![[$inst getMaster] isSequential]} {
-    return [lindex $outputs 0]
-  }
-  return ""
-}
-
-# leaf nets of the register tree: nets that reach flop clock pins from the
-# clock's root through buffers and an even number of inverters, and through
-# no clock gate
-proc register_leaves {root} {
-  set leaves {}
-  set nets [list [list $root 0]]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets entry]
-    lassign $entry net inverted
-    set registers 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[string match ICG* [$master getName]] || [$master isBlock]} {
-        continue
-      }
-      if {[$master isSequential]} {
-        incr registers
-        continue
-      }
-      set output [passes_through $inst]
-      if {$output ne "" && [$output getNet] ne "NULL"} {
-        set flips [regexp {^(CK)?INV} [$master getName]]
-        lappend nets [list [$output getNet] [expr {$inverted ^ $flips}]]
-      }
-    }
-    if {$registers > 0 && !$inverted} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
-# distance from a point to the nearest pin of a net, which is where the
-# router will join a new sink to it
-proc nearest_pin {net x y} {
-  set best 1e30
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    if {$found} {
-      set best [expr {min($best, abs($pin_x - $x) + abs($pin_y - $y))}]
-    }
-  }
-  return $best
-}
-
-# A memory clock pin weighs as much as fifty flops, and one hung straight
-# on a leaf 49 um away slowed that leaf's edge past the clock slew limit.
-# Each memory therefore gets a driver of its own, of the same cell as a
-# leaf driver and on that driver's input net, next to its clock pin, so it
-# is clocked with the leaf's registers.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-proc input_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return "NULL"
-}
 set units [expr {double([$block getDbUnitsPerMicron])}]
-set count 0
-foreach entry $::detached_memory_clocks {
-  lassign $entry inst_name root_name
-  set memory [$block findInst $inst_name]
-  set iterm [$memory findITerm clk]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 1e30
-  foreach net [register_leaves [$block findNet $root_name]] {
-    set leaf_driver [driver_of $net]
-    if {$leaf_driver eq "" || [input_net $leaf_driver] eq "NULL"} {
-      continue
-    }
-    set distance [nearest_pin [input_net $leaf_driver] $pin_x $pin_y]
-    if {$distance < $best_distance} {
-      set best $leaf_driver
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "clock tree: no leaf of $root_name for $inst_name"
-  }
-  set driver [odb::dbInst_create $block [$best getMaster] "clkbuf_memory_$count"]
-  set net [odb::dbNet_create $block "clknet_memory_$count"]
-  $net setSigType CLOCK
-  foreach driver_iterm [$driver getITerms] {
-    if {[$driver_iterm isInputSignal]} {
-      $driver_iterm connect [input_net $best]
-    } elseif {[$driver_iterm isOutputSignal]} {
-      $driver_iterm connect $net
-    }
-  }
-  $iterm connect $net
-
-  # in the channel in front of the pin face, legalized below
-  set box [$memory getBBox]
-  set gap [expr {round(3.0 * $units)}]
-  if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
-    set x [expr {[$box xMin] - $gap - [[$driver getMaster] getWidth]}]
-  } else {
-    set x [expr {[$box xMax] + $gap}]
-  }
-  $driver setLocation $x $pin_y
-  $driver setPlacementStatus PLACED
-  puts [format "clock tree: %s clk on %s (%s), %.1f um from the nearest pin of its input net" \
-    $inst_name [$driver getName] [[$best getMaster] getName] [expr {$best_distance / $units}]]
-  incr count
-}
 
 # The gated branch of the port clock gate puts the gate's clock about 150 ps
 # ahead of the registers, so pln_ready has little time to reach its enable.
@@ -236,6 +102,9 @@ read_sdc $::env(CONSTRAINTS_SDC)
 # from clk, which exists in no mode, so its setup is left to the shift mode.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en] -to [get_clocks ring_clk]
+
+# scan chains ordered by clock leaf, then hold repaired with delay cells
+source [file join [file dirname [info script]] scan_order.tcl]
 
 estimate_parasitics -placement
 repair_timing_helper
