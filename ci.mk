@@ -1,11 +1,11 @@
 # the README's test command: function checks, the flow through placement and the cloning trial,
 # equivalence of the placed netlist, early sign-off and the floorplan check
 CI_OUT ?= build/ci
-UNIT_BENCHES = arith_tb array_tb ring_tb reset_control_tb memory_tb
+UNIT_BENCHES = arith_tb array_tb ring_tb reset_control_tb memory_tb memory_gating_tb ring_snapshot_tb
 SIGNOFF_CONFIG = signoff/triangle_setup.toml
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-model ci-units ci-function ci-layout
+.PHONY: ci ci-model ci-units ci-function ci-layout gating-bench
 
 ci: ci-model ci-units ci-function ci-layout
 
@@ -19,6 +19,14 @@ ci-units:
 	    tests/unit/run.sh $$bench > /dev/null || exit 1; \
 	    echo "$$bench: BENCH PASS"; \
 	done
+	@$(MAKE) --no-print-directory gating-bench
+
+# the top level in bursts and idle gaps, with its memory and arithmetic clocks watched
+GATING_OUT ?= build/gating
+
+gating-bench:
+	@OUT=$(GATING_OUT) tests/gating/run.sh > /dev/null
+	@echo "gating_tb: BENCH PASS"
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function

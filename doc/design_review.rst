@@ -112,7 +112,8 @@ Second reading of the plan
 A second reading of the plan against the requirements gave five more cases,
 again worked by hand. Each was turned into a directed test or a flow check
 and run on the design. Two needed a change, and three were already handled
-by the design as built.
+by the design as built. Row 14 was added with the clock gating of release
+1.1, whose memory gates could drop or shift an access.
 
 .. list-table::
    :header-rows: 1
@@ -189,6 +190,28 @@ by the design as built.
        reciprocal do so.
      - directed multiply and reciprocal records at the boundary in the
        arithmetic unit testbench, and in the model's own test
+   * - 14
+     - A memory clock gate whose enable comes a cycle late gives the memory
+       no edge for an access and an edge in the cycle after it. A vertex
+       written to a bank in cycle c and read from it in c + 1 is lost and
+       the read returns the old word, and a drain read returns the word of
+       the read before it, so a beat is sent twice and the next one lost.
+       An enable stuck at 1 fails no data check at all.
+     - already handled
+     - Each memory's gate takes the net that drives the memory's ``ce_in``
+       as its enable, latched while ``clk`` is low, and ``scan_en`` as its
+       test enable. A memory is clocked in exactly the cycles in which it is
+       read or written, and in every cycle of scan shift.
+     - the memory gating unit testbench ``memory_gating_tb`` (a write and a
+       read of one bank in adjacent cycles, in both orders and at the same
+       and another address, on the vertex and plane banks, and at another
+       address on the command queue, whose order allows no other; drain
+       beats held under ``pln_ready`` low for 40 cycles with the plane banks
+       unclocked; each memory's clock pin against its ``ce_in`` and
+       ``scan_en`` in every cycle); the gating testbench ``gating_tb``
+       (``make gating-bench``: bursts of triangles with ``pln_ready``
+       backpressure and idle gaps, every plane against the reference, no
+       memory or arithmetic clock edge while idle)
 
 Changes after the review
 ------------------------

@@ -1,0 +1,7 @@
+--top-module ring_snapshot_tb
+rtl/synchronizer.sv
+rtl/reset_control.sv
+rtl/clock_gate.sv
+tb/models/ICGx1_ASAP7_75t_R.sv
+rtl/ring_node.sv
+tests/unit/ring_snapshot_tb.sv
