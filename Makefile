@@ -82,6 +82,21 @@ signoff: views
 	$(MAKE) --no-print-directory -k check-floorplan clock-report scan-shift reset-xcheck clone-record clone-trial equivalence-clones || status=1; \
 	exit $$status
 
+# sign-off's DRC on other draws of windows than the run's own
+DRC_SEEDS ?= 2 3
+SIGNOFF_DRC_OUT ?= build/signoff-drc
+
+.PHONY: drc-draws
+
+drc-draws:
+	@status=0; \
+	for seed in $(DRC_SEEDS); do \
+	    signoff run signoff/triangle_setup.toml -j $(SIGNOFF_CORES) --only drc --seed $$seed \
+	        --out $(SIGNOFF_DRC_OUT)/seed$$seed > $(SIGNOFF_DRC_OUT)-seed$$seed.log 2>&1 || status=1; \
+	    echo "seed $$seed: $$(grep -h 'drc ' $(SIGNOFF_DRC_OUT)-seed$$seed.log | tail -1)"; \
+	done; \
+	exit $$status
+
 # The figures that sign-off compares with, rewritten only after a change
 # that moves them. The file is then committed.
 .PHONY: record
