@@ -387,3 +387,136 @@ Not counted
 - Start states other than the five seeds. The idle figure is an estimate
   for that reason as well.
 - The supply network and the input ports' own wires, as in sign-off.
+
+Release 1.1
+-----------
+
+Run signoff-11 (``make record`` on the sources of release 1.1), whose
+layout is the same file as that of trial gating-2, from which these
+tables were first made (``make power-breakdown POWER_RUN=gating-2`` on its
+sign-off folder). Power at TT on the workload run falls from 67.25 to
+49.76 mW. Two thirds of the fall is at the memories' clock pins, which are
+now clocked only in the cycles that read or write them (28% of cycles for
+the command queue and the plane banks, 43% for the vertex banks).
+
+.. list-table:: Power by kind, mW
+   :header-rows: 1
+
+   * - Kind
+     - Release 1.0
+     - Release 1.1
+   * - memories, fixed ``macro_mw``
+     - 18.00
+     - 18.00
+   * - memories, clock pins
+     - 17.11
+     - 5.73
+   * - memories, other pins and leakage
+     - 1.15
+     - 1.13
+   * - flip-flops and latches
+     - 13.45
+     - 10.15
+   * - clock gates
+     - 0.02
+     - 0.12
+   * - clock tree buffers and inverters
+     - 4.50
+     - 3.62
+   * - hold cells
+     - 0.88
+     - 0.47
+   * - other logic
+     - 12.13
+     - 10.55
+   * - total
+     - 67.25
+     - 49.76
+
+.. list-table:: Power by unit, mW
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.0
+     - Release 1.1
+   * - ``u_plane_buffer`` (3 memories)
+     - 21.30
+     - 14.04
+   * - ``u_vertex_store`` (2 memories)
+     - 14.40
+     - 10.17
+   * - ``u_command_queue`` (1 memory)
+     - 6.26
+     - 4.16
+   * - multipliers 0 to 7
+     - 8.25
+     - 7.20
+   * - clock tree
+     - 4.50
+     - 3.62
+   * - ``u_operand_crossbar``
+     - 3.65
+     - 3.27
+   * - adders 0 to 5
+     - 3.07
+     - 2.47
+   * - ``u_operand_store``
+     - 2.68
+     - 2.31
+   * - ``u_reciprocal``
+     - 2.60
+     - 2.33
+   * - ``u_ring_node``
+     - 0.34
+     - 0.05
+   * - others
+     - 0.19
+     - 0.14
+
+.. list-table:: Clock and data power, mW
+   :header-rows: 1
+
+   * - Part
+     - Release 1.0
+     - Release 1.1
+   * - clock tree buffers and inverters
+     - 4.50
+     - 3.62
+   * - clock gates
+     - 0.02
+     - 0.12
+   * - flip-flop and latch clock pins
+     - 8.47
+     - 5.39
+   * - memory clock pins
+     - 17.11
+     - 5.73
+   * - clock, all
+     - 30.10
+     - 14.86
+   * - data, all (``macro_mw`` included)
+     - 37.15
+     - 34.91
+
+In the workload the arithmetic is busy: ``pipeline_active`` is high in
+81.6% of cycles (sign-off's activity), and the arithmetic's power falls
+from 20.4 to 17.6 mW. Its gating shows in the idle
+estimate, made as for release 1.0 on the routed netlist of gating-2
+(``make idle-power SIGNOFF_OUT=... FLOW_RESULTS=... POWER_WORK=build/power/gating-2``):
+
+.. code-block:: text
+
+   idle power, start state 1: 3.717 mW (internal 1.815, switching 1.048, leakage 0.854)
+   idle power, start state 2: 3.978 mW (internal 1.973, switching 1.153, leakage 0.852)
+   idle power, start state 3: 4.363 mW (internal 2.163, switching 1.346, leakage 0.854)
+   idle power, start state 4: 3.723 mW (internal 1.818, switching 1.050, leakage 0.854)
+   idle power, start state 5: 3.919 mW (internal 1.937, switching 1.128, leakage 0.854)
+   idle power: median 3.919 mW of 5 start states, 3.717 to 4.363, memories' macro_mw not added
+   workload: 31.762 mW by this flow on sign-off's activity, 31.763 mW in sign-off's instances (both without macro_mw)
+
+The idle engine draws an estimated 3.7 to 4.4 mW, against 30.7 to 40.0 mW
+in release 1.0, with the same method and its limits. The gating testbench
+checks that no memory clock and no gate of the arithmetic passes an edge
+while idle, and the start state moves the figure by 0.65 mW at most, against 9.3 mW
+in release 1.0. What remains is the free clock tree to the gates and to the
+592 flip-flops that no gate covers, and leakage (0.85 mW).
