@@ -5,10 +5,10 @@ The triangle setup engine (``triangle_setup``) is delivered as a hardened
 block on ASAP7 for the raster engine, which places two of them. It has one
 core clock, one ring clock and a scan interface, six SRAM macros inside,
 and its supply on the M9 straps. Port behaviour is given in the interface
-manual and the floorplan and clock tree in the specification (section
-Floorplan and clocking). Figures below are those of release 1.0, the
-layout of run release-1.0 (``runs/release-1.0.rst``), unless another run
-is named.
+manual, and the floorplan, the clock tree and the clock gates in the
+specification (sections Floorplan and clocking, and Clock gating). Figures
+below are those of release 1.1, the layout of run signoff-11, unless
+another run is named.
 
 Views
 -----
@@ -109,27 +109,27 @@ Clocks and port budgets
    * - ``clk``
      - 943 ps
      - 10 ns
-     - 296
-     - 166
+     - 329
+     - 184
    * - ``ring_clk``
      - 4 ns, asynchronous to ``clk``
      - 10 ns, in phase with ``clk``
-     - 300
-     - 171
+     - 338
+     - 190
 
 The insertion delays are sign-off's mean clock arrival at the registers,
 from the routed layout with extracted parasitics. The clock report on the
-tree's placement (``make clock-report``), before routing, gives 348 and
-198 ps for ``clk`` and 336 and 193 ps for ``ring_clk``. The ring tree is
+tree's placement (``make clock-report``), before routing, gives 390 and
+223 ps for ``clk`` and 371 and 207 ps for ``ring_clk``. The ring tree is
 delayed at its root to the core tree's latency, because both clocks shift
 in phase in the ``shift`` mode and the scan chains and synchronizers cross
 between them there. Every port budget counts from the mean clock arrival
 at the block's registers, not from the clock pin, so the integrator's
-timing of a port is the budget below plus that mean. Sign-off measured
-29.1 ps of skew among the registers behind the ports. The exception
-is the clock gate behind ``pln_ready``, which the clock report places
-131 ps (SS) and 67 ps (FF) before the mean, so that the port register
-behind it is clocked at the mean.
+timing of a port is the budget below plus that mean. Sign-off found every
+port register of ``clk`` within 9.5 ps of the mean (``func``, SS). The
+exception is the clock gate behind ``pln_ready``, which the clock report
+places 144 ps (SS) and 82 ps (FF) before the mean, so that the port
+registers behind it are clocked at the mean.
 
 .. list-table::
    :header-rows: 1
@@ -168,11 +168,13 @@ driver and outputs with a 5 fF load. ``rst_n`` and ``ring_rst_n`` are
 asynchronous and bounded only by one core period to their synchronizers.
 In the ``shift`` mode every port is budgeted at 30% of the 10 ns period.
 
-The worst slack of each port group in run release-1.0, over both modes,
+The worst slack of each port group in run signoff-11, over both modes,
 is given below (``scripts/port_slack.py`` on sign-off's path tables). The
 thinnest margins are the hold of the inputs at FF, where the input's
 minimum delay of 0 at the mean clock arrival is all that the block
-assumes.
+assumes, and the setup of ``pln_ready``. That input drives the enable of
+the port clock gate, which is clocked early, and its path is the block's
+worst setup path at SS.
 
 .. list-table::
    :header-rows: 1
@@ -183,65 +185,104 @@ assumes.
      - Hold at SS (ps)
      - Hold at FF (ps)
    * - vertex inputs
-     - +223.4 (``vtx_data[11]``)
-     - +366.2 (``vtx_data[11]``)
-     - +58.9 (``vtx_data[88]``)
-     - +19.2 (``vtx_data[81]``)
+     - +205.0 (``vtx_slot[7]``)
+     - +356.5 (``vtx_slot[7]``)
+     - +76.7 (``vtx_data[16]``)
+     - +32.2 (``vtx_data[16]``)
    * - vertex ready
-     - +269.3 (``vtx_ready``)
-     - +382.0 (``vtx_ready``)
-     - +172.0 (``vtx_ready``)
-     - +83.1 (``vtx_ready``)
+     - +256.0 (``vtx_ready``)
+     - +383.9 (``vtx_ready``)
+     - +178.5 (``vtx_ready``)
+     - +80.2 (``vtx_ready``)
    * - command inputs
-     - +291.0 (``cmd_data[18]``)
-     - +421.0 (``cmd_data[18]``)
-     - +85.9 (``cmd_data[24]``)
-     - +25.1 (``cmd_data[24]``)
+     - +279.6 (``cmd_data[8]``)
+     - +414.3 (``cmd_data[8]``)
+     - +61.1 (``cmd_data[9]``)
+     - +27.2 (``cmd_data[0]``)
    * - command ready
-     - +339.6 (``cmd_ready``)
-     - +447.2 (``cmd_ready``)
-     - +151.2 (``cmd_ready``)
-     - +70.0 (``cmd_ready``)
+     - +368.6 (``cmd_ready``)
+     - +454.6 (``cmd_ready``)
+     - +129.7 (``cmd_ready``)
+     - +63.2 (``cmd_ready``)
    * - plane ready
-     - +33.1 (``pln_ready``)
-     - +155.1 (``pln_ready``)
-     - +148.1 (``pln_ready``)
-     - +72.2 (``pln_ready``)
+     - +23.0 (``pln_ready``)
+     - +147.1 (``pln_ready``)
+     - +145.2 (``pln_ready``)
+     - +82.2 (``pln_ready``)
    * - plane outputs
-     - +76.7 (``pln_data[227]``)
-     - +178.0 (``pln_data[160]``)
-     - +125.9 (``pln_data[196]``)
-     - +67.9 (``pln_data[196]``)
+     - +97.4 (``pln_data[35]``)
+     - +205.3 (``pln_data[155]``)
+     - +114.2 (``pln_data[90]``)
+     - +53.8 (``pln_data[90]``)
    * - ring inputs
-     - +1749.4 (``ring_in[0]``)
-     - +1862.6 (``ring_in[0]``)
-     - +56.3 (``ring_in[7]``)
-     - +19.0 (``ring_in[7]``)
+     - +1755.8 (``ring_in[7]``)
+     - +1863.9 (``ring_in[14]``)
+     - +66.1 (``ring_in[10]``)
+     - +25.4 (``ring_in[4]``)
    * - ring outputs
-     - +1720.4 (``ring_out[12]``)
-     - +1857.8 (``ring_out[12]``)
-     - +143.8 (``ring_out[6]``)
-     - +64.2 (``ring_out[6]``)
+     - +1792.0 (``ring_out[10]``)
+     - +1888.8 (``ring_out[10]``)
+     - +102.2 (``ring_out[5]``)
+     - +44.0 (``ring_out[12]``)
    * - scan inputs and enable
-     - +294.3 (``scan_in[11]``)
-     - +463.5 (``scan_in[11]``)
-     - +34.4 (``scan_en``, shift)
-     - +15.5 (``scan_in[4]``)
+     - +297.3 (``scan_in[4]``)
+     - +474.3 (``scan_in[10]``)
+     - +53.2 (``scan_in[13]``)
+     - +22.1 (``scan_in[1]``)
    * - scan outputs
-     - +307.6 (``scan_out[9]``)
-     - +469.1 (``scan_out[5]``)
-     - +149.5 (``scan_out[0]``)
-     - +66.5 (``scan_out[0]``)
+     - +246.8 (``scan_out[9]``)
+     - +445.1 (``scan_out[9]``)
+     - +129.9 (``scan_out[10]``)
+     - +62.9 (``scan_out[13]``)
    * - core reset
-     - +862.8 (``rst_n``)
-     - +904.4 (``rst_n``)
+     - +872.4 (``rst_n``)
+     - +908.5 (``rst_n``)
      - not timed
      - not timed
    * - ring reset
-     - +848.6 (``ring_rst_n``)
-     - +896.5 (``ring_rst_n``)
+     - +874.8 (``ring_rst_n``)
+     - +909.3 (``ring_rst_n``)
      - not timed
      - not timed
+
+Clock gates and memory clocks
+-----------------------------
+
+The block holds 67 integrated clock gates: 63 on ``clk``, 6 of which
+clock the memories, and 4 on ``ring_clk``. Of the 10,398 flip-flops, 9,806
+are behind a gate. The specification lists every gate with its enable
+(section Clock gating). The gates are part of the block's clock trees,
+so the integrator still sees only ``clk`` and ``ring_clk`` at the pins.
+
+Every gate takes ``scan_en`` as its test enable. In the ``shift`` mode
+every gate is open, so every flip-flop and every memory is clocked in
+every cycle, as in release 1.0. The memories' chip enables are not forced
+in that mode, so a shift can write the memories, and their contents are
+not kept across a scan test.
+
+In the ``func`` mode a memory is clocked only in the cycles in which it
+is read or written, and its outputs hold between accesses. The arithmetic
+is clocked only while a triangle is in flight, and the other register
+groups only in the cycles in which they load. Once the last plane has
+left, neither the memories nor the arithmetic see a clock edge, which the
+clock gating testbench checks on the RTL (``tests/gating/``). The clock tree, the
+gates' latches and the 592 flip-flops on the free clock switch in every
+cycle.
+
+Each memory's gate is placed and balanced by the tree builder with the
+other gates. The clock report places the six memory clock pins between
+-1.0 and +16.1 ps of the registers' mean clock arrival at SS, and between
+-4.6 and +10.3 ps at FF, close to the flip-flops that feed them.
+
+On the bench's workload the block draws 49.76 mW at TT, against 67.25 mW
+in release 1.0. Of this, the memories account for 24.86 mW, which is the
+3 mW per memory that the limits state for accesses (18.00 mW) and 6.86 mW
+from the memories' own views, 5.73 mW of it at their clock pins
+(``make power-breakdown``). ``make idle-power`` estimates the power of
+the idle engine from a simulation of the routed netlist with every input
+at its idle value, by the method of ``runs/power.rst``. On the layout of
+release 1.1 it gives 3.7 to 4.4 mW (median 3.9 mW over five start states,
+without the 3 mW per memory), against 30.7 to 40.0 mW in release 1.0.
 
 
 Supply and IR drop
@@ -264,14 +305,20 @@ their drops add.
 Scan
 ----
 
-Full scan has 16 chains of 649 or 650 flip-flops, from ``scan_in[n]`` to
-``scan_out[n]``. The memories are not in the chains. The scan flip-flops
-have only an inverted output, so the chains invert from stage to stage.
-Chain 15 ends with the 170 flip-flops of the ``ring_clk`` domain behind a
-lockup latch that is open while ``clk`` is low, and ``scan_out[15]`` is
-timed against ``ring_clk``. ``scan_en`` also holds every clock gate open.
-It must be 0 in functional operation. A shift through every chain of the
-final netlist is simulated by ``make scan-shift``.
+Full scan has 16 chains from ``scan_in[n]`` to ``scan_out[n]``, chains 0
+to 13 of 650 flip-flops and chains 14 and 15 of 649. The memories are not
+in the chains. The scan flip-flops have only an inverted output, so the
+chains invert from stage to stage, and a chain of 649 flip-flops inverts
+its data while a chain of 650 does not. The layout orders each chain by
+the clock leaves of the tree (specification, section Scan), so the order
+of the flip-flops follows the layout and differs from release 1.0. Test
+patterns must therefore be made from the hand-off netlist. Chain 15 still
+ends with the 170 flip-flops of the ``ring_clk`` domain. They follow its
+479th flip-flop behind a lockup latch that is open while ``clk`` is low,
+and ``scan_out[15]`` is timed against ``ring_clk``. ``scan_en`` also holds
+every clock gate open. It must be 0 in functional operation. A shift
+through every chain of the final netlist is simulated by ``make
+scan-shift``.
 
 Both clocks must shift in phase (the ``shift`` mode, 10 ns), since the
 chains and the synchronizers cross between them there. The flow times the
@@ -281,7 +328,12 @@ below bound the skew that the tester's two clocks may have at the block's
 pins: ``ring_clk`` may arrive up to the ``clk`` to ``ring_clk`` figure
 later than ``clk``, and ``clk`` up to the other figure later than
 ``ring_clk``. The table is written by ``scripts/port_slack.py`` from
-sign-off's path tables, as the port table above.
+sign-off's path tables, as the port table above. At FF both figures
+between the clocks are under 7 ps, against 19.9 and 24.6 ps in release
+1.0. The ``clk`` to ``ring_clk`` margin is set by the counter snapshot
+(``u_ring_node.counter_hold[85]`` to ``u_ring_node.snapshot[85]``) and
+the ``ring_clk`` to ``clk`` margin by the limit register
+(``u_ring_node.request_config[6]`` to ``u_ring_node.command_limit[3]``).
 
 .. list-table::
    :header-rows: 1
@@ -292,20 +344,20 @@ sign-off's path tables, as the port table above.
      - Hold in shift at FF (ps)
    * - ``clk``
      - ``clk``
-     - +18.5
-     - +8.5
+     - +25.0
+     - +9.8
    * - ``clk``
      - ``ring_clk``
-     - +76.4
-     - +19.9
+     - +42.7
+     - +6.4
    * - ``ring_clk``
      - ``clk``
-     - +54.8
-     - +24.6
+     - +29.9
+     - +6.8
    * - ``ring_clk``
      - ``ring_clk``
-     - +40.1
-     - +15.1
+     - +31.7
+     - +12.7
 
 
 Reset sequencing
@@ -322,24 +374,31 @@ interface manual (section Clocks and resets).
 Sign-off status
 ---------------
 
-Run release-1.0 (``make signoff`` from a clean checkout) gave SIGNOFF PASS,
-with its figures compared with the record of run signoff-10, and the
-project's own checks passed with it: the floorplan check, the clock
+Run signoff-11 passed every check of the sign-off, and the project's own
+checks passed with it: the views check, the floorplan check, the clock
 report, the scan shift through all 16 chains of the final netlist, the
 four-state reset check, the cloning record, the cloning trial and the
 equivalence of the trial's cloned netlist. Its worst setup slack was
-+21.2 ps (``func``, SS), its worst hold slack +8.5 ps (FF), and the IR
-drop 1.61%.
++23.0 ps (``func``, SS, from ``pln_ready``), its worst hold slack +9.8 ps
+in ``func`` (FF) and +6.4 ps in ``shift`` (FF, between the clocks), the
+IR drop 1.13%, and the power 49.76 mW (TT, the bench's workload).
 
 The following rest on estimates or were not checked:
 
-* The memories have a typical timing view only, derated by 10%, and draw
-  the 3 mW of the limits, so timing on memory paths, power and IR drop are
-  estimates.
+* The memories have a typical timing view only, derated by 10%, so
+  timing on memory paths is an estimate. Their power is that view's
+  energy per clock edge and the 3 mW of the limits, so power and IR drop
+  are estimates too.
+* The power is computed from an activity without cell delays, so glitches
+  are not counted.
+* The flow times ``clk`` and ``ring_clk`` as asynchronous and repairs no
+  hold between them beyond a buffer before each snapshot bit, so the
+  margins between the two clocks in the ``shift`` mode (section Scan) are
+  what the layout gave.
 * The IR drop holds only for the bump assumption above.
 * ASAP7 has no antenna rules, and no LVS deck that extracts devices: the
   GDS's metal and vias were traced to the cells' pins.
-* The DRC deck ran on 62 of the die's 308 windows, and 56,760
+* The DRC deck ran on 62 of the die's 308 windows, and 57,159
   markers fell in the 13 rules that stock blocks also break, which
   are not judged.
 * The timing models leave out the path exceptions that have ``-through``

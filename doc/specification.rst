@@ -827,9 +827,10 @@ are ``flow/outline.tcl``, ``flow/floorplan.tcl``, ``flow/pdn.tcl`` and the
 clock tree hooks ``flow/cts_prepare.tcl`` and ``flow/cts_repair.tcl``.
 ``scripts/check_floorplan.tcl`` holds every placed layout to the rules of
 this section (``make check-floorplan``) and ``scripts/clock_report.tcl``
-reports the tree (``make clock-report``). Figures below are those of run
-route-4 at eight multipliers (``runs/route-1.rst``), which passed sign-off
-as run signoff-3 (``runs/signoff-1.rst``).
+reports the tree (``make clock-report``). The outline, the memories and
+the pins are placed as given below in every run. Other figures are those
+of run signoff-11 at eight multipliers, the layout of release 1.1, unless
+another run is named.
 
 Outline
 ~~~~~~~
@@ -1021,14 +1022,14 @@ the die, and the VSS sites on the same grid shifted by 25 um in both
 directions, each on the nearest crossing of its rail's M9 and M8 straps
 (``make bump-sites``).
 This is an assumption about the raster engine's bumps, stated in the
-integration notes (doc/integration.rst). With it the drop of route-4 is
-1.62% on VDD and 1.64% on VSS, worst at the command queue (run signoff-3).
+integration notes (doc/integration.rst). With it the drop is 1.09% on VDD
+and 1.13% on VSS, worst at the command queue.
 
 Signals are routed on M2 to M7, clock nets on M4 to M7, and M8 and M9 carry
-the supply alone. Global routing of route-4 found free tracks on every
-gcell edge (399 edges used part of the quarter of each layer that it keeps
-in reserve, most of them in the channel in front of plane buffer banks 0
-and 1), and detailed routing ended with no violation and 425 mm of wire.
+the supply alone. Global routing found free tracks on every gcell edge (291
+edges used part of the quarter of each layer that it keeps in reserve, most
+of them in the channel in front of plane buffer banks 0 and 1), and
+detailed routing ended with no violation and 405 mm of wire.
 
 Clocks
 ~~~~~~
@@ -1041,64 +1042,84 @@ clock gates (section Clock gating). Clock wires are estimated at the
 resistance of M5 (``flow/parasitics.tcl``) rather than at the platform's
 average wire.
 
-Before the tree is built (``flow/cts_prepare.tcl``), the memories' clock
-pins are taken off ``clk``, because the tree builder would otherwise put
-them on a macro tree of their own, clocked well before the flip-flops
-around them. The clock gates are taken from the ICGx1 of synthesis to the
-ICGx4 LVT size, whose sharper edge let the gated branches be balanced with
-the free ones: with ICGx1 the port registers behind the output clock gate
-were clocked 77 ps after the mean (run cts-1). The tree builder's skew is
-bounded at 30 ps, so that it spends no skew on timing, and it balances the
-gated branches with the free ones.
+Each memory is clocked through its own clock gate (section Clock gating),
+and the tree builder places and balances that gate like any other, so the
+memories hang on the register tree behind their gates. Hung straight on
+``clk``, the memories would get a macro tree of their own, clocked well
+before the flip-flops around them. In release 1.0, where no memory clock
+was gated, the hooks therefore took the memories' clock pins off ``clk``
+before the tree and gave each a driver of its own on a leaf afterwards.
+``flow/cts_prepare.tcl`` now only checks that a clock gate drives every
+memory's clock pin, and stops the flow otherwise. A trial that moved each
+memory gate next to its memory's clock pin (run gating-3) clocked the
+memories -8.9 to +16.9 ps from the mean at SS and ended with 3,158 hold
+cells against 2,964, so the tree builder's placement is kept.
 
-After the tree (``flow/cts_repair.tcl``), each memory gets a clock driver
-of its own, of the same cell as the nearest leaf driver and on that
-driver's input net, placed in the channel in front of the memory's pins. A
-memory clock pin loads as much as fifty flip-flops, and hung straight on a
-leaf 49 um away it slowed that leaf's edge to 74.6 ps at TT, past the limit
-of 60 ps (run signoff-1). The constraints are then read again with
-propagated clocks, so that the port budgets count from the mean clock
-arrival of the built tree, and setup and hold are repaired at both corners
-with 5 ps of hold margin.
+Before the tree is built, the clock gates are also taken from the ICGx1 of
+synthesis to the ICGx4 LVT size, whose sharper edge let the gated branches
+be balanced with the free ones: with ICGx1 the port registers behind the
+output clock gate were clocked 77 ps after the mean (run cts-1). The tree
+builder's skew is bounded at 30 ps, so that it spends no skew on timing.
 
-.. list-table:: Clock tree of route-4, from the clock report on the tree's placement
+After the tree (``flow/cts_repair.tcl``), the constraints are read again
+with propagated clocks, so that the port budgets count from the mean clock
+arrival of the built tree. The scan chains are then ordered by clock leaf
+(section Scan), hold is repaired first with the kit's delay cells allowed,
+and setup and hold are then repaired at both corners with 10 ps of hold
+margin.
+
+.. list-table:: Clock tree of signoff-11, from the clock report on the tree's placement
    :header-rows: 1
 
    * - Quantity
      - SS
      - FF
-   * - ``clk``: buffers (with the memory drivers), levels
-     - 651, 9
+   * - ``clk``: buffers, levels
+     - 684, 9
      -
    * - ``clk``: insertion delay at the flip-flops, mean (ps)
-     - 378.0
-     - 209.6
+     - 390.4
+     - 222.6
    * - ``clk``: earliest to latest flip-flop (ps)
-     - 367.4 to 406.1
-     - 196.5 to 219.9
+     - 375.6 to 408.5
+     - 208.4 to 246.1
    * - ``clk``: port registers against the mean (ps)
-     - -3.8 to +11.3
-     - -8.5 to +10.2
+     - -5.3 to +6.5
+     - -7.4 to +8.8
+   * - ``clk``: port clock gate against the mean (ps)
+     - -144.4
+     - -82.3
    * - ``clk``: memories against the mean (ps)
-     - +6.1 to +38.7
-     - +0.1 to +17.6
+     - -1.0 to +16.1
+     - -4.6 to +10.3
    * - ``ring_clk``: buffers with the delay chain, levels
-     - 19, 12
+     - 41, 12
      -
    * - ``ring_clk``: insertion delay, mean (ps)
-     - 365.9
-     - 206.4
-   * - ``ring_clk``: skew (ps)
-     - 1.2
-     - 1.7
+     - 371.0
+     - 207.0
+   * - ``ring_clk``: earliest to latest flip-flop (ps)
+     - 369.7 to 371.6
+     - 202.7 to 209.2
+   * - ``ring_clk``: port registers against the mean (ps)
+     - -1.2 to +0.5
+     - -4.2 to -2.2
 
-The output clock gate is clocked 146 ps (SS) before the mean, so that the
-port register behind it is clocked at the mean. Its enable therefore has
-less than the 302 ps that the ``pln_`` budget leaves, and placement had put
-the input buffer of ``pln_ready`` 37 um inside the block, where the port's
-own driver took the wire. The hook puts that buffer at the pin and locks
-it, which took the worst slack after the tree from -13.8 ps (run route-1)
-to +0.7 ps (run route-2).
+The buffer counts and levels are the tree builder's, with the seven cells
+of the ring delay chain added for ``ring_clk``. Sign-off, on the routed
+layout with extracted parasitics, puts the mean arrival at 328.7 ps for
+``clk`` and 338.0 ps for ``ring_clk`` at SS (184.1 and 189.6 ps at FF),
+and the slowest clock edge at a register at 45.5 ps at TT, against the
+limit of 60 ps.
+
+The port clock gate is clocked 144 ps (SS) before the mean, so that the
+port registers behind it are clocked at the mean. Its enable therefore has
+less than the 302 ps that the ``pln_`` budget leaves, and the path from
+``pln_ready`` to it is the block's worst setup path (+23.0 ps at SS).
+Placement had put the input buffer of ``pln_ready`` 37 um inside the
+block, where the port's own driver took the wire. The hook puts that
+buffer at the pin and locks it, which took the worst slack after the tree
+from -13.8 ps (run route-1) to +0.7 ps (run route-2).
 
 In the ``shift`` mode both clocks come in phase from the tester, and the
 ring node's flip-flops take data from core flip-flops through the lockup
@@ -1106,17 +1127,43 @@ latch and the synchronizers. The ring tree is a tenth the size of the core
 tree and was 258 ps shorter at SS, which broke hold on those paths and at
 ``scan_out[15]`` in the shift mode (run signoff-2). The hook therefore
 delays the ring tree at its root by a chain of BUFx4 cells until its mean
-latency is within 10 ps of the core tree's (ten cells in route-4). In the
-``func`` mode the two clocks are asynchronous and the chain costs nothing
-but the ring ports' reference, which follows it.
+latency is within 10 ps of the core tree's (seven cells). In the ``func``
+mode the two clocks are asynchronous and the chain costs nothing but the
+ring ports' reference, which follows it.
 
 The case analysis on ``scan_en`` is lifted for the repairs after the tree,
 so that hold is also repaired on the scan paths, which the ``shift`` mode
 times at both corners. Its setup to the ring node's flip-flops is left out
 of these repairs, because the ``func`` bound on crossings would take it as
-a crossing from ``clk`` that exists in no mode. The repairs added 4,297
-hold buffers after the tree and 1,041 after global routing, most of them
-on scan inputs.
+a crossing from ``clk`` that exists in no mode. Hold cells (named
+``hold*``) were added as below. One cell of the placement stage was taken
+out at the clock tree stage.
+
+.. list-table:: Hold cells of signoff-11 by stage
+   :header-rows: 1
+
+   * - Stage
+     - Inserted
+     - In the netlist after the stage
+   * - repair after placement, ideal clocks
+     - 919
+     - 919
+   * - clock tree: hold repair with the delay cells
+     - 1,377
+     -
+   * - clock tree: repair of setup and hold
+     - 91
+     - 2,386
+   * - repair after global routing
+     - 578
+     - 2,964
+
+The 2,964 routed hold cells are 1,043 BUFx2, 512 BUFx4, 438 HB1xp67,
+504 HB2xp67, 374 HB3xp67 and 93 HB4xp67, all RVT. Followed through
+buffers to the pins that they feed, as in ``runs/scan_hold.rst``, 2,120
+feed memory inputs, 545 flip-flop ``D`` pins, 286 scan inputs and 13
+other logic, against 3,162, 720, 2,229 and 61 of the 6,172 in release
+1.0.
 
 Scan
 ~~~~
@@ -1131,13 +1178,29 @@ over the die and cut into 16 chains of 649 or 650. Chain 15 ends with the
 170 flip-flops of the ``ring_clk`` domain behind a lockup latch that is
 open while ``clk`` is low. No chain ends on the first stage of a
 synchronizer, and every ``scan_out`` port is driven by a buffer of its own,
-since the last flip-flop of a chain may also drive logic. ``scan_en`` reaches the 10,396 scan enable pins of the
-flip-flops and clock gates through a buffer tree of 11 levels with at most
-44 loads a net, built during global placement. A register clone made after
-placement takes its register's data, clock and scan enable and joins the
-chain right behind it, and the chains are then cut again to within one
-flip-flop of each other (``flow/clone_registers.tcl``), so every clone is
-a scan element of its own.
+since the last flip-flop of a chain may also drive logic. At global
+placement ``scan_en`` reaches the 10,465 scan enable pins of the 10,398
+flip-flops and 67 clock gates through a buffer tree of 15 levels with at
+most 45 loads a net. A register clone made after placement takes its
+register's data, clock and scan enable and joins the chain right behind
+it, and the chains are then cut again to within one flip-flop of each
+other (``flow/clone_registers.tcl``), so every clone is a scan element of
+its own.
+
+Stitched before the tree existed, 41% of the hops joined flip-flops on two
+leaf nets, and those hops took nearly all the scan hold cells
+(``runs/scan_hold.rst``). After the tree, before hold repair,
+``flow/scan_order.tcl`` therefore groups the flip-flops of the chains by
+the net that clocks them (a leaf of the tree or a clock gate's output),
+orders the groups along the curve, and relinks and cuts the chains by the
+rules of the first stitch. In signoff-11 the 10,228 core flip-flops fell
+into 470 groups and 9,744 of the 10,212 core hops stay on one clock net.
+Chains 0 to 13 hold 650 flip-flops and chains 14 and 15 hold 649, with the
+lockup latch after flip-flop 479 of chain 15. The hold repair that follows
+may use the kit's delay cells ``HB1xp67`` to ``HB4xp67``, which the
+platform bars, and the bar is put back before the repair of setup and
+hold. Besides the hold cells, only 12 input buffers that the hold repair
+resized became delay cells.
 
 Register cloning
 ~~~~~~~~~~~~~~~~

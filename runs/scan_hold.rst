@@ -251,9 +251,10 @@ core hops on one clock net, and 2,964 routed hold cells, of which 2,120
 feed the memories, 545 flip-flop ``D`` pins and 286 scan inputs. Sign-off
 gave +23.0 ps of setup slack at SS and +25.0 and +9.8 ps of hold slack at
 SS and FF in ``func``. In ``shift`` the worst hold slack at FF was +6.4 ps,
-from ``u_ring_node.request_config[6]`` (``ring_clk``) to
-``u_ring_node.command_limit[3]`` (``clk``), a path between the two clocks
-that the flow does not repair.
+from ``u_ring_node.counter_hold[85]`` (``clk``) to
+``u_ring_node.snapshot[85]`` (``ring_clk``), and +6.8 ps the other way,
+from ``u_ring_node.request_config[6]`` to ``u_ring_node.command_limit[3]``,
+paths between the two clocks that the flow does not repair.
 
 Checks
 ------
