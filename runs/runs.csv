@@ -26,3 +26,7 @@ signoff-9,2026-12-20,signoff,8,15.8,0.0,7.9,0,-,-,-,stopped after crossings and 
 clone-2,2026-12-20,signoff,8,10.1,0.0,6.9,0,0,55333,8323,cloning at a 60 ps guard band on the flow of signoff-9 (23 clones); equiv rtl gatesim parasitics and power pass on the cloned netlist; failed crossings sdc exceptions and record from constraint changes made during the run; see release-1.0.rst
 signoff-10,2026-12-20,signoff,8,21.2,0.0,8.5,0,0,54569,8258,SIGNOFF PASS (make record; figures written to runs/signoff.csv); no register cloned (33 considered; lowest slack at the cloning stage +25.6 ps); worst hold at FF; SLVT 8.7%
 release-1.0,2026-12-20,signoff,8,21.2,0.0,8.5,0,0,54569,8258,SIGNOFF PASS --release with the record compared (clean clone of b0e7b31); lock not applicable in the clone; own checks pass (views floorplan clock scan shift reset cloning record cloning trial clone equivalence); layout equals signoff-10
+gating-1,2026-12-20,signoff,8,27.9,0.0,5.9,0,-,-,7874,trial of the gated RTL while in progress (slack clocks electrical power placement only); power 50.256 mW; 4258 hold cells; see release-1.1.rst
+gating-2,2026-12-20,signoff,8,23.0,0.0,6.4,0,0,48413,7722,frozen gated RTL with scan ordering and delay cells for hold; 27 passed and record failed against release 1.0's figures; power 49.763 mW; 2964 hold cells; own checks pass; layout equals signoff-11
+gating-3,2026-12-20,route,8,-,-,-,-,-,-,-,gating-2 with each memory gate placed at its memory's clock pin before the tree; 3158 routed hold cells; not kept
+signoff-11,2026-12-20,signoff,8,23.0,0.0,6.4,0,0,48413,7722,SIGNOFF PASS (make record; figures written to runs/signoff.csv); 28 passed; layout equals gating-2; power 49.763 mW; 2964 hold cells; no register cloned (35 considered; worst sign-off slack +41.7 ps); DRC draws 2 and 3 pass (62 of 308 windows each)
