@@ -1,7 +1,7 @@
 RTL freeze
 ==========
 
-The RTL is frozen at the state of ``rtl/`` in this change, which adds the
+The RTL is frozen at the state of ``rtl/`` in commit f68e7a0, which adds the
 clock gating of release 1.1. From here on an RTL change needs a reason from
 a report, a review or a failing test, and it is made as an ECO: the frozen
 RTL and scripts stay as they are, and the change is a patch under ``eco/``
@@ -22,7 +22,7 @@ take the place of the enable multiplexers of 1,880 flip-flops in groups of
 by ``pipeline_active``, which with its count adds 7 flip-flops. The
 reference model did not change.
 
-The freeze rests on these results for the RTL of this change at eight
+The freeze rests on these results for the RTL of f68e7a0 at eight
 multipliers:
 
 * every unit testbench passes (``tests/unit/run.sh`` for each list in
@@ -51,7 +51,8 @@ such a reset and the first handshake after it, where the interface manual
 says that counters read 0, so that read needs a test of its own.
 
 The layout of this RTL, the equivalence of its placed netlist and its
-sign-off were not run with these results.
+sign-off came afterwards, in runs gating-2 and signoff-11
+(``runs/release-1.1.rst``).
 
 The first freeze, at commit d9c1dda, was lifted once. The second reading of
 the plan (design review, row 9) found that the edge planes kept the sign of
