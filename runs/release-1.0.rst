@@ -127,7 +127,7 @@ area and the power are the same figures.
 .. code-block:: text
 
    check_views: PASS
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked folder beside the clone, so nothing was compared)
    PASS  slack        36 of 36 items passed
    PASS  equiv        6 of 6 items passed
    PASS  rtl          7 of 7 items passed
