@@ -30,3 +30,4 @@ gating-1,2026-12-20,signoff,8,27.9,0.0,5.9,0,-,-,7874,trial of the gated RTL whi
 gating-2,2026-12-20,signoff,8,23.0,0.0,6.4,0,0,48413,7722,frozen gated RTL with scan ordering and delay cells for hold; 27 passed and record failed against release 1.0's figures; power 49.763 mW; 2964 hold cells; own checks pass; layout equals signoff-11
 gating-3,2026-12-20,route,8,-,-,-,-,-,-,-,gating-2 with each memory gate placed at its memory's clock pin before the tree; 3158 routed hold cells; not kept
 signoff-11,2026-12-20,signoff,8,23.0,0.0,6.4,0,0,48413,7722,SIGNOFF PASS (make record; figures written to runs/signoff.csv); 28 passed; layout equals gating-2; power 49.763 mW; 2964 hold cells; no register cloned (35 considered; worst sign-off slack +41.7 ps); DRC draws 2 and 3 pass (62 of 308 windows each)
+release-1.1,2026-12-20,signoff,8,23.0,0.0,6.4,0,0,48413,7722,SIGNOFF PASS --release with the record compared (clean clone of 0d18f5a); record 20 of 20; own checks pass (views floorplan clock scan shift reset cloning record cloning trial clone equivalence); layout equals signoff-11

@@ -17,27 +17,113 @@ every five cycles and the arithmetic never stalls.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed design of run release-1.0, drawn by
+The picture is the routed design of run release-1.1, drawn by
 `make doc-picture` from the final DEF.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| Core clock at SS (0.63 V, 100 C), 28 ps setup uncertainty, 5% OCV | 943 ps | setup slack +21.2 ps at SS, +109.9 at TT, +155.1 at FF (func) | release-1.0 |
-| Hold, 8 ps uncertainty, at SS and FF | met | hold slack +8.5 ps worst (a scan path in multiplier 1 at FF), +18.5 ps at SS | release-1.0 |
-| Throughput | at most 42 multiplier slots per triangle | 5 cycles x 8 multipliers = 40 | bench run `test=workload`, release-1.0 |
-| Latency, command to first beat, uncontended | at most 68 cycles | 56, on every uncontended triangle | bench runs `test=workload` and `test=alignment`, release-1.0 |
-| Size | about 50,000 cells | 44,750 cells synthesized; 54,569 standard cells routed (without taps and fill) | release-1.0 |
-| Outline | 1.6:1, 52% starting utilization; die at most 29,940 um2, width over height 1.58 to 1.62 | fixed: die 218.214 x 137.160 um (29,930 um2, 1.591), core 216.054 x 135.000 um; 52.0% starting utilization | release-1.0, `make check-floorplan` |
-| Static IR drop, 3 mW per memory, bumps 50 um apart | at most 3% per rail | 1.61% (11.2 mV); an estimate, since the memories' power is the stated 3 mW | release-1.0 |
-| Vt mix | SLVT at most 35% of cells | 8.7% SLVT, 19.1% LVT, 72.2% RVT | `scripts/netlist_summary.py` on the routed netlist of release-1.0 |
-| Scan | 16 chains balanced within one flip-flop | 7 chains of 650 and 9 of 649, shifted clean | `make scan-shift`, release-1.0 |
-| Register cloning | a record of each cloned register, equivalence after cloning | none cloned: 33 registers considered, none within the 15 ps guard band (`runs/clone_registers.csv`); two cloned layouts signed off worse | release-1.0, clone-1, clone-2 |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | built and compared by `make check-views` | release-1.0 |
-| Layers | signals on M1 to M7 | no signal above M7 | release-1.0, routing |
-| Coverage | 90% of lines and branches | 100% and 100% | release-1.0 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 20 of 20 | release-1.0 |
+| Core clock at SS (0.63 V, 100 C), 28 ps setup uncertainty, 5% OCV | 943 ps | setup slack +23.0 ps at SS (from `pln_ready`), +103.8 at TT, +147.1 at FF (func) | release-1.1 |
+| Hold, 8 ps uncertainty, at SS and FF | met | hold slack +6.4 ps worst (shift mode at FF, between the two clocks), +9.8 ps at FF in func, +25.0 ps at SS | release-1.1 |
+| Throughput | at most 42 multiplier slots per triangle | 5 cycles x 8 multipliers = 40 | bench run `test=workload`, release-1.1 |
+| Latency, command to first beat, uncontended | at most 68 cycles | 56, on every uncontended triangle | bench runs `test=workload` and `test=alignment`, release-1.1 |
+| Power, TT, the bench's workload | at most 57.0 mW in release 1.1 | 49.76 mW; an estimate, since the memories' power rests on their typical view and the stated 3 mW | release-1.1 |
+| Cell area | at most 7,850 um2 in release 1.1 | 7,721.9 um2 | release-1.1 |
+| Hold cells in the routed netlist | at most 3,000 in release 1.1 | 2,964 | release-1.1, routed DEF |
+| Size | about 50,000 cells | 41,974 cells synthesized; 48,413 standard cells routed (without taps and fill) | release-1.1 |
+| Outline | 1.6:1, 52% starting utilization; die at most 29,940 um2, width over height 1.58 to 1.62 | fixed: die 218.214 x 137.160 um (29,930 um2, 1.591), core 216.054 x 135.000 um | release-1.1, `make check-floorplan` |
+| Static IR drop, 3 mW per memory, bumps 50 um apart | at most 3% per rail | 1.13% (7.9 mV); an estimate, as power | release-1.1 |
+| Vt mix | SLVT at most 35% of cells | 8.8% SLVT, 21.6% LVT, 69.6% RVT | `scripts/netlist_summary.py` on the routed netlist of release-1.1 |
+| Scan | 16 chains balanced within one flip-flop | 14 chains of 650 and 2 of 649, shifted clean | `make scan-shift`, release-1.1 |
+| Register cloning | a record of each cloned register, equivalence after cloning | none cloned: 35 registers considered, none within the 15 ps guard band (`runs/clone_registers.csv`) | release-1.1 |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | built and compared by `make check-views` | release-1.1 |
+| Layers | signals on M1 to M7 | no signal above M7 | release-1.1, routing |
+| Coverage | 90% of lines and branches | 100% and 100% | release-1.1 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 19 of 20; the three survivors are caught by the gating and ring unit testbenches (`runs/function-2.rst`) | release-1.1 |
+
+## Release 1.1
+
+Release 1.1 has the function, ports, outline, clock and schedule of
+release 1.0 at less power and cell area. Every memory is clocked only in
+the cycles that read or write it, register groups of 8 bits or more load
+through clock gates instead of multiplexers, and the arithmetic is clocked
+only while a triangle is in flight: 67 clock gates, with 9,806 of the
+10,398 flip-flops behind one (specification, section Clock gating). The
+layout orders the scan chains by clock leaf after the tree and repairs
+hold with the kit's delay cells (`runs/scan_hold.rst`).
+
+Release 1.1 is the commit that brings this section in; its sources are
+those of commit 0d18f5a, and the commits after that change only documents
+and run records. Run release-1.1 (`make signoff` in a clean clone of
+0d18f5a, with an empty build folder) built synthesis, the layout to GDS and
+the views, and ran `signoff run signoff/triangle_setup.toml --release`,
+which compared its figures with the record of run signoff-11
+(`runs/signoff.csv`). It ended in **SIGNOFF PASS**: 28 checks passed, the
+record 20 of 20, and lock (no locked folder beside the clone; it passed in
+run signoff-11), frozen, antenna, rebuilt, levels and faults had nothing
+to judge. The project's own checks in the same run passed: the views
+check, the floorplan check, the clock report, the scan shift through all
+16 chains, the four-state reset check on the synthesized and the routed
+netlist, the cloning record (equal to the committed one), the cloning
+trial (11 clones, every one on a chain) and the two-job equivalence of the
+trial's netlist. Sign-off's DRC also passed on two other draws of windows
+(`make drc-draws`, seeds 2 and 3).
+
+| Figure | Release 1.0 | Release 1.1 | Target |
+| --- | --- | --- | --- |
+| Power, TT, workload (mW) | 67.25 (release-1.0) | 49.76 (release-1.1) | at most 57.0 |
+| Idle power, estimate (mW) | 30.7 to 40.0 (release-1.0, `make idle-power`) | 3.7 to 4.4 (release-1.1 layout, `make idle-power`) | |
+| Hold cells, routed | 6,300 (release-1.0) | 2,964 (release-1.1) | at most 3,000 |
+| Cell area (um2) | 8,258.2 (release-1.0) | 7,721.9 (release-1.1) | at most 7,850 |
+| Setup at SS, func (ps) | +21.2 (release-1.0) | +23.0 (release-1.1) | at least +15 |
+| Hold at SS / FF (ps) | +18.5 / +8.5 (release-1.0) | +25.0 / +6.4 (release-1.1) | met |
+| IR drop | 1.61% (release-1.0) | 1.13% (release-1.1) | at most 3% |
+| Cells synthesized / routed | 44,750 / 54,569 (release-1.0) | 41,974 / 48,413 (release-1.1) | |
+| Throughput, latency | 5 cycles, 56 (release-1.0) | 5 cycles, 56 (release-1.1) | unchanged |
+
+Power by kind, from `make power-breakdown` on each sign-off run
+(`runs/power.rst` has the tables by unit and by clock against data):
+
+| Kind (mW) | Release 1.0 | Release 1.1 |
+| --- | --- | --- |
+| memories, the fixed 3 mW each | 18.00 | 18.00 |
+| memories, clock pins | 17.11 | 5.73 |
+| memories, other pins and leakage | 1.15 | 1.13 |
+| flip-flops | 13.45 | 10.15 |
+| clock gates | 0.02 | 0.12 |
+| clock tree | 4.50 | 3.62 |
+| hold cells | 0.88 | 0.47 |
+| other logic | 12.13 | 10.55 |
+| total | 67.25 | 49.76 |
+
+The runs are recorded in `runs/release-1.1.rst`, `runs/power.rst`,
+`runs/scan_hold.rst` and `runs/function-2.rst`; the RTL change and its
+freeze in `runs/rtl_freeze.rst`.
+
+Open items:
+
+- In the shift mode the two clocks must reach the block's pins in phase,
+  within the hold margins between them, which are thinner than in release
+  1.0: +6.4 ps from `clk` to `ring_clk` and +6.8 ps the other way at FF
+  (integration notes, Scan). The flow repairs no hold between the clocks.
+- Three mutants survive sign-off's draw (2, 14 and 104). Mutants 2 and 14
+  add clock edges only, and 104 leaves the counter snapshot uncleared
+  after a ring reset alone. The gating testbench catches 2 and 14 and the
+  ring snapshot unit testbench catches 104, but sign-off's mutation check
+  counts only the top-level testbench, which is locked.
+- Hold cells are 36 under the target of 3,000. 2,120 of them stand in
+  front of the memories, whose views ask 50 ps of hold at every pin. On
+  release 1.0's netlist a trial that clocked the memories one tree level
+  earlier cut the memory hold cells from 3,492 to 890 for 4.2 ps of setup,
+  but it moves the memories' clock arrivals, which this release keeps
+  (`runs/scan_hold.rst`).
+- DRC ran on a sample of the die's windows in each draw (below); ASAP7 has
+  no antenna rules and no LVS deck that extracts devices.
+- A triangle whose three new vertex slots all fall in one bank takes six
+  cycles of that bank, one more than the interval (interface manual).
+- Figures on memory paths, power and IR drop rest on the memories'
+  typical-only views and the stated 3 mW per memory, and are estimates.
 
 ## Release 1.0
 
@@ -103,7 +189,7 @@ Python 3.
 
 | Command | Result |
 | --- | --- |
-| `make ci` | the test command: model and unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and the cloning trial, equivalence of the placed netlist and `signoff run --early` on it |
+| `make ci` | the test command: model tests, the unit testbenches and the gating testbench, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and the cloning trial, equivalence of the placed netlist and `signoff run --early` on it |
 | `make synth` | netlist in `build/synth/` |
 | `make place`, `make final` | layout through placement, or to the GDS, in `build/flow/` |
 | `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/views/`, then `make check-views` |
@@ -113,6 +199,9 @@ Python 3.
 | `make scan-shift`, `make reset-xcheck` | shift through every scan chain, and the four-state reset check, on a netlist |
 | `make clone-trial` | the cloning stage on the placed design with a 60 ps guard band, then a trace of every scan chain of its netlist |
 | `make equivalence-clones` | equivalence of the cloning trial's netlist with the RTL, in two jobs |
+| `make power-breakdown`, `make idle-power` | power of a sign-off run by unit, by kind and clock against data; an estimate of the idle power from a simulation of the routed netlist |
+| `make gating-bench` | the clock gating testbench: bursts and idle gaps at the top level, with the memory and arithmetic clocks watched |
+| `make drc-draws` | sign-off's DRC alone on other draws of the die's windows (`DRC_SEEDS`) |
 | `make bench-multipliers` | the testbench's alignment and workload runs at six multipliers (`BENCH_MULTIPLIERS`) |
 
 `build/` holds every generated result and is never committed.
