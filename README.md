@@ -53,7 +53,7 @@ only while a triangle is in flight: 67 clock gates, with 9,806 of the
 layout orders the scan chains by clock leaf after the tree and repairs
 hold with the kit's delay cells (`runs/scan_hold.rst`).
 
-Release 1.1 is the commit that brings this section in; its sources are
+Release 1.1 is commit d375ece, which brought this section in; its sources are
 those of commit 0d18f5a, and the commits after that change only documents
 and run records. Run release-1.1 (`make signoff` in a clean clone of
 0d18f5a, with an empty build folder) built synthesis, the layout to GDS and
@@ -74,7 +74,7 @@ trial's netlist. Sign-off's DRC also passed on two other draws of windows
 | --- | --- | --- | --- |
 | Power, TT, workload (mW) | 67.25 (release-1.0) | 49.76 (release-1.1) | at most 57.0 |
 | Idle power, estimate (mW) | 30.7 to 40.0 (release-1.0, `make idle-power`) | 3.7 to 4.4 (release-1.1 layout, `make idle-power`) | |
-| Hold cells, routed | 6,300 (release-1.0) | 2,964 (release-1.1) | at most 3,000 |
+| Hold cells (`hold*`) in the routed netlist, besides 128 port and snapshot buffers | 6,172 (release-1.0) | 2,964 (release-1.1) | at most 3,000 |
 | Cell area (um2) | 8,258.2 (release-1.0) | 7,721.9 (release-1.1) | at most 7,850 |
 | Setup at SS, func (ps) | +21.2 (release-1.0) | +23.0 (release-1.1) | at least +15 |
 | Hold at SS / FF (ps) | +18.5 / +8.5 (release-1.0) | +25.0 / +6.4 (release-1.1) | met |
