@@ -53,7 +53,31 @@ checks, all passed:
    figures: cell_area_um2=7874 power_mw=50.256 setup_slack_ns=0.027887 hold_slack_ns=0.005907
 
 Power met its target already, at the memories' clock pins (5.73 mW
-against 17.11). Cell area did not, with 4,258 hold cells (2,259 BUFx2 and
+against 17.11). ``make power-breakdown POWER_RUN=gating-1`` on its
+sign-off folder split it so, against release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind (mW)
+     - Release 1.0
+     - Gating-1
+   * - memories, clock pins
+     - 17.11
+     - 5.73
+   * - flip-flop clock pins
+     - 8.47
+     - 5.44
+   * - clock tree buffers and inverters
+     - 4.50
+     - 3.61
+   * - hold cells
+     - 0.88
+     - 0.69
+   * - total
+     - 67.25
+     - 50.26
+ Cell area did not, with 4,258 hold cells (2,259 BUFx2 and
 1,999 BUFx4).
 
 Gating-2
