@@ -19,6 +19,7 @@
     "rtl/command_queue.sv",
     "rtl/scheduler.sv",
     "rtl/plane_buffer.sv",
+    "rtl/revision.sv",
     "rtl/ring_node.sv",
     "rtl/triangle_setup.sv"
   ],

@@ -341,6 +341,17 @@ Registers
      - read
      - 0
      - 15:0 triangles culled by the cull mode
+   * - 0x0A
+     - REVISION
+     - read
+     - 0x1200
+     - 7:0 metal revision, 15:8 base revision (0x12 for release 1.2)
+
+REVISION holds no flip-flop. Each bit is a tie cell, so it reads the same
+value at any time, from power-up and through either reset. The base
+revision changes with the base layers and the metal revision with each
+metal-only change (see the ECO guide), so that software can tell the
+revisions of a die apart.
 
 Other addresses read as 0 and ignore writes, and writes to read-only
 registers are ignored. Unused bits read as 0.

@@ -244,6 +244,9 @@ Units
    * - ``ring_node``
      - ring register stage, configuration and counter registers, and the
        handshakes to the core clock
+   * - ``revision``
+     - the REVISION register, a tie cell of each kind for each of its 16
+       bits, one of which drives the bit
    * - ``reset_control``
      - reset synchronizers of both clocks and the early reset of the ready
        flops

@@ -31,6 +31,7 @@ module ring_node #(
   localparam logic [7:0] ADDRESS_BEHIND = 8'h07;
   localparam logic [7:0] ADDRESS_DEGENERATE = 8'h08;
   localparam logic [7:0] ADDRESS_FACING = 8'h09;
+  localparam logic [7:0] ADDRESS_REVISION = 8'h0A;
 
   localparam logic [2:0] REASON_SENT = 3'd0;
   localparam logic [2:0] REASON_NONFINITE = 3'd1;
@@ -208,6 +209,12 @@ module ring_node #(
   end
 
   // register read
+  logic [15:0] revision_value;
+
+  revision u_revision (
+    .value(revision_value)
+  );
+
   logic [15:0] read_value;
 
   always_comb begin
@@ -223,6 +230,7 @@ module ring_node #(
       ADDRESS_BEHIND: read_value = snapshot[3];
       ADDRESS_DEGENERATE: read_value = snapshot[4];
       ADDRESS_FACING: read_value = snapshot[5];
+      ADDRESS_REVISION: read_value = revision_value;
       default: read_value = '0;
     endcase
   end

@@ -1,6 +1,18 @@
 RTL freeze
 ==========
 
+Release 1.2 lifts the freeze of commit f68e7a0. The block has no spare
+cells and no register that tells one metal revision from another, and a
+fix made later in metal alone needs both: spare gates and flip-flops in
+the base layers to take the new logic, and a revision that the metal can
+change so that software can tell the fixed die apart. The RTL gains the
+read-only REVISION register at ring address 0x0A (interface manual,
+section Registers), whose 16 bits each come from one of a pair of tie
+cells (``rtl/revision.sv``). The spare cells are added by the flow after
+synthesis, so the RTL holds no spare. Nothing else in the RTL changes.
+The freeze is taken up again once the base layers of release 1.2 are
+done (below).
+
 The RTL is frozen at the state of ``rtl/`` in commit f68e7a0, which adds the
 clock gating of release 1.1. From here on an RTL change needs a reason from
 a report, a review or a failing test, and it is made as an ECO: the frozen
