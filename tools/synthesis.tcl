@@ -36,6 +36,13 @@ if {[llength $gate_outputs]} {
     set_dont_touch [get_cells -of_objects $gate_outputs]
 }
 
+# the revision register's tie cells stay, the unused kind of each bit too
+set revision_ties [get_cells -hierarchical -quiet {*u_revision*u_high *u_revision*u_low}]
+if {[llength $revision_ties] != 32} {
+    error "synthesis: [llength $revision_ties] revision tie cells found, 32 expected"
+}
+set_dont_touch $revision_ties
+
 synthesize -effort high -stages $out_dir/stages
 write_netlist $out_dir/$top.v
 
