@@ -1,7 +1,7 @@
 # the README's test command: function checks, the flow through placement and the cloning trial,
 # equivalence of the placed netlist, early sign-off and the floorplan check
 CI_OUT ?= build/ci
-UNIT_BENCHES = arith_tb array_tb ring_tb reset_control_tb memory_tb memory_gating_tb ring_snapshot_tb
+UNIT_BENCHES = arith_tb array_tb ring_tb reset_control_tb memory_tb memory_gating_tb ring_snapshot_tb revision_tb
 SIGNOFF_CONFIG = signoff/triangle_setup.toml
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 

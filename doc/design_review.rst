@@ -113,7 +113,8 @@ A second reading of the plan against the requirements gave five more cases,
 again worked by hand. Each was turned into a directed test or a flow check
 and run on the design. Two needed a change, and three were already handled
 by the design as built. Row 14 was added with the clock gating of release
-1.1, whose memory gates could drop or shift an access.
+1.1, whose memory gates could drop or shift an access, and row 15 with the
+REVISION register of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -212,6 +213,32 @@ by the design as built. Row 14 was added with the clock gating of release
        (``make gating-bench``: bursts of triangles with ``pln_ready``
        backpressure and idle gaps, every plane against the reference, no
        memory or arithmetic clock edge while idle)
+   * - 15
+     - REVISION (0x1200) answers at ring address 0x0A, which the testbench
+       and the ring unit testbench read as an unused address that returns 0.
+       Neither would see a bit taken from the wrong tie cell of its pair
+       (0x1000 or 0x1201), a value that reads 0 during a core reset or
+       until the first handshake round after a ring reset, or a write that
+       changes it.
+     - tests changed
+     - Both testbenches expect REVISION at 0x0A, and their unused-address
+       checks move to 0x0B. The expected value stands in one line
+       (``REVISION_VALUE``) of each of them and of ``revision_tb``, and a
+       metal-only change edits those lines.
+     - every run of the testbench (REVISION from the first ring edge taken
+       after the power-up reset); runs ``test=core_reset`` and
+       ``test=transfer`` (a read during each probed core reset and one right
+       behind the first access after each); run ``test=ring_reset`` (REVISION
+       first or second among the packets taken after each ring reset); run
+       ``test=config`` (four writes to 0x0A, each followed by STATUS and
+       REVISION reads); the ring unit testbench (0x0A in its register model
+       and its random traffic); the REVISION unit testbench ``revision_tb``
+       (every bit through the ring from the first cycle after each ring
+       reset, during core resets, after writes to 0x0A and to every other
+       address, and in a sweep of all 256 addresses; the value at the read
+       mux at every clock edge from power-up; each of the 32 tie cells
+       forced to the other level, of which only the one that drives its bit
+       may change it)
 
 Changes after the review
 ------------------------

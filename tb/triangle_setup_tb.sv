@@ -1640,6 +1640,9 @@ module triangle_setup_tb;
   localparam logic [7:0] CULLED_BEHIND = 8'h07;
   localparam logic [7:0] CULLED_DEGENERATE = 8'h08;
   localparam logic [7:0] CULLED_FACING = 8'h09;
+  localparam logic [7:0] REVISION = 8'h0A;
+
+  localparam logic [15:0] REVISION_VALUE = 16'h1200;
 
   class RingTransaction;
     int id;
@@ -1759,6 +1762,8 @@ module triangle_setup_tb;
         if (multipliers > 0 && (value[3:0] != 4'(multipliers) || value[7:4] != 4'(interval)))
           fail($sformatf("ring read of SIZE gave %h, earlier M %0d and I %0d", value, multipliers, interval));
       end
+      REVISION: if (value !== REVISION_VALUE)
+        fail($sformatf("ring read of REVISION gave %h, expected %h", value, REVISION_VALUE));
       SENT, EXTERNAL, CULLED_NONFINITE, CULLED_BEHIND, CULLED_DEGENERATE, CULLED_FACING: ;
       default: if (value != 0)
         fail($sformatf("ring read of unused address %h gave %h, expected 0", address, value));
@@ -1884,13 +1889,36 @@ module triangle_setup_tb;
     #(RING_TEST_NS);
   endtask
 
-  task automatic ring_read(logic [7:0] address, output logic [15:0] value);
+  task automatic ring_read_word(logic [7:0] address, logic [15:0] word, output logic [15:0] value);
     RingTransaction transaction;
-    transaction = queue_packet(1'b0, address, 16'(random32()));
+    transaction = queue_packet(1'b0, address, word);
     wait_ring(transaction);
     if (transaction.done && !transaction.served)
       fail($sformatf("ring read of address %h was not served", address));
     value = transaction.value;
+  endtask
+
+  task automatic ring_read(logic [7:0] address, output logic [15:0] value);
+    ring_read_word(address, 16'(random32()), value);
+  endtask
+
+  // REVISION reads take the inverse as their data word, so that every bit must be replaced,
+  // and draw nothing from the stimulus stream
+  function automatic RingTransaction queue_revision_read();
+    return queue_packet(1'b0, REVISION, ~REVISION_VALUE);
+  endfunction
+
+  function automatic void check_revision_reply(RingTransaction transaction, string where);
+    if (!transaction.served || transaction.value !== REVISION_VALUE)
+      fail($sformatf("REVISION read %s: served %0d value %h, expected %h", where, transaction.served,
+                     transaction.value, REVISION_VALUE));
+  endfunction
+
+  task automatic check_revision(string where);
+    RingTransaction transaction;
+    transaction = queue_revision_read();
+    wait_ring(transaction);
+    check_revision_reply(transaction, where);
   endtask
 
   task automatic ring_write(logic [7:0] address, logic [15:0] value);
@@ -2222,6 +2250,8 @@ module triangle_setup_tb;
   task automatic start_up();
     logic [15:0] value;
     int waited;
+    RingTransaction after_ring_reset [3];
+    longint first_served;
     for (int slot = 0; slot < SLOTS; slot++) begin
       slot_value[slot] = '0;
       slot_other[slot] = '0;
@@ -2245,6 +2275,11 @@ module triangle_setup_tb;
     repeat (28) @(posedge clk);
     #(0.317);
     ring_rst_n = 1'b1;
+
+    // REVISION back to back from the first ring edge after the rise; the words of the
+    // first packet fall in the dropped edges
+    foreach (after_ring_reset[n])
+      after_ring_reset[n] = queue_revision_read();
     repeat (7) @(posedge clk);
     #(0.213);
     rst_n = 1'b1;
@@ -2290,6 +2325,19 @@ module triangle_setup_tb;
       if (value != 0)
         fail($sformatf("counter at address %h reads %0d after reset", address, value));
     end
+
+    // the reads above came back behind these
+    first_served = -1;
+    foreach (after_ring_reset[n]) begin
+      if (!after_ring_reset[n].done || after_ring_reset[n].dropped)
+        continue;
+      check_revision_reply(after_ring_reset[n], "after the first ring reset");
+      if (first_served < 0)
+        first_served = after_ring_reset[n].header_edge;
+    end
+    if (first_served != ring_rose_edge + RING_DROP_TO + 1)
+      fail($sformatf("the first REVISION read served after the first ring reset was sampled %0d edges after the rise",
+                     first_served - ring_rose_edge));
   endtask
 
   // content of one run
@@ -2548,13 +2596,16 @@ module triangle_setup_tb;
     logic [15:0] value;
     logic [15:0] again;
     RingTransaction transaction;
+    RingTransaction revision;
     longint fell;
     #(0.05 + 0.003 * random_below(100));
     rst_n = 1'b0;
     fell = cycle;
     if (probe_ring) begin
       // the ring node keeps its registers and its last snapshot of the counters
+      revision = queue_revision_read();
       ring_read(CONTROL, value);
+      check_revision_reply(revision, "during a core reset");
       if (value != 16'(ring_control))
         fail($sformatf("CONTROL read during a core reset gave %h, expected %h", value, ring_control));
       if (sent_before != 16'hFFFF) begin
@@ -2572,10 +2623,13 @@ module triangle_setup_tb;
     rst_n = 1'b1;
     // an access on the ring in its first cycle after the core reset ends
     transaction = queue_packet(1'b0, CONTROL, 16'(random32()));
+    revision = queue_revision_read();
     wait_ring(transaction);
     if (!transaction.served || transaction.value != 16'(ring_control))
       fail($sformatf("ring read just after a core reset: served %0d value %h, expected %h", transaction.served,
                      transaction.value, ring_control));
+    wait_ring(revision);
+    check_revision_reply(revision, "just after a core reset");
     while (core_reset_state != RESET_RUNNING)
       step();
     producer_paused = 1'b0;
@@ -2661,10 +2715,12 @@ module triangle_setup_tb;
                    first_cycle_vertices, first_cycle_commands, first_cycle_beats));
   endtask
 
-  task automatic ring_reset_pulse(int hold_edges);
+  task automatic ring_reset_pulse(int hold_edges, bit revision_first);
     RingTransaction during;
     RingTransaction early;
     RingTransaction first;
+    RingTransaction control;
+    RingTransaction revision;
     RingTransaction second;
     RingTransaction status;
     int commands_before;
@@ -2688,9 +2744,18 @@ module triangle_setup_tb;
     #(0.01 * random_below(40));
     ring_rst_n = 1'b1;
 
-    // from the first edge after the rise: two words dropped, then the first word taken
+    // from the first edge after the rise: two words dropped, then the first word taken,
+    // a read of CONTROL or of REVISION
     early = queue_packet(1'b0, CONTROL, 16'(random32()));
-    first = queue_packet(1'b0, CONTROL, 16'(random32()));
+    if (revision_first) begin
+      revision = queue_revision_read();
+      control = queue_packet(1'b0, CONTROL, 16'(random32()));
+      first = revision;
+    end else begin
+      control = queue_packet(1'b0, CONTROL, 16'(random32()));
+      revision = queue_revision_read();
+      first = control;
+    end
     second = queue_packet(1'b0, LIMIT, 16'(random32()));
     wait_ring(second);
     if (!during.done || during.served)
@@ -2698,9 +2763,12 @@ module triangle_setup_tb;
     if (early.header_edge != ring_rose_edge + 1 || !early.dropped)
       fail($sformatf("the packet sampled at the first and second edges after the ring reset was %s",
                      early.dropped ? "dropped but not timed as planned" : "not dropped"));
-    if (first.header_edge != ring_rose_edge + RING_DROP_TO + 1 || !first.served || first.value != 16'd0)
-      fail($sformatf("the packet sampled from the third edge after the ring reset: edge %0d, served %0d, value %h",
-                     first.header_edge - ring_rose_edge, first.served, first.value));
+    if (first.header_edge != ring_rose_edge + RING_DROP_TO + 1 || !first.served)
+      fail($sformatf("the packet sampled from the third edge after the ring reset: edge %0d, served %0d",
+                     first.header_edge - ring_rose_edge, first.served));
+    if (!control.served || control.value != 16'd0)
+      fail($sformatf("CONTROL read after the ring reset: served %0d value %h", control.served, control.value));
+    check_revision_reply(revision, "after a ring reset");
     if (!second.served || second.value != 16'(DEFAULT_LIMIT))
       fail($sformatf("LIMIT read after the ring reset gave %h", second.value));
     if (commands_transferred == commands_before)
@@ -2734,7 +2802,7 @@ module triangle_setup_tb;
     start_traffic(KIND_MIXED);
 
     step(500);
-    ring_reset_pulse(6);
+    ring_reset_pulse(6, 1'b0);
     ring_read(LIMIT, value);
     if (value != 16'(DEFAULT_LIMIT))
       fail($sformatf("LIMIT reads %0d after a ring reset", value));
@@ -2747,7 +2815,7 @@ module triangle_setup_tb;
     step(300);
     ready_mode = READY_LOW;
     step(700);
-    ring_reset_pulse(9);
+    ring_reset_pulse(9, 1'b1);
     step(100);
     ready_mode = READY_RANDOM;
     step(600);
@@ -2761,10 +2829,13 @@ module triangle_setup_tb;
     logic [15:0] previous;
     RingTransaction transaction;
     logic [2:0] settings [7];
+    logic [15:0] revision_writes [4];
     int start;
 
+    revision_writes = '{~REVISION_VALUE, 16'hFFFF, 16'h0000, REVISION_VALUE + 16'h0001};
+
     // register map
-    ring_read(8'h0A, value);
+    ring_read(8'h0B, value);
     ring_read(8'h0F, value);
     ring_read(8'h10, value);
     ring_read(8'h7F, value);
@@ -2772,6 +2843,21 @@ module triangle_setup_tb;
     ring_read(8'hFF, value);
     ring_write(8'h20, 16'hFFFF);
     ring_read(8'h20, value);
+    ring_write(8'h0B, 16'hFFFF);
+    ring_read_word(8'h0B, ~REVISION_VALUE, value);
+
+    // REVISION ignores writes, which reach neither STATUS nor the configuration
+    check_revision("before any write");
+    foreach (revision_writes[n]) begin
+      ring_write(REVISION, revision_writes[n]);
+      ring_read_word(STATUS, 16'hFFFF, value);
+      if (value != 16'd0)
+        fail($sformatf("STATUS reads %h after a write of %h to REVISION", value, revision_writes[n]));
+      check_revision($sformatf("after a write of %h to it", revision_writes[n]));
+    end
+    ring_read_word(CONTROL, 16'hFFFF, value);
+    ring_read_word(LIMIT, 16'hFFFF, value);
+
     ring_write(SENT, 16'h1234);
     ring_write(SIZE, 16'h0000);
     ring_write(STATUS, 16'hFFFF);

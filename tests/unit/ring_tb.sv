@@ -7,6 +7,7 @@ module ring_tb;
   localparam int REPORT_LIMIT = 20;
   localparam int HISTORY = 1024;
   localparam logic [8:0] LIMIT_RESET = 9'd169;
+  localparam logic [15:0] REVISION_VALUE = 16'h1200;
 
   // bounds stated in the interface document, in ring clock cycles: from the
   // edge that samples a write's data word to the core using the value, from
@@ -447,6 +448,7 @@ module ring_tb;
             next_tag.kind = KIND_COUNTER;
             next_tag.index = int'(model_address[n]) - 4;
           end
+          8'h0a: next_out = REVISION_VALUE;
           default: next_out = '0;
         endcase
         next_tag.node = n;
@@ -571,7 +573,7 @@ module ring_tb;
       hops = $urandom_range(0, 31);
     end
     choice = $urandom_range(0, 15);
-    address = choice < 10 ? 8'(choice) : 8'($urandom_range(0, 255));
+    address = choice < 11 ? 8'(choice) : 8'($urandom_range(0, 255));
     write = $urandom_range(0, 3) == 0;
     data = 16'($urandom());
     send_queue.push_back(header_word(write, $urandom_range(0, 15) == 0, hops, address));
@@ -949,7 +951,8 @@ module ring_tb;
       for (int address = 4; address < 10; address++) begin
         read_register(n, 8'(address), value);
       end
-      expect_register(n, 8'h0a, 16'd0);
+      expect_register(n, 8'h0a, REVISION_VALUE);
+      expect_register(n, 8'h0b, 16'd0);
       expect_register(n, 8'hff, 16'd0);
     end
     for (int n = 0; n < NODES; n++) begin
@@ -962,8 +965,11 @@ module ring_tb;
       write_register(n, 8'h04, 16'hffff);
       write_register(n, 8'h09, 16'hffff);
       write_register(n, 8'h0a, 16'hffff);
+      write_register(n, 8'h0a, 16'h0000);
+      write_register(n, 8'h0b, 16'hffff);
       write_register(n, 8'hff, 16'hffff);
-      expect_register(n, 8'h0a, 16'd0);
+      expect_register(n, 8'h0a, REVISION_VALUE);
+      expect_register(n, 8'h0b, 16'd0);
       expect_register(n, 8'h00, 16'(n + 1));
       expect_register(n, 8'h01, 16'(200 + n));
       write_and_poll(n, 8'h01, 16'd0);
@@ -1172,7 +1178,7 @@ module ring_tb;
       if ($urandom_range(0, 1) == 0) begin
         write_and_poll(n, 8'($urandom_range(0, 1)), 16'($urandom()));
       end else begin
-        read_register(n, 8'($urandom_range(4, 9)), value);
+        read_register(n, 8'($urandom_range(4, 10)), value);
       end
     end
   endtask
