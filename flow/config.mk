@@ -29,13 +29,17 @@ export FOOTPRINT_TCL = $(flow_dir)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(flow_dir)/scan_replace.tcl
 export PDN_TCL = $(flow_dir)/pdn.tcl
 
+# spare cell groups, fixed among the tap cells before any cell is placed
+export POST_TAPCELL_TCL = $(flow_dir)/spare_cells.tcl
+
 # 259 pln_ pins share the east edge between two memories, so pins take M6 as well as M4
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
 
-# placement: scan chains after global placement, register cloning and repair after detailed placement
+# placement: scan chains and the unused revision ties after global
+# placement, register cloning and repair after detailed placement
 export PLACE_DENSITY_LB_ADDON = 0.20
-export POST_GLOBAL_PLACE_TCL = $(flow_dir)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(flow_dir)/global_place_post.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(flow_dir)/clone_registers.tcl
 
 # clock tree: every memory is clocked through its own gate, and timing
@@ -62,8 +66,10 @@ export POST_FINAL_REPORT_TCL = $(flow_dir)/final_timing.tcl
 # The stock flow tracks only some hooks: a change to the others reruns the
 # stage that sources them.
 hook_results = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
-$(hook_results)/2_1_floorplan.odb: $(flow_dir)/outline.tcl $(flow_dir)/scan_replace.tcl $(flow_dir)/parasitics.tcl
-$(hook_results)/3_3_place_gp.odb: $(flow_dir)/scan_stitch.tcl $(flow_dir)/scan_chain.tcl
+$(hook_results)/2_1_floorplan.odb: $(flow_dir)/floorplan.tcl $(flow_dir)/outline.tcl $(flow_dir)/scan_replace.tcl $(flow_dir)/parasitics.tcl
+$(hook_results)/2_3_floorplan_tapcell.odb: $(flow_dir)/spare_cells.tcl
+$(hook_results)/3_3_place_gp.odb: $(flow_dir)/global_place_post.tcl $(flow_dir)/scan_stitch.tcl \
+    $(flow_dir)/scan_chain.tcl $(flow_dir)/revision_ties.tcl
 $(hook_results)/3_6_place_repair_timing.odb: $(flow_dir)/clone_registers.tcl $(flow_dir)/scan_chain.tcl
 $(hook_results)/4_1_cts.odb: $(flow_dir)/cts_prepare.tcl $(flow_dir)/cts_repair.tcl $(flow_dir)/scan_order.tcl
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/base/6_report.log: $(flow_dir)/final_timing.tcl

@@ -198,3 +198,23 @@ set_io_pin_constraint -pin_names $ports(south) -region bottom:$south_left-$south
 
 # the core clock enters in the middle of the south edge
 place_pin -pin_name clk -layer M5 -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
+
+# The revision bits keep their tie cells and nets as synthesis left them,
+# so that a change of metal can move each bit to the other cell of its
+# pair. The tie repair that follows would give each load a tie of its own.
+set revision_nets 0
+foreach inst [$block getInsts] {
+  if {![string match {u_ring_node.u_revision.g_bit*} [$inst getName]]} {
+    continue
+  }
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+      incr revision_nets
+    }
+  }
+}
+if {$revision_nets != 32} {
+  error "floorplan: $revision_nets revision tie nets found, 32 expected"
+}

@@ -57,9 +57,10 @@ proc place_at {inst location} {
   $inst setPlacementStatus PLACED
 }
 
+# spare flops stay off the chains
 set scan_flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lappend scan_flops $inst
   }
 }
