@@ -29,8 +29,19 @@ foreach inst [$block getInsts] {
 # tree. They are taken to the x4 size, LVT as the other clock cells.
 set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
 foreach inst [$block getInsts] {
-  if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+  if {[string match ICGx1_* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     $inst swapMaster $gate_master
     puts "clock tree: [$inst getName] taken to [$gate_master getName]"
   }
 }
+
+# The port gate's enable comes from pln_ready with 613 ps of the period
+# already spent outside, and the tree clocks the gate 170 to 200 ps before
+# its registers. Its SLVT twin sets up 8 ps sooner and passes the clock
+# 4 ps sooner.
+set port_gate [$block findInst u_plane_buffer.u_port_gate.u_cell]
+if {$port_gate eq "NULL"} {
+  error "clock tree: no port clock gate"
+}
+$port_gate swapMaster [$db findMaster ICGx4_ASAP7_75t_SL]
+puts "clock tree: [$port_gate getName] taken to ICGx4_ASAP7_75t_SL"

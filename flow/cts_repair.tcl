@@ -61,6 +61,60 @@ proc mean_latency {clock} {
   return [expr {$total / $count}]
 }
 set_propagated_clock [all_clocks]
+
+# Every memory pin needs 50 ps of hold, and the data come from flip-flops
+# on other leaves, so a memory clocked at the registers' mean took about
+# two hold cells a pin (runs/scan_hold.rst). Each memory's clock gate is
+# moved one level up the tree, onto the input net of the buffer that
+# drives it, which clocks the memory about one buffer earlier. Memory
+# reads gain that time and writes lose it.
+set memory_gates 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set gate ""
+  set net [[$inst findITerm clk] getNet]
+  while {$gate eq "" && $net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    } elseif {[string match ICG* [[$driver getMaster] getName]]} {
+      set gate $driver
+    } elseif {[string match BUF* [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  if {$gate eq ""} {
+    error "clock tree: memory [$inst getName] is not driven by its clock gate"
+  }
+  set gate_clock [$gate findITerm CLK]
+  set buffer ""
+  foreach iterm [[$gate_clock getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+    error "clock tree: the clock gate of memory [$inst getName] is not driven by a clock buffer"
+  }
+  set parent [[$buffer findITerm A] getNet]
+  $gate_clock disconnect
+  $gate_clock connect $parent
+  incr memory_gates
+}
+if {$memory_gates != 6} {
+  error "clock tree: $memory_gates memory clock gates moved, 6 expected"
+}
+puts "clock tree: the clock gates of $memory_gates memories moved one level up the tree"
+
 estimate_parasitics -placement
 set core_latency [mean_latency clk]
 set ring_port [$block findBTerm ring_clk]
