@@ -476,9 +476,15 @@ proc check_chains {block} {
   }
 
   set flops 0
+  set spares 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[string match SDF* [$master getName]]} {
+    if {[string match SDF* [$master getName]] && [regexp {^spare_g[0-9]+_dff[0-9]+$} [$inst getName]]} {
+      incr spares
+      if {[dict exists $in_chain $inst]} {
+        fail "spare flop [$inst getName] is in chain"
+      }
+    } elseif {[string match SDF* [$master getName]]} {
       incr flops
       if {![dict exists $in_chain $inst]} {
         fail "scan flop [$inst getName] is in no chain"
@@ -492,6 +498,7 @@ proc check_chains {block} {
     set shortest [tcl::mathfunc::min {*}$lengths]
     set longest [tcl::mathfunc::max {*}$lengths]
     note "16 chains of $shortest to $longest flops, $flops scan flops with their copies"
+    note "$spares spare flops, on no chain"
     if {$longest - $shortest > 1} {
       fail "chains are $shortest to $longest flops long, not within one"
     }

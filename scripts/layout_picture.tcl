@@ -9,4 +9,5 @@ foreach macro {fakeram_256x128 fakeram7_256x32 fakeram7_64x256} {
 read_def $::env(PICTURE_DEF)
 
 # cells, macros and pins, without the supply straps that would hide them
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)
+set die [ord::get_die_area]
+save_image -area $die -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)

@@ -269,10 +269,14 @@ def trace(netlist, chain):
             raise NetlistError(f"chain {chain} is broken at {name}, whose output is unconnected")
 
 
+def is_spare(name):
+    return re.fullmatch(r"spare_g\d+_dff\d+", name) is not None
+
+
 def loose_flops(netlist, on_chains):
-    """Scan flops on no chain, and the loops among them."""
+    """Scan flops on no chain but the spares, and the loops among them."""
     loose = [name for name, (cell, _) in netlist.instances.items()
-             if is_scan_flop(cell) and name not in on_chains]
+             if is_scan_flop(cell) and name not in on_chains and not is_spare(name)]
     loops = []
     settled = set()
     for start in loose:
@@ -314,7 +318,11 @@ def main():
         latches = "".join(f", {cell} {name} after flop {position}" for position, name, cell in lockups)
         print(f"chain {number:2d}: {length} flops, {'inverting' if parity else 'non-inverting'}{latches}")
     loose, loops = loose_flops(netlist, set().union(*(chain[3] for chain in chains)))
+    spares = [name for name, (cell, _) in netlist.instances.items() if is_scan_flop(cell) and is_spare(name)]
     print(f"scan chains: {sum(lengths)} scan flops, lengths {min(lengths)} to {max(lengths)}, {len(loose)} on no chain")
+    print(f"scan chains: {len(spares)} spare flops, on no chain by design")
+    if any(name in set().union(*(chain[3] for chain in chains)) for name in spares):
+        failures.append("a spare flop is on a chain")
     if max(lengths) - min(lengths) > 1:
         failures.append(f"chain lengths differ by {max(lengths) - min(lengths)}")
     for loop in loops:
