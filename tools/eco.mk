@@ -1,0 +1,92 @@
+# metal-only ECO: a change file applied to a routed layout, in a folder of its own
+ECO ?=
+ECO_BASE ?= build/flow
+ECO_WORK ?= build/eco/$(ECO)
+ECO_CHANGES ?= eco/$(ECO)/changes.txt
+ECO_THREADS ?= 8
+ECO_BASE_RESULTS = $(ECO_BASE)/results/asap7/triangle_setup/base
+ECO_RESULTS = $(abspath $(ECO_WORK))/results/asap7/triangle_setup/base
+ECO_REPORTS = $(abspath $(ECO_WORK))/reports/asap7/triangle_setup/base
+ECO_LOGS = $(abspath $(ECO_WORK))/logs/asap7/triangle_setup/base
+ECO_ROUTING_LAYERS := $(shell sed -n 's/^export \(M[AI][NX]_ROUTING_LAYER\) = \(.*\)/\1=\2/p' flow/config.mk)
+
+.PHONY: eco-layout
+
+eco-layout:
+	@test -n "$(ECO)" -a -n "$(ECO_WORK)" || { echo "eco: ECO=NAME names the change"; exit 1; }
+	@test -f $(ECO_CHANGES) || { echo "eco: no $(ECO_CHANGES)"; exit 1; }
+	rm -rf $(ECO_WORK)/base $(ECO_WORK)/results $(ECO_WORK)/reports $(ECO_WORK)/logs $(ECO_WORK)/objects
+	mkdir -p $(ECO_WORK)/base $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	cp $(ECO_BASE_RESULTS)/6_final.odb $(ECO_BASE_RESULTS)/6_final.def $(ECO_BASE_RESULTS)/6_final.gds $(ECO_WORK)/base/
+	cp $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+
+# apply the changes and reroute the touched nets
+	@ECO_DATABASE=$(ECO_WORK)/base/6_final.odb ECO_CHANGES=$(ECO_CHANGES) ECO_THREADS=$(ECO_THREADS) \
+	ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) $(ECO_ROUTING_LAYERS) \
+	$(LAYPNR) -exit -no_init flow/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 || { tail -5 $(ECO_LOGS)/eco.log; exit 1; }
+	@tail -1 $(ECO_LOGS)/eco.log | grep -q '^eco: done$$' || { tail -5 $(ECO_LOGS)/eco.log; exit 1; }
+	@grep '^eco: [0-9]' $(ECO_LOGS)/eco.log
+
+# DEF, netlist, parasitics and GDS as the flow's final stage makes them
+	$(FLOW_MAKE) WORK_HOME=$(abspath $(ECO_WORK)) NUM_CORES=$(ECO_THREADS) do-6_report do-gds > $(ECO_LOGS)/final.log 2>&1 \
+	    || { tail -5 $(ECO_LOGS)/final.log; exit 1; }
+	@for result in odb def v spef gds; do \
+	    test -s $(ECO_RESULTS)/6_final.$$result || { echo "eco: no new 6_final.$$result"; exit 1; }; \
+	done
+
+# no net outside the change may have other wiring than in the base
+	@$(PYTHON) scripts/compare_wiring.py $(ECO_WORK)/base/6_final.def $(ECO_RESULTS)/6_final.def \
+	    --allowed $(ECO_REPORTS)/touched_nets.txt > $(ECO_REPORTS)/wiring.txt || { cat $(ECO_REPORTS)/wiring.txt; exit 1; }
+	@tail -2 $(ECO_REPORTS)/wiring.txt
+
+# The change's RTL and bench: copies of rtl/ and tb/ with the ECO's patches
+# applied, and a design description that names them.
+ECO_SOURCE = $(ECO_WORK)/source
+ECO_PATCHES = $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_RTL = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(SYNTH_RTL))
+
+.PHONY: eco eco-source eco-synth eco-equivalence eco-views eco-base-layers eco-spares eco-signoff
+
+eco-source:
+	@test -n "$(ECO)" || { echo "eco: ECO=NAME names the change"; exit 1; }
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb $(ECO_SOURCE)/
+	@for patch in $(ECO_PATCHES); do \
+	    patch -p1 -d $(ECO_SOURCE) --no-backup-if-mismatch < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); \
+	    d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; \
+	    d["bench"]["files"] = [sys.argv[1] + "/" + f for f in d["bench"]["files"]]; \
+	    json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO_SOURCE) $(ECO_WORK)/design.json
+
+# the changed RTL, synthesized for the equivalence hints and for sign-off's equiv
+eco-synth: eco-source
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_WORK)/synth SYNTH_RTL="$(ECO_RTL)"
+
+eco-equivalence: eco-synth
+	$(MAKE) --no-print-directory equivalence SYNTH_DIR=$(ECO_WORK)/synth SYNTH_RTL="$(ECO_RTL)" \
+	    EQUIVALENCE_NETLIST=$(ECO_RESULTS)/6_final.v EQUIVALENCE_HOME=$(ECO_WORK)/equivalence
+
+eco-views:
+	$(MAKE) --no-print-directory $(patsubst $(VIEWS_DIR)/%,$(ECO_WORK)/views/%,$(VIEWS)) check-views \
+	    FLOW_RESULTS=$(ECO_RESULTS) VIEWS_DIR=$(ECO_WORK)/views VIEW_WORK=$(ECO_WORK)/view-work
+
+eco-base-layers:
+	$(MAKE) --no-print-directory check-base-layers BASE_GDS=$(ECO_WORK)/base/6_final.gds ECO_GDS=$(ECO_RESULTS)/6_final.gds
+
+eco-spares:
+	$(PYTHON) scripts/spare_report.py --def $(ECO_RESULTS)/6_final.def --lef $(SPARE_LEFS)
+
+eco-signoff:
+	signoff run signoff/triangle_setup_eco.toml -D eco=$(ECO_WORK) -j $(SIGNOFF_CORES) --out $(ECO_WORK)/signoff
+
+# the whole stage: each step runs even if one before failed, and the target
+# fails if any did
+eco:
+	$(MAKE) --no-print-directory eco-layout
+	status=0; \
+	$(MAKE) --no-print-directory -k eco-views eco-equivalence eco-base-layers eco-spares || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	exit $$status
