@@ -79,7 +79,8 @@ SIGNOFF_OUT ?= build/signoff/triangle_setup
 signoff: views
 	status=0; \
 	signoff run signoff/triangle_setup.toml -j $(SIGNOFF_CORES) --release || status=1; \
-	$(MAKE) --no-print-directory -k check-floorplan clock-report scan-shift reset-xcheck clone-record clone-trial equivalence-clones || status=1; \
+	$(MAKE) --no-print-directory -k check-floorplan clock-report scan-shift reset-xcheck clone-record clone-trial equivalence-clones \
+	    spare-report revision-flip base-layers-selftest || status=1; \
 	exit $$status
 
 # sign-off's DRC on other draws of windows than the run's own
@@ -172,10 +173,39 @@ scan-shift: $(SCAN_SHIFT_INPUTS)
 reset-xcheck: $(RESET_XCHECK_INPUTS)
 	$(RESET_XCHECK)
 include ci.mk
+include tools/eco.mk
+include base_layers.mk
+
+# Each REVISION bit with its pair of tie cells swapped, proved equal to the
+# RTL with the value inverted: a change of metal can flip every bit.
+REVISION_FLIP_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+REVISION_FLIP_WORK = build/revision-flip
+
+.PHONY: revision-flip
+
+revision-flip: $(REVISION_FLIP_NETLIST) scripts/flip_revision.py
+	rm -rf $(REVISION_FLIP_WORK)
+	mkdir -p $(REVISION_FLIP_WORK)/rtl
+	cp rtl/*.sv $(REVISION_FLIP_WORK)/rtl/
+	sed -i 's/VALUE = {BASE, METAL};/VALUE = ~{BASE, METAL};/' $(REVISION_FLIP_WORK)/rtl/revision.sv
+	grep -q 'VALUE = ~{BASE, METAL};' $(REVISION_FLIP_WORK)/rtl/revision.sv
+	$(PYTHON) scripts/flip_revision.py $< --output $(abspath $(REVISION_FLIP_WORK))/flipped.v
+	$(MAKE) --no-print-directory equivalence SYNTH_RTL="$(patsubst rtl/%,$(REVISION_FLIP_WORK)/rtl/%,$(SYNTH_RTL))" \
+	    EQUIVALENCE_NETLIST=$(abspath $(REVISION_FLIP_WORK))/flipped.v EQUIVALENCE_HOME=$(REVISION_FLIP_WORK)
+
+# spare cell groups of the final layout: count, mix, area, reach
+SPARE_LEFS = $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+.PHONY: spare-report
+
+spare-report: $(FLOW_RESULTS)/6_final.def scripts/spare_report.py
+	$(PYTHON) scripts/spare_report.py --def $< --lef $(SPARE_LEFS) --boxes $(FLOW_REPORTS)/spare_groups.txt
 
 # the README's picture, from the final layout
 .PHONY: doc-picture
 
-doc-picture: $(FLOW_RESULTS)/6_final.def scripts/layout_picture.tcl
+doc-picture: $(FLOW_RESULTS)/6_final.def scripts/layout_picture.tcl scripts/mark_spares.py spare-report
 	PICTURE_DEF=$< PICTURE=$(FLOW_WORK)/final.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init scripts/layout_picture.tcl
-	convert $(FLOW_WORK)/final.png -resize 640x -colors 64 doc/layout.png
+	$(PYTHON) scripts/mark_spares.py $(FLOW_WORK)/final.png $(FLOW_REPORTS)/spare_groups.txt \
+	    --die $$(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' $<) --output $(FLOW_WORK)/final_spares.png
+	convert $(FLOW_WORK)/final_spares.png -resize 640x -colors 64 doc/layout.png
