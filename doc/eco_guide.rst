@@ -17,7 +17,8 @@ specification (section Spare cells). Each group ``g`` holds cells named
 ``spare_gNN_KIND`` with an index, where KIND is one of ``dff``, ``gate``,
 ``nand``, ``nor``, ``inv``, ``aoi``, ``oai``, ``xor``, ``mux``, ``buf``,
 ``high`` and ``low``. Every input of a spare is tied to the group's own low
-tie cell ``spare_gNN_tie_off``, and every output is open. The cells are
+tie cell ``spare_gNN_tie_off`` through the net ``spare_gNN_tied``, and
+every output is open. The cells are
 fixed and marked dont-touch, so no stage of the flow sizes, buffers or
 moves them.
 

@@ -188,22 +188,67 @@ if {$scan_inputs != 16} {
   error "clock tree: $scan_inputs scan_in ports found, 16 expected"
 }
 
-# In the shift mode both clocks come in phase from the tester, and the
-# counter snapshot takes its bits from clk flops. Those paths kept 1.1 ps of
-# hold at FF (run signoff-6), and the flow, which times the clocks as
-# asynchronous, repairs no hold on them. Each snapshot bit gets a buffer
-# before its D, well inside the crossing's bound of one core period.
+# The counter snapshot takes its bits from clk flops, and since the clock
+# gating left only a NOR2 before each D, a BUFx2 there kept 6.4 ps of
+# shift-mode hold at FF (release 1.1). Each bit gets a delay cell before its
+# D instead, so that the crossing repair below has little to do on these
+# 96 paths.
 set snapshot_bits 0
 foreach inst [$block getInsts] {
   set name [string map {\\ ""} [$inst getName]]
   if {[string match {u_ring_node.snapshot*} $name] && [[$inst getMaster] isSequential]} {
-    insert_buffer -load_pins [get_pins "$name/D"] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name snapshot_hold
+    insert_buffer -load_pins [get_pins "$name/D"] -buffer_cell HB3xp67_ASAP7_75t_R -buffer_name snapshot_hold
     incr snapshot_bits
   }
 }
 if {$snapshot_bits != 96} {
   error "clock tree: $snapshot_bits snapshot flops found, 96 expected"
 }
+
+# The crossings between clk and ring_clk are timed for hold only in the
+# shift mode, where both clocks come from the tester in phase, and the
+# flow's own constraints make that hold a false path. They are repaired
+# here against the shift constraints, alone, to 25 ps, which leaves 10 ps
+# for the estimate against the 15 ps that sign-off must read. read_sdc adds
+# to the constraints in place, so the func false paths between the clocks
+# are lifted by hand.
+set ::env(SIGNOFF_MODE) shift
+read_sdc $::env(CONSTRAINTS_SDC)
+foreach {from to} {clk ring_clk ring_clk clk} {
+  unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
+  set_clock_uncertainty -hold [expr {8 + 25}] -from [get_clocks $from] -to [get_clocks $to]
+}
+foreach clock {clk ring_clk} {
+  set_false_path -hold -from [get_clocks $clock] -to [get_clocks $clock]
+}
+
+# The placement estimate puts the core tree about 21 ps later than
+# extraction does and the ring tree about 5 ps later, which hides a
+# shortfall from clk to ring_clk. With clock wires at M7 the crossings
+# read within 6 ps of the extracted figure (release 1.1, FF).
+set_wire_rc -clock -layer M7
+estimate_parasitics -placement
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+repair_timing -hold -hold_margin 0 -verbose
+set_dont_use $::env(DONT_USE_CELLS)
+set crossing_slack [worst_slack -min]
+if {$crossing_slack < 0} {
+  error [format "clock tree: shift-mode crossings %.1f ps short of 25 ps of hold" [expr {-$crossing_slack}]]
+}
+puts [format "clock tree: shift-mode crossings at %.1f ps of hold" [expr {25 + $crossing_slack}]]
+source $::env(LAYER_PARASITICS_FILE)
+
+# back to the flow's constraints
+foreach {from to} {clk ring_clk ring_clk clk} {
+  unset_clock_uncertainty -hold -from [get_clocks $from] -to [get_clocks $to]
+}
+foreach clock {clk ring_clk} {
+  unset_path_exceptions -hold -from [get_clocks $clock] -to [get_clocks $clock]
+}
+unset ::env(SIGNOFF_MODE)
+read_sdc $::env(CONSTRAINTS_SDC)
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en] -to [get_clocks ring_clk]
 estimate_parasitics -placement
 
 # the repair moves cells off sagging rails, the locked buffer among them

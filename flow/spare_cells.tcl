@@ -293,7 +293,7 @@ namespace eval spare_cells {
     }
 
     set tie [odb::dbInst_create $block $tie_master "${prefix}_tie_off"]
-    set tie_net [odb::dbNet_create $block "${prefix}_tie_off"]
+    set tie_net [odb::dbNet_create $block "${prefix}_tied"]
     [$tie findITerm L] connect $tie_net
     foreach inst $members {
       foreach iterm [$inst getITerms] {
