@@ -191,7 +191,8 @@ revision-flip: $(REVISION_FLIP_NETLIST) scripts/flip_revision.py
 	grep -q 'VALUE = ~{BASE, METAL};' $(REVISION_FLIP_WORK)/rtl/revision.sv
 	$(PYTHON) scripts/flip_revision.py $< --output $(abspath $(REVISION_FLIP_WORK))/flipped.v
 	$(MAKE) --no-print-directory equivalence SYNTH_RTL="$(patsubst rtl/%,$(REVISION_FLIP_WORK)/rtl/%,$(SYNTH_RTL))" \
-	    EQUIVALENCE_NETLIST=$(abspath $(REVISION_FLIP_WORK))/flipped.v EQUIVALENCE_HOME=$(REVISION_FLIP_WORK)
+	    SYNTH_DIR=$(REVISION_FLIP_WORK)/synth EQUIVALENCE_NETLIST=$(abspath $(REVISION_FLIP_WORK))/flipped.v \
+	    EQUIVALENCE_HOME=$(REVISION_FLIP_WORK)
 
 # spare cell groups of the final layout: count, mix, area, reach
 SPARE_LEFS = $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)

@@ -371,6 +371,28 @@ low, so that the core copies no configuration before the ring node has
 been reset. The cycle-level behaviour of each reset alone is in the
 interface manual (section Clocks and resets).
 
+Revision and metal fixes
+------------------------
+
+REVISION (ring address 0x0A, interface manual, section Registers) reads
+0x1200 in release 1.2: base revision 0x12 and metal revision 0. It holds
+no flip-flop and reads the same from power-up on, so software can read it
+at any time after the ring runs. A fix made in metal alone raises the
+metal revision in the same layers, and a new base raises the base
+revision.
+
+The base layers carry 48 groups of spare cells, 864 cells and 107.8 um2
+in all, spread so that every standard cell is within 20 um of a group
+(specification, section Spare cells). Their inputs are tied low and their
+outputs open, and their clock pins are tied too, so they draw leakage
+alone. They are not on the scan chains and add no pin. A metal-only fix
+is written and checked as the ECO guide says. It keeps the outline, the
+pins, the LEF and every cell of the base, and comes with a new GDS,
+netlist, SPEF and timing models, which must replace the old ones in the
+raster engine's views. The trial change ``eco/revision-1``, which raises
+the metal revision to 1, takes no spare cell, so all 48 groups stay
+free.
+
 Sign-off status
 ---------------
 
