@@ -199,6 +199,7 @@ dict for {name net} $touched {
   }
   if {[llength $drivers] + $loads == 0} {
     puts "eco: net $name is left without pins and removed"
+    $net setDoNotTouch 0
     odb::dbNet_destroy $net
     dict unset touched $name
   }
