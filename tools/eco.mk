@@ -90,3 +90,22 @@ eco:
 	$(MAKE) --no-print-directory -k eco-views eco-equivalence eco-base-layers eco-spares || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
+
+# Sign-off's DRC on further draws of windows, and the windows that the
+# change's rerouted nets cross, each of which some draw must have checked
+ECO_DRC_SEEDS ?= 2 3 4 5 6 7
+
+.PHONY: eco-drc-draws
+
+eco-drc-draws:
+	mkdir -p $(ECO_WORK)/drc
+	@status=0; \
+	for seed in $(ECO_DRC_SEEDS); do \
+	    signoff run signoff/triangle_setup_eco.toml -D eco=$(ECO_WORK) -j $(SIGNOFF_CORES) --only drc --seed $$seed \
+	        --out $(ECO_WORK)/drc/seed$$seed > $(ECO_WORK)/drc/seed$$seed.log 2>&1 || status=1; \
+	    echo "seed $$seed: $$(grep -h 'drc ' $(ECO_WORK)/drc/seed$$seed.log | tail -1)"; \
+	done; \
+	grep '^touched' $(ECO_REPORTS)/wiring.txt | grep -v ': removed' | sed 's/^touched \([^:]*\):.*/\1/' > $(ECO_WORK)/drc/rerouted_nets.txt; \
+	$(PYTHON) scripts/drc_windows.py --def $(ECO_RESULTS)/6_final.def --nets $(ECO_WORK)/drc/rerouted_nets.txt \
+	    --drc $(ECO_WORK)/signoff/drc $(foreach seed,$(ECO_DRC_SEEDS),$(ECO_WORK)/drc/seed$(seed)/drc) || status=1; \
+	exit $$status
