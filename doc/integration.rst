@@ -321,19 +321,17 @@ through every chain of the final netlist is simulated by ``make
 scan-shift``.
 
 Both clocks must shift in phase (the ``shift`` mode, 10 ns), since the
-chains and the synchronizers cross between them there. The flow times the
-two clocks as asynchronous, so the hold between them is what sign-off
-reads in the ``shift`` mode with both clocks from one source. The margins
-below bound the skew that the tester's two clocks may have at the block's
-pins: ``ring_clk`` may arrive up to the ``clk`` to ``ring_clk`` figure
-later than ``clk``, and ``clk`` up to the other figure later than
-``ring_clk``. The table is written by ``scripts/port_slack.py`` from
-sign-off's path tables, as the port table above. At FF both figures
-between the clocks are under 7 ps, against 19.9 and 24.6 ps in release
-1.0. The ``clk`` to ``ring_clk`` margin is set by the counter snapshot
-(``u_ring_node.counter_hold[85]`` to ``u_ring_node.snapshot[85]``) and
-the ``ring_clk`` to ``clk`` margin by the limit register
-(``u_ring_node.request_config[6]`` to ``u_ring_node.command_limit[3]``).
+chains and the synchronizers cross between them there. The margins below
+bound the phase error that the chip's two clocks may have at the block's
+pins in that mode: ``ring_clk`` may arrive up to the ``clk`` to
+``ring_clk`` figure later than ``clk``, and ``clk`` up to the other figure
+later than ``ring_clk``. At FF both figures are above 38 ps, so the
+raster engine must bring the two clock pins within 38 ps of each other in
+the ``shift`` mode, against about 6 ps in release 1.1. The layout flow
+repairs hold on the paths between the clocks against the shift
+constraints (specification, section Clocks), to at least 25 ps in its own
+estimate. The table is written by ``scripts/port_slack.py`` from
+sign-off's path tables, as the port table above, from run signoff-12.
 
 .. list-table::
    :header-rows: 1
@@ -344,19 +342,19 @@ the ``ring_clk`` to ``clk`` margin by the limit register
      - Hold in shift at FF (ps)
    * - ``clk``
      - ``clk``
-     - +25.0
-     - +9.8
+     - +25.1
+     - +9.9
    * - ``clk``
      - ``ring_clk``
-     - +42.7
-     - +6.4
+     - +99.3
+     - +38.2
    * - ``ring_clk``
      - ``clk``
-     - +29.9
-     - +6.8
+     - +135.9
+     - +48.7
    * - ``ring_clk``
      - ``ring_clk``
-     - +31.7
+     - +31.4
      - +12.7
 
 

@@ -1034,6 +1034,100 @@ edges used part of the quarter of each layer that it keeps in reserve, most
 of them in the channel in front of plane buffer banks 0 and 1), and
 detailed routing ended with no violation and 405 mm of wire.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells in the base layers let a small functional fix be made later in
+metal alone (ECO guide). They are added by the flow after the tap cells
+and before any other cell is placed (``flow/spare_cells.tcl``), so the
+RTL, synthesis and the equivalence with the RTL see none of them. Each
+group holds the cells that a fix of a few gates and a register or two
+needs, and its inputs are tied to a low tie cell of its own, with outputs
+left open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell (RVT)
+     - Per group
+     - Use in a fix
+   * - ``dff``
+     - SDFHx1
+     - 2
+     - a state bit; the flip-flop that the design uses, whose reset is
+       synchronous in the logic before it
+   * - ``gate``
+     - ICGx1
+     - 1
+     - a clock gate for a new enable
+   * - ``nand``, ``nor``
+     - NAND2x1, NOR2x1
+     - 2 each
+     - inverting logic, a reset term
+   * - ``inv``
+     - INVx1
+     - 2
+     - inversion, the select of the multiplexer
+   * - ``aoi``, ``oai``
+     - AOI21x1, OAI21x1
+     - 1 each
+     - three-input terms in one stage
+   * - ``xor``
+     - XOR2x1
+     - 1
+     - a compare or parity bit; XNOR with an inverter
+   * - ``mux``
+     - AO22x1
+     - 1
+     - a 2-to-1 multiplexer with an inverter on its select, since the kit
+       has no multiplexer cell
+   * - ``buf``
+     - BUFx2
+     - 2
+     - drive and hold on a changed net
+   * - ``high``, ``low``
+     - TIEHIx1, TIELOx1
+     - 1 each
+     - a constant for a changed input
+   * - ``tie_off``
+     - TIELOx1
+     - 1
+     - holds the inputs of the group's other cells
+
+A group has 18 cells and 2.246 um2. The sites are chosen so that every
+point of the core outside the macros lies within 17 um of one, which
+leaves 3 um for the size of a group and keeps every standard cell within
+20 um of a group's edge. They start from a triangular lattice of 29.4 by
+25.5 um, whose farthest point is 17 um from a site, taken at the one of
+nine offsets that needs the fewest sites. A site is kept 3 um off every
+macro and out of the 12 um in front of each memory's pin face, where the
+memory's access wires and hold cells already crowd the routing, and moves
+to the nearest free point within 6 um. Free core still out of reach gets
+further sites, each at the allowed point near it that reaches most of it.
+This gives 48 groups, 864 cells and 107.8 um2, 1.4% of the other
+standard cells' area, against the 1.0 to 1.5% that the plan allows. The
+cells are placed legally in two rows at each site, fixed and marked
+dont-touch, so that no later step moves, sizes or buffers them. In the
+output stage, whose registers fill their region, groups placed after
+global placement were pushed up to 34 um away by legalization (run
+spare-1), which fixing them before placement avoids.
+
+The 96 spare flip-flops are not on the scan chains. Their clock pins are
+tied low in the base layers, so they load no clock tree and draw no clock
+power, and a flip-flop on a chain would need a live clock and its hold
+cells for a cell that stores nothing. A flip-flop that a fix uses is
+therefore not scanned. The floorplan check and the scan chain trace count
+the spares apart and fail if one is on a chain.
+
+The 16 REVISION bits (interface manual, section Registers) each have a
+high and a low tie cell. The flow keeps both cells and the bit's net as
+synthesis left them from the floorplan on, since the tie repair would
+otherwise give each load of the bit a tie cell of its own, and after global
+placement puts the unused cell beside the one in use. ``make
+revision-flip`` swaps the pair of every bit in the final netlist and
+proves the result equal to the RTL with the value inverted.
+
 Clocks
 ~~~~~~
 
@@ -1058,67 +1152,76 @@ memory gate next to its memory's clock pin (run gating-3) clocked the
 memories -8.9 to +16.9 ps from the mean at SS and ended with 3,158 hold
 cells against 2,964, so the tree builder's placement is kept.
 
+Every memory pin needs 50 ps of hold, and the data come from flip-flops on
+other leaves, so memories clocked at the mean took most of the block's
+hold cells. After the tree, ``flow/cts_repair.tcl`` therefore moves each
+memory's gate one level up, onto the input net of the buffer that drove
+it. The memories are then clocked 10.0 to 37.6 ps before the mean at SS,
+reads gain that time and writes lose it, and the hold cells fell from
+3,099 to 2,524 in the same sources (runs spare-3 and clock-1).
+
 Before the tree is built, the clock gates are also taken from the ICGx1 of
 synthesis to the ICGx4 LVT size, whose sharper edge let the gated branches
 be balanced with the free ones: with ICGx1 the port registers behind the
-output clock gate were clocked 77 ps after the mean (run cts-1). The tree
-builder's skew is bounded at 30 ps, so that it spends no skew on timing.
+output clock gate were clocked 77 ps after the mean (run cts-1). The port
+gate itself becomes the SLVT ICGx4, which sets up 8 ps sooner than the LVT
+one (section below). The tree builder's skew is bounded at 30 ps, so that
+it spends no skew on timing.
 
 After the tree (``flow/cts_repair.tcl``), the constraints are read again
 with propagated clocks, so that the port budgets count from the mean clock
 arrival of the built tree. The scan chains are then ordered by clock leaf
 (section Scan), hold is repaired first with the kit's delay cells allowed,
 and setup and hold are then repaired at both corners with 10 ps of hold
-margin.
+margin. Hold between the two clocks is repaired last, for the ``shift``
+mode (below).
 
-.. list-table:: Clock tree of signoff-11, from the clock report on the tree's placement
+.. list-table:: Clock tree of signoff-12, from the clock report on the tree's placement
    :header-rows: 1
 
    * - Quantity
      - SS
      - FF
-   * - ``clk``: buffers, levels
-     - 684, 9
-     -
    * - ``clk``: insertion delay at the flip-flops, mean (ps)
-     - 390.4
-     - 222.6
+     - 372.0
+     - 215.4
    * - ``clk``: earliest to latest flip-flop (ps)
-     - 375.6 to 408.5
-     - 208.4 to 246.1
+     - 362.3 to 387.1
+     - 204.2 to 234.7
    * - ``clk``: port registers against the mean (ps)
-     - -5.3 to +6.5
-     - -7.4 to +8.8
+     - -5.2 to +9.2
+     - -9.6 to +8.7
    * - ``clk``: port clock gate against the mean (ps)
-     - -144.4
-     - -82.3
+     - -136.7
+     - -73.6
    * - ``clk``: memories against the mean (ps)
-     - -1.0 to +16.1
-     - -4.6 to +10.3
-   * - ``ring_clk``: buffers with the delay chain, levels
-     - 41, 12
-     -
+     - -37.6 to -10.0
+     - -23.2 to -8.0
    * - ``ring_clk``: insertion delay, mean (ps)
-     - 371.0
-     - 207.0
+     - 344.2
+     - 193.1
    * - ``ring_clk``: earliest to latest flip-flop (ps)
-     - 369.7 to 371.6
-     - 202.7 to 209.2
+     - 342.4 to 347.4
+     - 187.4 to 195.8
    * - ``ring_clk``: port registers against the mean (ps)
-     - -1.2 to +0.5
-     - -4.2 to -2.2
+     - -1.8 to +0.8
+     - -5.7 to -2.3
 
-The buffer counts and levels are the tree builder's, with the seven cells
-of the ring delay chain added for ``ring_clk``. Sign-off, on the routed
+The ``ring_clk`` figures include the seven cells of its delay chain.
+Sign-off of release 1.1, on the routed
 layout with extracted parasitics, puts the mean arrival at 328.7 ps for
 ``clk`` and 338.0 ps for ``ring_clk`` at SS (184.1 and 189.6 ps at FF),
 and the slowest clock edge at a register at 45.5 ps at TT, against the
 limit of 60 ps.
 
-The port clock gate is clocked 144 ps (SS) before the mean, so that the
+The port clock gate is clocked 137 ps (SS) before the mean, so that the
 port registers behind it are clocked at the mean. Its enable therefore has
 less than the 302 ps that the ``pln_`` budget leaves, and the path from
-``pln_ready`` to it is the block's worst setup path (+23.0 ps at SS).
+``pln_ready`` to it was the block's worst setup path in release 1.1
+(+23.0 ps at SS). How early the gate is clocked follows the depth of the
+tree under it, two buffer levels in release 1.1 and three in run
+spare-3, which left +1.5 ps in the flow. The SLVT gate sets up 8 ps
+sooner and passes the clock 4 ps sooner than the LVT one.
 Placement had put the input buffer of ``pln_ready`` 37 um inside the
 block, where the port's own driver took the wire. The hook puts that
 buffer at the pin and locks it, which took the worst slack after the tree
@@ -1134,6 +1237,16 @@ latency is within 10 ps of the core tree's (seven cells). In the ``func``
 mode the two clocks are asynchronous and the chain costs nothing but the
 ring ports' reference, which follows it.
 
+The flow's constraints time the clocks as asynchronous, so hold between
+them is a false path there, and the clock gating cut the crossings' data
+paths by about 13 ps (``runs/release-1.2.rst``). Each counter snapshot bit
+therefore gets an HB3xp67 delay cell before its D, and then hold is
+repaired on the crossings alone under the ``shift`` constraints, read for
+that step, to 25 ps in the flow's estimate with clock wires taken at M7,
+where the placement estimate puts the core tree about 21 ps later than
+extraction. In signoff-12 this took 15 cells, and sign-off read +38.2 ps
+from ``clk`` to ``ring_clk`` and +48.7 ps back at FF.
+
 The case analysis on ``scan_en`` is lifted for the repairs after the tree,
 so that hold is also repaired on the scan paths, which the ``shift`` mode
 times at both corners. Its setup to the ring node's flip-flops is left out
@@ -1142,31 +1255,28 @@ a crossing from ``clk`` that exists in no mode. Hold cells (named
 ``hold*``) were added as below. One cell of the placement stage was taken
 out at the clock tree stage.
 
-.. list-table:: Hold cells of signoff-11 by stage
+.. list-table:: Hold cells of signoff-12 by stage
    :header-rows: 1
 
    * - Stage
      - Inserted
-     - In the netlist after the stage
    * - repair after placement, ideal clocks
-     - 919
-     - 919
+     - 977
    * - clock tree: hold repair with the delay cells
-     - 1,377
-     -
+     - 525
    * - clock tree: repair of setup and hold
-     - 91
-     - 2,386
+     - 104
+   * - clock tree: hold between the clocks, ``shift`` mode
+     - 15
    * - repair after global routing
-     - 578
-     - 2,964
+     - 942
 
-The 2,964 routed hold cells are 1,043 BUFx2, 512 BUFx4, 438 HB1xp67,
-504 HB2xp67, 374 HB3xp67 and 93 HB4xp67, all RVT. Followed through
-buffers to the pins that they feed, as in ``runs/scan_hold.rst``, 2,120
-feed memory inputs, 545 flip-flop ``D`` pins, 286 scan inputs and 13
-other logic, against 3,162, 720, 2,229 and 61 of the 6,172 in release
-1.0.
+The routed netlist holds 2,562 of them: 1,141 BUFx2, 639 BUFx4,
+328 HB1xp67, 270 HB2xp67, 20 HB3xp67 and 164 HB4xp67, all RVT, against
+2,964 in release 1.1. The 96 delay cells before the snapshot bits are
+named apart (``snapshot_hold*``) and are not among them. Release 1.1's
+count by the pins that the cells feed (2,120 at memory inputs,
+``runs/scan_hold.rst``) was not repeated for this layout.
 
 Scan
 ~~~~

@@ -10,8 +10,12 @@ read-only REVISION register at ring address 0x0A (interface manual,
 section Registers), whose 16 bits each come from one of a pair of tie
 cells (``rtl/revision.sv``). The spare cells are added by the flow after
 synthesis, so the RTL holds no spare. Nothing else in the RTL changes.
-The freeze is taken up again once the base layers of release 1.2 are
-done (below).
+The RTL is frozen again at commit e021ad8, which adds REVISION, now that
+the base layers of release 1.2 are done: run signoff-12 signed off the
+layout of this RTL with the spare cells in (``runs/release-1.2.rst``).
+The function, ports, clocks and schedule are those of release 1.1. A
+later fix is a metal-only ECO with its patches under ``eco/``, as the ECO
+guide says, and raises the metal revision.
 
 The RTL is frozen at the state of ``rtl/`` in commit f68e7a0, which adds the
 clock gating of release 1.1. From here on an RTL change needs a reason from

@@ -2,18 +2,18 @@ name,figure,value
 triangle_setup,bench_cycles_per_triangle,5
 triangle_setup,bench_latency_cycles,56
 triangle_setup,bench_multipliers,8
-triangle_setup,cell_area_um2,7721.87
+triangle_setup,cell_area_um2,7780.73
 triangle_setup,core_area_um2,29167.3
 triangle_setup,die_area_um2,29930.2
 triangle_setup,die_aspect_ratio,1.59094
 triangle_setup,excepted_endpoints,230
 triangle_setup,exceptions,7
-triangle_setup,hold_slack_ns,0.006447
+triangle_setup,hold_slack_ns,0.009885
 triangle_setup,max_delays_ns,0.943
 triangle_setup,multiplier_slots_per_triangle,40
 triangle_setup,period_ns,0.943
-triangle_setup,power_mw,49.7627
-triangle_setup,setup_slack_ns,0.023048
-triangle_setup,synth_cells,41974
+triangle_setup,power_mw,49.476
+triangle_setup,setup_slack_ns,0.024136
+triangle_setup,synth_cells,42026
 triangle_setup,timed_endpoints,54979
-triangle_setup,wire_length_um,405101
+triangle_setup,wire_length_um,411118
