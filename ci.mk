@@ -1,5 +1,6 @@
 # the README's test command: function checks, the flow through placement and the cloning trial,
-# equivalence of the placed netlist, early sign-off and the floorplan check
+# equivalence of the placed netlist, the revision flip proof on it, early
+# sign-off and the floorplan check
 CI_OUT ?= build/ci
 UNIT_BENCHES = arith_tb array_tb ring_tb reset_control_tb memory_tb memory_gating_tb ring_snapshot_tb revision_tb
 SIGNOFF_CONFIG = signoff/triangle_setup.toml
@@ -34,4 +35,5 @@ ci-function:
 ci-layout:
 	$(MAKE) --no-print-directory place check-floorplan clone-trial
 	$(MAKE) --no-print-directory equivalence-place
+	$(MAKE) --no-print-directory revision-flip REVISION_FLIP_NETLIST=$(FLOW_RESULTS)/3_place.v
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out $(CI_OUT)/early

@@ -133,3 +133,12 @@ a change are those of its sign-off run (checks ``clocks`` and
 ``frozen``). Where a change hangs a spare flip-flop on the tree, the
 frozen check's clock tree item fails on the added sink, and the ECO's
 configuration must list it under ``except`` with its reason.
+
+Spares left
+-----------
+
+The trial change ``eco/revision-1`` moves bit 0 of REVISION to the high
+tie cell of its own pair and takes no spare cell, so all 48 groups stay
+free for the first real fix: 96 flip-flops, 48 clock gates and 672 other
+cells, besides the groups' tie-off cells. A fix raises the metal revision
+in the same way, with the pairs of the bits that change.

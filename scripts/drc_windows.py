@@ -12,12 +12,40 @@ import argparse
 import glob
 import math
 import os
-import re
 import sys
 
 WINDOW = 10.0
 VIA_LAYERS = (21, 25, 35, 45, 55, 65, 75, 85)
 HALO = 1.5
+
+
+def route_points(tokens):
+    """Points of a net's routing, each with the point before it on its path."""
+    points = []
+    if "ROUTED" not in tokens:
+        return points
+    index = tokens.index("ROUTED") + 1
+    last = None
+    while index < len(tokens):
+        token = tokens[index]
+        if token == "NEW":
+            last = None
+            index += 1
+        elif token == "RECT":
+            index += 6
+        elif token == "(":
+            close = tokens.index(")", index)
+            x, y = tokens[index + 1], tokens[index + 2]
+            px = last[0] if x == "*" else float(x)
+            py = last[1] if y == "*" else float(y)
+            points.append((px, py, last))
+            last = (px, py)
+            index = close + 1
+        elif token in ("+", ";"):
+            break
+        else:
+            index += 1
+    return points
 
 
 def net_points(def_path, nets):
@@ -26,7 +54,7 @@ def net_points(def_path, nets):
     die = None
     points = {net: [] for net in nets}
     section = False
-    current = None
+    statement = []
     with open(def_path) as text:
         for line in text:
             words = line.split()
@@ -41,16 +69,12 @@ def net_points(def_path, nets):
             elif words[:2] == ["END", "NETS"]:
                 break
             elif section:
-                if words[0] == "-":
-                    name = words[1].replace("\\", "")
-                    current = name if name in points else None
-                if current is not None:
-                    last = None
-                    for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", line):
-                        px = last[0] if x == "*" else float(x)
-                        py = last[1] if y == "*" else float(y)
-                        points[current].append((px, py, last))
-                        last = (px, py)
+                statement.extend(words)
+                if statement[-1] == ";":
+                    name = statement[1].replace("\\", "")
+                    if name in points:
+                        points[name] = route_points(statement)
+                    statement = []
     if units is None or die is None:
         raise SystemExit(f"drc windows: no units or die area in {def_path}")
     missing = [net for net, found in points.items() if not found]
