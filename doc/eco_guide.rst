@@ -65,8 +65,8 @@ to match.
    * - ``connect INSTANCE/PIN NET``
      - the pin joins an existing net, and must be unconnected
    * - ``connect INSTANCE/PIN @INSTANCE/PIN``
-     - the pin joins the net that the other pin is on, or was last
-       disconnected from
+     - the pin joins the net that the other pin is on in the released
+       layout
    * - ``connect INSTANCE/PIN new:NET``
      - the pin joins a new net, for the output of a spare
 
@@ -76,7 +76,10 @@ without a backslash. A line that does not parse, an unknown name, a pin
 that is already connected, a net left without a driver or with several,
 an input left open and a supply net all stop the stage. A net that is left
 with no pin is removed. ``eco/revision-1/changes.txt`` is the example: it
-raises the metal revision from 0 to 1.
+raises the metal revision from 0 to 1 by swapping the nets of bit 0's two
+tie cells, so that both stay connected as in the base. A cell left with no
+connection at all counts as removed in sign-off's frozen figures, although
+it stays in place (run eco-2).
 
 To use a spare, disconnect each input that the fix needs from the tie net,
 connect it to its net, and connect the output with ``new:``. An input of

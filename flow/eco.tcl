@@ -93,7 +93,7 @@ global_route -start_incremental
 
 set touched {}
 set open_inputs {}
-set previous_nets {}
+set base_nets {}
 set changes [open $::env(ECO_CHANGES)]
 set line_number 0
 while {[gets $changes line] >= 0} {
@@ -113,22 +113,28 @@ while {[gets $changes line] >= 0} {
     if {[$net isSpecial]} {
       fail "$change_line: [pin_name $iterm] is on the supply net [$net getName]"
     }
+    if {![dict exists $base_nets [pin_name $iterm]]} {
+      dict set base_nets [pin_name $iterm] $net
+    }
     dict set touched [$net getName] $net
     rewire $iterm $net disconnect
     dict set open_inputs [pin_name $iterm] $iterm
-    dict set previous_nets [pin_name $iterm] $net
     puts "eco: disconnect [pin_name $iterm] from [$net getName]"
   } elseif {$action eq "connect" && [llength $words] == 3} {
     set iterm [find_pin $pin]
     if {[$iterm getNet] ne "NULL"} {
       fail "$change_line: [pin_name $iterm] is connected to [[$iterm getNet] getName]"
     }
-    # @INSTANCE/PIN names the net of that pin, or the one it was last disconnected from
+    if {![dict exists $base_nets [pin_name $iterm]]} {
+      dict set base_nets [pin_name $iterm] "NULL"
+    }
+    # @INSTANCE/PIN names the net of that pin in the released layout
     if {[string index $net_name 0] eq "@"} {
       set source [find_pin [string range $net_name 1 end]]
-      set net [$source getNet]
-      if {$net eq "NULL" && [dict exists $previous_nets [pin_name $source]]} {
-        set net [dict get $previous_nets [pin_name $source]]
+      if {[dict exists $base_nets [pin_name $source]]} {
+        set net [dict get $base_nets [pin_name $source]]
+      } else {
+        set net [$source getNet]
       }
       if {$net eq "NULL"} {
         fail "$change_line: [pin_name $source] has no net"
