@@ -105,7 +105,8 @@ eco-drc-draws:
 	        --out $(ECO_WORK)/drc/seed$$seed > $(ECO_WORK)/drc/seed$$seed.log 2>&1 || status=1; \
 	    echo "seed $$seed: $$(grep -h 'drc ' $(ECO_WORK)/drc/seed$$seed.log | tail -1)"; \
 	done; \
-	grep '^touched' $(ECO_REPORTS)/wiring.txt | grep -v ': removed' | sed 's/^touched \([^:]*\):.*/\1/' > $(ECO_WORK)/drc/rerouted_nets.txt; \
+	grep '^touched .* wiring statements' $(ECO_REPORTS)/wiring.txt | grep -v ' 0 after' \
+	    | sed 's/^touched \([^:]*\):.*/\1/' > $(ECO_WORK)/drc/rerouted_nets.txt; \
 	$(PYTHON) scripts/drc_windows.py --def $(ECO_RESULTS)/6_final.def --nets $(ECO_WORK)/drc/rerouted_nets.txt \
 	    --drc $(ECO_WORK)/signoff/drc $(foreach seed,$(ECO_DRC_SEEDS),$(ECO_WORK)/drc/seed$(seed)/drc) || status=1; \
 	exit $$status
