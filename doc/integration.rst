@@ -7,8 +7,10 @@ core clock, one ring clock and a scan interface, six SRAM macros inside,
 and its supply on the M9 straps. Port behaviour is given in the interface
 manual, and the floorplan, the clock tree and the clock gates in the
 specification (sections Floorplan and clocking, and Clock gating). Figures
-below are those of release 1.1, the layout of run signoff-11, unless
-another run is named.
+below are those of release 1.2, the layout of runs signoff-12 and
+release-1.2, unless another run is named. Release 1.2 adds the REVISION
+register, spare cells and the means of a metal-only fix (section Revision
+and metal fixes) to the ports, outline and function of release 1.1.
 
 Views
 -----
@@ -168,13 +170,14 @@ driver and outputs with a 5 fF load. ``rst_n`` and ``ring_rst_n`` are
 asynchronous and bounded only by one core period to their synchronizers.
 In the ``shift`` mode every port is budgeted at 30% of the 10 ns period.
 
-The worst slack of each port group in run signoff-11, over both modes,
+The worst slack of each port group in run release-1.2, over both modes,
 is given below (``scripts/port_slack.py`` on sign-off's path tables). The
 thinnest margins are the hold of the inputs at FF, where the input's
 minimum delay of 0 at the mean clock arrival is all that the block
 assumes, and the setup of ``pln_ready``. That input drives the enable of
-the port clock gate, which is clocked early, and its path is the block's
-worst setup path at SS.
+the port clock gate, which is clocked early. In release 1.1 its path was
+the block's worst setup path at SS; with the SLVT gate it keeps +49.9 ps,
+and the worst path lies inside the array.
 
 .. list-table::
    :header-rows: 1
@@ -185,63 +188,63 @@ worst setup path at SS.
      - Hold at SS (ps)
      - Hold at FF (ps)
    * - vertex inputs
-     - +205.0 (``vtx_slot[7]``)
-     - +356.5 (``vtx_slot[7]``)
-     - +76.7 (``vtx_data[16]``)
-     - +32.2 (``vtx_data[16]``)
+     - +220.7 (``vtx_data[25]``)
+     - +363.4 (``vtx_data[25]``)
+     - +47.8 (``vtx_data[125]``)
+     - +17.4 (``vtx_data[103]``)
    * - vertex ready
-     - +256.0 (``vtx_ready``)
-     - +383.9 (``vtx_ready``)
-     - +178.5 (``vtx_ready``)
-     - +80.2 (``vtx_ready``)
+     - +275.2 (``vtx_ready``)
+     - +395.1 (``vtx_ready``)
+     - +162.3 (``vtx_ready``)
+     - +71.7 (``vtx_ready``)
    * - command inputs
-     - +279.6 (``cmd_data[8]``)
-     - +414.3 (``cmd_data[8]``)
-     - +61.1 (``cmd_data[9]``)
-     - +27.2 (``cmd_data[0]``)
+     - +273.3 (``cmd_data[11]``)
+     - +413.8 (``cmd_data[11]``)
+     - +77.5 (``cmd_data[24]``)
+     - +29.6 (``cmd_data[24]``)
    * - command ready
-     - +368.6 (``cmd_ready``)
-     - +454.6 (``cmd_ready``)
-     - +129.7 (``cmd_ready``)
-     - +63.2 (``cmd_ready``)
+     - +365.6 (``cmd_ready``)
+     - +454.0 (``cmd_ready``)
+     - +132.6 (``cmd_ready``)
+     - +65.8 (``cmd_ready``)
    * - plane ready
-     - +23.0 (``pln_ready``)
-     - +147.1 (``pln_ready``)
-     - +145.2 (``pln_ready``)
-     - +82.2 (``pln_ready``)
+     - +49.9 (``pln_ready``)
+     - +165.4 (``pln_ready``)
+     - +128.8 (``pln_ready``)
+     - +64.5 (``pln_ready``)
    * - plane outputs
-     - +97.4 (``pln_data[35]``)
-     - +205.3 (``pln_data[155]``)
-     - +114.2 (``pln_data[90]``)
-     - +53.8 (``pln_data[90]``)
+     - +96.9 (``pln_data[37]``)
+     - +195.8 (``pln_data[104]``)
+     - +113.4 (``pln_data[255]``)
+     - +60.4 (``pln_data[255]``)
    * - ring inputs
-     - +1755.8 (``ring_in[7]``)
-     - +1863.9 (``ring_in[14]``)
-     - +66.1 (``ring_in[10]``)
-     - +25.4 (``ring_in[4]``)
+     - +1760.3 (``ring_in[12]``)
+     - +1864.2 (``ring_in[12]``)
+     - +49.5 (``ring_in[5]``)
+     - +21.0 (``ring_in[7]``)
    * - ring outputs
-     - +1792.0 (``ring_out[10]``)
-     - +1888.8 (``ring_out[10]``)
-     - +102.2 (``ring_out[5]``)
-     - +44.0 (``ring_out[12]``)
+     - +1796.9 (``ring_out[12]``)
+     - +1893.8 (``ring_out[12]``)
+     - +102.9 (``ring_out[7]``)
+     - +41.9 (``ring_out[1]``)
    * - scan inputs and enable
-     - +297.3 (``scan_in[4]``)
-     - +474.3 (``scan_in[10]``)
-     - +53.2 (``scan_in[13]``)
-     - +22.1 (``scan_in[1]``)
+     - +321.9 (``scan_in[8]``)
+     - +481.2 (``scan_in[10]``)
+     - +47.2 (``scan_in[4]``)
+     - +13.8 (``scan_in[6]``)
    * - scan outputs
-     - +246.8 (``scan_out[9]``)
-     - +445.1 (``scan_out[9]``)
-     - +129.9 (``scan_out[10]``)
-     - +62.9 (``scan_out[13]``)
+     - +221.4 (``scan_out[4]``)
+     - +438.5 (``scan_out[8]``)
+     - +99.6 (``scan_out[0]``)
+     - +52.4 (``scan_out[0]``)
    * - core reset
-     - +872.4 (``rst_n``)
-     - +908.5 (``rst_n``)
+     - +873.7 (``rst_n``)
+     - +909.0 (``rst_n``)
      - not timed
      - not timed
    * - ring reset
-     - +874.8 (``ring_rst_n``)
-     - +909.3 (``ring_rst_n``)
+     - +876.7 (``ring_rst_n``)
+     - +910.1 (``ring_rst_n``)
      - not timed
      - not timed
 
@@ -394,14 +397,15 @@ free.
 Sign-off status
 ---------------
 
-Run signoff-11 passed every check of the sign-off, and the project's own
+Run release-1.2 passed every check of the sign-off, and the project's own
 checks passed with it: the views check, the floorplan check, the clock
 report, the scan shift through all 16 chains of the final netlist, the
 four-state reset check, the cloning record, the cloning trial and the
-equivalence of the trial's cloned netlist. Its worst setup slack was
-+23.0 ps (``func``, SS, from ``pln_ready``), its worst hold slack +9.8 ps
-in ``func`` (FF) and +6.4 ps in ``shift`` (FF, between the clocks), the
-IR drop 1.13%, and the power 49.76 mW (TT, the bench's workload).
+equivalence of the trial's cloned netlist, the spare report, the proof
+that metal can flip every REVISION bit, and the base-layer check's
+self-test. Its worst setup slack was +24.1 ps (``func``, SS), its worst
+hold slack +9.9 ps (FF), +38.2 ps between the clocks in ``shift`` (FF),
+the IR drop 1.11%, and the power 49.48 mW (TT, the bench's workload).
 
 The following rest on estimates or were not checked:
 
@@ -411,14 +415,14 @@ The following rest on estimates or were not checked:
   are estimates too.
 * The power is computed from an activity without cell delays, so glitches
   are not counted.
-* The flow times ``clk`` and ``ring_clk`` as asynchronous and repairs no
-  hold between them beyond a buffer before each snapshot bit, so the
-  margins between the two clocks in the ``shift`` mode (section Scan) are
-  what the layout gave.
+* The flow times ``clk`` and ``ring_clk`` as asynchronous and repairs
+  hold between them for the ``shift`` mode in one step after the clock
+  tree, against its own estimate, so the margins in section Scan are
+  sign-off's reading of what that repair left.
 * The IR drop holds only for the bump assumption above.
 * ASAP7 has no antenna rules, and no LVS deck that extracts devices: the
   GDS's metal and vias were traced to the cells' pins.
-* The DRC deck ran on 62 of the die's 308 windows, and 57,159
+* The DRC deck ran on 62 of the die's 308 windows, and 56,947
   markers fell in the 13 rules that stock blocks also break, which
   are not judged.
 * The timing models leave out the path exceptions that have ``-through``

@@ -31,3 +31,13 @@ gating-2,2026-12-20,signoff,8,23.0,0.0,6.4,0,0,48413,7722,frozen gated RTL with 
 gating-3,2026-12-20,route,8,-,-,-,-,-,-,-,gating-2 with each memory gate placed at its memory's clock pin before the tree; 3158 routed hold cells; not kept
 signoff-11,2026-12-20,signoff,8,23.0,0.0,6.4,0,0,48413,7722,SIGNOFF PASS (make record; figures written to runs/signoff.csv); 28 passed; layout equals gating-2; power 49.763 mW; 2964 hold cells; no register cloned (35 considered; worst sign-off slack +41.7 ps); DRC draws 2 and 3 pass (62 of 308 windows each)
 release-1.1,2026-12-20,signoff,8,23.0,0.0,6.4,0,0,48413,7722,SIGNOFF PASS --release with the record compared (clean clone of 0d18f5a); record 20 of 20; own checks pass (views floorplan clock scan shift reset cloning record cloning trial clone equivalence); layout equals signoff-11
+spare-1,2026-12-20,route,8,6.9,0.0,-,0,-,49427,-,flow estimate only; spare groups made after global placement; 95 cells beyond 20 um of a group (legalization pushed four groups out of the output stage); 3094 hold cells
+spare-2,2026-12-20,route,8,19.4,0.0,4.1,0,-,-,-,spare groups fixed after the tap cells: 48 groups 107.8 um2 farthest cell 15.8 um; sign-off slack clocks electrical only (shift FF hold 4.1 ps between the clocks); 2833 hold cells; flow setup +9.1 ps
+eco-1,2026-12-20,signoff,8,-,-,-,-,-,-,-,revision ECO on spare-2: equivalence failed at ring_out[0] (tie repair split bit 0's net) and sign-off could not read the netlist (tie net named as its cell); both fixed
+spare-3,2026-12-20,route,8,1.5,0.0,-,0,-,-,-,flow estimate only; revision ties dont-touch from the floorplan (all 32 kept); 3099 hold cells; pln_ready to port gate +1.5 ps (three buffer levels under the gate)
+clock-1,2026-12-20,route,8,22.8,0.0,7.1,0,-,-,-,memory gates one level up and SLVT port gate; sign-off slack check only; 2524 hold cells; flow setup +16.6 ps; shift FF hold between the clocks 7.1 ps
+crossing-1,2026-12-20,route,8,14.3,0.0,-,0,-,-,-,flow estimate only; shift-mode crossing repair (133 cells); laid out from a netlist rebuilt from the inverted RTL by revision-flip (found by its ECO trial) so not signed off; 2226 hold cells
+signoff-12,2026-12-20,signoff,8,24.1,0.0,9.9,0,0,48655,7781,SIGNOFF PASS (make record; figures written to runs/signoff.csv); 28 passed; power 49.476 mW; 2562 hold cells; 48 spare groups 864 cells 107.8 um2 (cell area without spares 7672.9 um2); shift FF hold between the clocks +38.2 and +48.7 ps; IR 1.11%
+release-1.2,2026-12-20,signoff,8,24.1,0.0,9.9,0,0,48655,7781,SIGNOFF PASS --release with the record compared (clean clone of d43bc8c); record 20 of 20; own checks pass (views floorplan clock scan shift reset cloning record cloning trial clone equivalence spare report revision flip base-layer self-test); layout equals signoff-12
+eco-2,2026-12-20,signoff,8,24.1,0.0,9.9,0,0,-,7781,trial ECO revision-1 on the release layout with the low tie left unconnected; 29 passed; goals failed (cells_removed 1 though placement and base layers unchanged); replaced by eco-3
+eco-3,2026-12-20,signoff,8,24.1,0.0,9.9,0,0,-,7781,trial ECO revision-1 (metal revision 1) swapping bit 0's tie nets; SIGNOFF PASS 30 passed with frozen and goals; eqcheck exit 0; base-layer check PASS; 2 nets touched 1 rerouted; DRC window 2,2 checked by seed 5 (PASS)
