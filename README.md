@@ -59,9 +59,9 @@ The flow also clocks the memories one buffer earlier, uses the SLVT clock
 gate at the plane port, and repairs hold between the two clocks for the
 shift mode.
 
-Release 1.2 is commit RELEASE_COMMIT. Its design, flow and sign-off
-configuration are those of commit d43bc8c, on which run release-1.2 was
-made. The commits after d43bc8c change documents and run records, the
+Release 1.2 is commit d011d7c, which brought this section in. Its design,
+flow and sign-off configuration are those of commit d43bc8c, on which run
+release-1.2 was made. The commits after d43bc8c change documents and run records, the
 ECO stage and its trial change (run eco-3), the cloning record that the
 release run wrote, and add the revision flip proof to CI; none of them
 changes the release's layout or its sign-off. Run release-1.2 (`make
