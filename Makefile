@@ -1,3 +1,4 @@
+include base.mk
 include tools/tools.mk
 include tools/flow.mk
 

@@ -17,7 +17,8 @@ module command_queue
   input  logic        reads_done,
   output logic        head_valid,
   output logic [26:0] head_slots,
-  output logic [3:0]  head_hold
+  output logic [3:0]  head_hold,
+  output logic        commands_busy
 );
 
   localparam int INTERVAL = interval(MULTIPLIERS);
@@ -133,6 +134,10 @@ module command_queue
       read_pending <= queue_read;
     end
   end
+
+  // a command waits in the input register, the queue memory, its read or the
+  // head register until it issues
+  assign commands_busy = accepted || !queue_empty || read_pending || head_full;
 
   // head register
   always_ff @(posedge clk) begin

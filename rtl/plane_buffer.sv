@@ -18,7 +18,8 @@ module plane_buffer
   output logic [255:0] pln_data,
   output logic         pln_external,
   output logic         credit_culled,
-  output logic         credit_freed
+  output logic         credit_freed,
+  output logic         beats_busy
 );
 
   localparam int INTERVAL = interval(MULTIPLIERS);
@@ -247,6 +248,9 @@ module plane_buffer
   end
 
   assign load = next_valid && (!next_first || released != started) && !rst;
+
+  // a beat read from the memory but not yet transferred at the port
+  assign beats_busy = next_valid || pln_valid;
 
   // port register
   // pln_ready reaches only the enable of this gate, which clocks the port

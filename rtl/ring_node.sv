@@ -11,6 +11,7 @@ module ring_node #(
   input  logic        count_valid,
   input  logic [2:0]  count_reason,
   input  logic        count_external,
+  input  logic        engine_busy,
   output logic [1:0]  cull_mode,
   output logic        winding,
   output logic [8:0]  command_limit,
@@ -132,6 +133,8 @@ module ring_node #(
   logic [11:0]               request_config;
   logic [COUNTERS-1:0][15:0] counter_hold;
   logic [COUNTERS-1:0][15:0] snapshot;
+  logic                      busy_hold;
+  logic                      snapshot_busy;
 
   // after a ring reset the acknowledge reads as busy, so that the first
   // request waits until the core has been seen to drop an acknowledge that
@@ -185,8 +188,10 @@ module ring_node #(
   always_ff @(posedge snapshot_clk) begin
     if (ring_rst) begin
       snapshot <= '0;
+      snapshot_busy <= 1'b0;
     end else begin
       snapshot <= counter_hold;
+      snapshot_busy <= busy_hold;
     end
   end
 
@@ -222,7 +227,7 @@ module ring_node #(
     case (serve_address)
       ADDRESS_CONTROL: read_value[2:0] = control;
       ADDRESS_LIMIT: read_value[8:0] = limit;
-      ADDRESS_STATUS: read_value[0] = write_pending || delivery_pending;
+      ADDRESS_STATUS: read_value[1:0] = {snapshot_busy, write_pending || delivery_pending};
       ADDRESS_SIZE: read_value[7:0] = {4'(INTERVAL), 4'(MULTIPLIERS)};
       ADDRESS_SENT: read_value = snapshot[0];
       ADDRESS_EXTERNAL: read_value = snapshot[1];
@@ -361,8 +366,10 @@ module ring_node #(
     .gated_clk(hold_clk)
   );
 
+  // the engine's busy state travels with the counters, taken at the same edge
   always_ff @(posedge hold_clk) begin
     counter_hold <= counter;
+    busy_hold <= engine_busy;
   end
 
 endmodule

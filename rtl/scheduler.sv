@@ -17,7 +17,8 @@ module scheduler
   output logic        read_valid,
   output logic [8:0]  read_slot,
   output logic [1:0]  read_banks_next,
-  output logic        reads_done
+  output logic        reads_done,
+  output logic        triangles_busy
 );
 
   localparam int INTERVAL = interval(MULTIPLIERS);
@@ -51,6 +52,11 @@ module scheduler
       credit_free <= credits_next != 7'd0;
     end
   end
+
+  // A credit is out from a triangle's issue until it is culled or its last
+  // beat is read from the plane buffer. Credits never exceed ENTRIES (64),
+  // so bit 6 alone tells that all are home.
+  assign triangles_busy = !credits[6];
 
   // issue
   assign issue = frame_phase == 4'd0 && head_valid && credit_free;

@@ -48,6 +48,14 @@ module triangle_setup #(
   logic         winding;
   logic [8:0]   command_limit;
   logic         config_valid;
+  logic         commands_busy;
+  logic         triangles_busy;
+  logic         beats_busy;
+  logic         engine_busy;
+
+  // a command is in the engine from its transfer until it is culled or its
+  // last beat has been transferred (STATUS bit 1)
+  assign engine_busy = commands_busy || triangles_busy || beats_busy;
 
   ring_node #(
     .MULTIPLIERS(MULTIPLIERS)
@@ -62,6 +70,7 @@ module triangle_setup #(
     .count_valid(result_valid),
     .count_reason(result_reason),
     .count_external(result_external),
+    .engine_busy(engine_busy),
     .cull_mode(cull_mode),
     .winding(winding),
     .command_limit(command_limit),
@@ -100,7 +109,8 @@ module triangle_setup #(
     .reads_done(reads_done),
     .head_valid(head_valid),
     .head_slots(head_slots),
-    .head_hold(head_hold)
+    .head_hold(head_hold),
+    .commands_busy(commands_busy)
   );
 
   scheduler #(
@@ -120,7 +130,8 @@ module triangle_setup #(
     .read_valid(read_valid),
     .read_slot(read_slot),
     .read_banks_next(read_banks_next),
-    .reads_done(reads_done)
+    .reads_done(reads_done),
+    .triangles_busy(triangles_busy)
   );
 
   vertex_store u_vertex_store (
@@ -176,7 +187,8 @@ module triangle_setup #(
     .pln_data(pln_data),
     .pln_external(pln_external),
     .credit_culled(credit_culled),
-    .credit_freed(credit_freed)
+    .credit_freed(credit_freed),
+    .beats_busy(beats_busy)
   );
 
   // scan chains are stitched by the layout flow

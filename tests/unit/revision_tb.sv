@@ -6,7 +6,7 @@ module revision_tb;
   localparam int RING_PERIOD = 4000;
   localparam int REPLY_WAIT = 20;
   localparam int BITS = 16;
-  localparam logic [15:0] REVISION_VALUE = 16'h1200;
+  localparam logic [15:0] REVISION_VALUE = 16'h1201;
 
   localparam logic [7:0] ADDRESS_CONTROL = 8'h00;
   localparam logic [7:0] ADDRESS_LIMIT = 8'h01;
