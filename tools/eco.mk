@@ -1,5 +1,5 @@
 # metal-only ECO: a change file applied to a routed layout, in a folder of its own
-ECO ?=
+ECO ?= $(RELEASED_ECO)
 ECO_BASE ?= build/flow
 ECO_WORK ?= build/eco/$(ECO)
 ECO_CHANGES ?= eco/$(ECO)/changes.txt
@@ -40,22 +40,29 @@ eco-layout:
 	    --allowed $(ECO_REPORTS)/touched_nets.txt > $(ECO_REPORTS)/wiring.txt || { cat $(ECO_REPORTS)/wiring.txt; exit 1; }
 	@tail -2 $(ECO_REPORTS)/wiring.txt
 
-# The change's RTL and bench: copies of rtl/ and tb/ with the ECO's patches
-# applied, and a design description that names them.
+# The change's RTL and bench: copies of the base's with the ECO's patches
+# applied, and a design description that names them. For the released change
+# they must come out equal to rtl/ and tb/.
 ECO_SOURCE = $(ECO_WORK)/source
 ECO_PATCHES = $(sort $(wildcard eco/$(ECO)/*.patch))
-ECO_RTL = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(SYNTH_RTL))
+ECO_RTL = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL_FILES))
+ECO_SIGNOFF_ARGS ?=
 
 .PHONY: eco eco-source eco-synth eco-equivalence eco-views eco-base-layers eco-spares eco-signoff
 
-eco-source:
+eco-source: $(BASE_STAMP)
 	@test -n "$(ECO)" || { echo "eco: ECO=NAME names the change"; exit 1; }
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb $(ECO_SOURCE)/
+	cp -r $(BASE_SOURCE)/rtl $(BASE_SOURCE)/tb $(ECO_SOURCE)/
 	@for patch in $(ECO_PATCHES); do \
 	    patch -p1 -d $(ECO_SOURCE) --no-backup-if-mismatch < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
 	done
+	@if [ "$(ECO)" = "$(RELEASED_ECO)" ]; then \
+	    diff -r $(ECO_SOURCE)/rtl rtl && diff -r $(ECO_SOURCE)/tb tb \
+	        || { echo "eco: the base with $(ECO)'s patches is not rtl/ and tb/"; exit 1; }; \
+	    echo "eco: the base with $(ECO)'s patches equals rtl/ and tb/"; \
+	fi
 	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); \
 	    d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; \
 	    d["bench"]["files"] = [sys.argv[1] + "/" + f for f in d["bench"]["files"]]; \
@@ -65,9 +72,16 @@ eco-source:
 eco-synth: eco-source
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_WORK)/synth SYNTH_RTL="$(ECO_RTL)"
 
+# A spare flip-flop keeps its place name, so where eco/NAME/registers.txt
+# maps spares to the registers that they implement, the proof reads a copy
+# of the netlist with those names (scripts/rename_instances.py).
+ECO_REGISTERS = $(wildcard eco/$(ECO)/registers.txt)
+ECO_PROVED_NETLIST = $(if $(ECO_REGISTERS),$(abspath $(ECO_WORK))/renamed.v,$(ECO_RESULTS)/6_final.v)
+
 eco-equivalence: eco-synth
+	$(if $(ECO_REGISTERS),$(PYTHON) scripts/rename_instances.py $(ECO_RESULTS)/6_final.v $(ECO_REGISTERS) --output $(ECO_PROVED_NETLIST))
 	$(MAKE) --no-print-directory equivalence SYNTH_DIR=$(ECO_WORK)/synth SYNTH_RTL="$(ECO_RTL)" \
-	    EQUIVALENCE_NETLIST=$(ECO_RESULTS)/6_final.v EQUIVALENCE_HOME=$(ECO_WORK)/equivalence
+	    EQUIVALENCE_NETLIST=$(ECO_PROVED_NETLIST) EQUIVALENCE_HOME=$(ECO_WORK)/equivalence
 
 eco-views:
 	$(MAKE) --no-print-directory $(patsubst $(VIEWS_DIR)/%,$(ECO_WORK)/views/%,$(VIEWS)) check-views \
@@ -77,10 +91,11 @@ eco-base-layers:
 	$(MAKE) --no-print-directory check-base-layers BASE_GDS=$(ECO_WORK)/base/6_final.gds ECO_GDS=$(ECO_RESULTS)/6_final.gds
 
 eco-spares:
-	$(PYTHON) scripts/spare_report.py --def $(ECO_RESULTS)/6_final.def --lef $(SPARE_LEFS)
+	$(PYTHON) scripts/spare_report.py --def $(ECO_RESULTS)/6_final.def --lef $(SPARE_LEFS) \
+	    --taken $(ECO_WORK)/spares_taken.csv --left $(ECO_WORK)/spares_left.csv
 
 eco-signoff:
-	signoff run signoff/triangle_setup_eco.toml -D eco=$(ECO_WORK) -j $(SIGNOFF_CORES) --out $(ECO_WORK)/signoff
+	signoff run signoff/triangle_setup_eco.toml -D eco=$(ECO_WORK) -j $(SIGNOFF_CORES) $(ECO_SIGNOFF_ARGS) --out $(ECO_WORK)/signoff
 
 # the whole stage: each step runs even if one before failed, and the target
 # fails if any did
