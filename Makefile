@@ -71,18 +71,39 @@ check-views: $(VIEWS_DEF)
 	echo "$$log" | grep -q "^sdc:" || status=1; \
 	exit $$status
 
-# sign-off from a clean checkout: synthesis, layout to GDS and views, the
-# sign-off command and the project's own checks; each runs even if one before
-# failed, and the target fails if any did
+# Sign-off of release 1.2.1 from a clean checkout: release 1.2's base layout
+# from its own RTL (synthesis, layout to GDS and views, checked against the
+# release's final DEF), the released metal change on it, sign-off of the
+# changed layout with the release bars, and the project's own checks. Each
+# step runs even if one before failed, and the target fails if any did.
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT ?= build/signoff/triangle_setup
+RELEASE_WORK = build/eco/$(RELEASED_ECO)
+RELEASE_RESULTS = $(RELEASE_WORK)/results/asap7/triangle_setup/base
 
 signoff: views
 	status=0; \
-	signoff run signoff/triangle_setup.toml -j $(SIGNOFF_CORES) --release || status=1; \
-	$(MAKE) --no-print-directory -k check-floorplan clock-report scan-shift reset-xcheck clone-record clone-trial equivalence-clones \
-	    spare-report revision-flip base-layers-selftest || status=1; \
+	$(MAKE) --no-print-directory base-check || status=1; \
+	$(MAKE) --no-print-directory eco-layout ECO=$(RELEASED_ECO) || status=1; \
+	$(MAKE) --no-print-directory -k eco-views eco-equivalence eco-base-layers eco-spares ECO=$(RELEASED_ECO) || status=1; \
+	$(MAKE) --no-print-directory eco-signoff ECO=$(RELEASED_ECO) ECO_SIGNOFF_ARGS=--release || status=1; \
+	$(MAKE) --no-print-directory -k check-floorplan clock-report clone-trial equivalence-clones base-layers-selftest || status=1; \
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(RELEASE_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory reset-xcheck NETLIST="$(RELEASE_WORK)/synth/triangle_setup.v $(RELEASE_RESULTS)/6_final.v" || status=1; \
+	$(MAKE) --no-print-directory clone-record SIGNOFF_OUT=$(RELEASE_WORK)/signoff CLONE_RECORD_DEF=$(RELEASE_RESULTS)/6_final.def || status=1; \
+	$(MAKE) --no-print-directory revision-flip REVISION_FLIP_NETLIST=$(RELEASE_RESULTS)/6_final.v REVISION_FLIP_RTL=rtl || status=1; \
+	$(MAKE) --no-print-directory -k eco-paths leaf-latency ECO=$(RELEASED_ECO) || status=1; \
 	exit $$status
+
+# the base's final DEF must equal the one that run release-1.2 wrote
+BASE_DEF_MD5 ?= deb976ec99067560d81b39bfcb6f1bf5
+
+.PHONY: base-check
+
+base-check: $(FLOW_RESULTS)/6_final.def
+	@sum=$$(md5sum < $< | cut -d' ' -f1); \
+	if [ "$$sum" = "$(BASE_DEF_MD5)" ]; then echo "base: $< equals release 1.2's final DEF"; \
+	else echo "base: $< is not release 1.2's final DEF ($$sum, expected $(BASE_DEF_MD5))"; exit 1; fi
 
 # sign-off's DRC on other draws of windows than the run's own
 DRC_SEEDS ?= 2 3
@@ -104,16 +125,19 @@ drc-draws:
 .PHONY: record
 
 record: views
-	signoff run signoff/triangle_setup.toml -j $(SIGNOFF_CORES) --record
+	$(MAKE) --no-print-directory base-check
+	$(MAKE) --no-print-directory eco-layout eco-source eco-synth ECO=$(RELEASED_ECO)
+	$(MAKE) --no-print-directory eco-signoff ECO=$(RELEASED_ECO) ECO_SIGNOFF_ARGS=--record
 
 # cloning record: the registers that the cloning stage considered, with their
 # slack before and after cloning at placement and at sign-off, read with
 # sign-off's slow-corner parasitics
 CLONE_RECORD_WORK = $(FLOW_WORK)/clone-record
+CLONE_RECORD_DEF ?= $(FLOW_RESULTS)/6_final.def
 
 .PHONY: clone-record
 
-clone-record: $(FLOW_RESULTS)/6_final.def scripts/clone_slack.tcl scripts/clone_record.py
+clone-record: $(CLONE_RECORD_DEF) scripts/clone_slack.tcl scripts/clone_record.py
 	mkdir -p $(CLONE_RECORD_WORK) $(FLOW_RECORDS)
 	$(PYTHON) scripts/clone_record.py select $(FLOW_REPORTS)/clone_candidates.csv --output $(CLONE_RECORD_WORK)/registers.csv
 	@SIGNOFF_MODE=func SLACK_DEF=$< SLACK_LEFS="$(LAYOUT_LEFS)" SLACK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
@@ -175,23 +199,25 @@ reset-xcheck: $(RESET_XCHECK_INPUTS)
 	$(RESET_XCHECK)
 include ci.mk
 include tools/eco.mk
+include eco_reports.mk
 include base_layers.mk
 
 # Each REVISION bit with its pair of tie cells swapped, proved equal to the
 # RTL with the value inverted: a change of metal can flip every bit.
 REVISION_FLIP_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+REVISION_FLIP_RTL ?= $(BASE_SOURCE)/rtl
 REVISION_FLIP_WORK = build/revision-flip
 
 .PHONY: revision-flip
 
-revision-flip: $(REVISION_FLIP_NETLIST) scripts/flip_revision.py
+revision-flip: $(REVISION_FLIP_NETLIST) scripts/flip_revision.py $(BASE_STAMP)
 	rm -rf $(REVISION_FLIP_WORK)
 	mkdir -p $(REVISION_FLIP_WORK)/rtl
-	cp rtl/*.sv $(REVISION_FLIP_WORK)/rtl/
+	cp $(REVISION_FLIP_RTL)/*.sv $(REVISION_FLIP_WORK)/rtl/
 	sed -i 's/VALUE = {BASE, METAL};/VALUE = ~{BASE, METAL};/' $(REVISION_FLIP_WORK)/rtl/revision.sv
 	grep -q 'VALUE = ~{BASE, METAL};' $(REVISION_FLIP_WORK)/rtl/revision.sv
 	$(PYTHON) scripts/flip_revision.py $< --output $(abspath $(REVISION_FLIP_WORK))/flipped.v
-	$(MAKE) --no-print-directory equivalence SYNTH_RTL="$(patsubst rtl/%,$(REVISION_FLIP_WORK)/rtl/%,$(SYNTH_RTL))" \
+	$(MAKE) --no-print-directory equivalence SYNTH_RTL="$(patsubst rtl/%,$(REVISION_FLIP_WORK)/rtl/%,$(RTL_FILES))" \
 	    SYNTH_DIR=$(REVISION_FLIP_WORK)/synth EQUIVALENCE_NETLIST=$(abspath $(REVISION_FLIP_WORK))/flipped.v \
 	    EQUIVALENCE_HOME=$(REVISION_FLIP_WORK)
 

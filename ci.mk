@@ -4,6 +4,7 @@
 CI_OUT ?= build/ci
 UNIT_BENCHES = arith_tb array_tb ring_tb reset_control_tb memory_tb memory_gating_tb ring_snapshot_tb revision_tb
 SIGNOFF_CONFIG = signoff/triangle_setup.toml
+RELEASE_CONFIG = signoff/triangle_setup_eco.toml
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-model ci-units ci-function ci-layout gating-bench
@@ -29,8 +30,11 @@ gating-bench:
 	@OUT=$(GATING_OUT) tests/gating/run.sh > /dev/null
 	@echo "gating_tb: BENCH PASS"
 
+# the function checks judge release 1.2.1's RTL and bench, which the base with
+# the released change's patches must reproduce
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function
+	$(MAKE) --no-print-directory eco-source ECO=$(RELEASED_ECO)
+	signoff run $(RELEASE_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function
 
 ci-layout:
 	$(MAKE) --no-print-directory place check-floorplan clone-trial

@@ -40,6 +40,7 @@ def read_def(path):
     units = None
     components = {}
     pins = defaultdict(dict)
+    lengths = {}
     section = None
     statement = []
     with open(path) as text:
@@ -77,10 +78,36 @@ def read_def(path):
                     inst, pin = statement[index + 1], statement[index + 2]
                     pins[inst.replace("\\", "")][pin] = net
                     index += 4
+                lengths[net] = wire_length(statement[index:])
             statement = []
     if units is None or not components:
         raise SystemExit(f"spares: {path} has no units or no components")
-    return units, components, pins
+    return units, components, pins, lengths
+
+
+def wire_length(words):
+    """Length of a net's routed segments, in DEF units; vias and patches add none."""
+    total = 0.0
+    point = None
+    index = 0
+    while index < len(words):
+        word = words[index]
+        if word in ("ROUTED", "NEW", "FIXED", "COVER"):
+            point = None
+        elif word == "(" and index + 3 < len(words) and words[index + 3] == ")":
+            x, y = words[index + 1], words[index + 2]
+            if point is not None:
+                x = point[0] if x == "*" else float(x)
+                y = point[1] if y == "*" else float(y)
+                total += abs(x - point[0]) + abs(y - point[1])
+            else:
+                x, y = float(x), float(y)
+            point = (x, y)
+            index += 3
+        elif word == "RECT":
+            index += 5
+        index += 1
+    return total
 
 
 def box_of(component, units, sizes):
@@ -110,10 +137,12 @@ def main():
     parser.add_argument("--kind", help="with --nearest, only spares of this kind (dff, nand, ...)")
     parser.add_argument("--count", type=int, default=5)
     parser.add_argument("--boxes", help="write each group's box, in um, to this file")
+    parser.add_argument("--taken", help="write each spare taken, with its longest net, to this CSV file")
+    parser.add_argument("--left", help="write each group's place and the spares left in it to this CSV file")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
-    units, components, pins = read_def(args.def_file)
+    units, components, pins, lengths = read_def(args.def_file)
 
     groups = defaultdict(list)
     others = []
@@ -202,6 +231,24 @@ def main():
     print(f"spares: farthest cell {farthest[1]} at {farthest[0]:.1f} um from group {farthest[2]}; "
           f"{beyond} cells beyond {args.max_distance:.1f} um")
     print(f"spares: {len(used)} taken by a change" + (": " + " ".join(sorted(used)) if used else ""))
+    if args.taken:
+        with open(args.taken, "w") as listing:
+            listing.write("group,cell,master,longest_net,routed_um\n")
+            for name in sorted(used):
+                group = int(SPARE.match(name).group(1))
+                nets = [net for net in pins.get(name, {}).values() if net != tie_nets[group]]
+                net = max(nets, key=lambda item: (lengths.get(item, 0.0), item))
+                listing.write(f"{group},{name},{components[name][0]},{net},{lengths.get(net, 0.0) / units:.1f}\n")
+    if args.left:
+        kinds_all = sorted({kind for members in groups.values() for kind, _, _ in members if kind != "tie_off"})
+        with open(args.left, "w") as listing:
+            listing.write("group,x_um,y_um,taken,left," + ",".join(kinds_all) + "\n")
+            for group, members in sorted(groups.items()):
+                box = boxes[group]
+                left = Counter(kind for kind, name, _ in members if kind != "tie_off" and name not in used)
+                taken = sum(1 for _, name, _ in members if name in used)
+                listing.write(f"{group},{(box[0] + box[2]) / 2:.1f},{(box[1] + box[3]) / 2:.1f},{taken},"
+                              f"{sum(left.values())}," + ",".join(str(left[kind]) for kind in kinds_all) + "\n")
 
     failures = []
     if beyond:

@@ -1,9 +1,12 @@
 include = ["signoff/triangle_setup.limits.toml", "signoff/triangle_setup.common.toml"]
-design = "design.json"
 
-# another layout build is judged with -D layout=FOLDER
+# release 1.2's base layout, judged with its own RTL and bench (make
+# base-source writes them); another layout build is judged with -D layout=FOLDER
+design = "$base/design.json"
+
 [vars]
 layout = "build/flow"
+base = "build/base/source"
 
 [files]
 synth = "build/synth/triangle_setup.v"

@@ -1,12 +1,13 @@
 include = ["signoff/triangle_setup.limits.toml", "signoff/triangle_setup.common.toml"]
 name = "triangle_setup"
 
-# A metal-only change to the released layout, judged with the RTL and bench
-# as its patches leave them. make eco writes the folder named by eco.
+# A metal-only change to release 1.2's layout, judged with the RTL and bench
+# as its patches leave them. make eco writes the folder named by eco; the
+# released change (release 1.2.1) is status-busy.
 design = "$eco/design.json"
 
 [vars]
-eco = "build/eco/revision-1"
+eco = "build/eco/status-busy"
 
 [files]
 synth = "$eco/synth/triangle_setup.v"
@@ -16,7 +17,8 @@ gds = "$eco/results/asap7/triangle_setup/base/6_final.gds"
 [frozen]
 start = "$eco/base/6_final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "a change in metal alone: every cell, the clock tree, the pins and the outline stay as released"
+except = ["spare_g06_dff0", "spare_g06_dff1"]
+reason = "a change in metal alone: every cell, the clock tree, the pins and the outline stay as released; the two spare flip-flops of STATUS bit 1 join leaves of the counter gates' clocks, and no clock cell changes"
 
 # nothing is added, removed, resized or moved, not even a filler
 [[goal]]
@@ -34,3 +36,11 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# STATUS bit 1 crosses with the counter words: the core's copy is loaded with
+# them under the captured request, and the ring node's copy under the
+# synchronized acknowledge, on a leaf of the snapshot's gated clock
+[[crossing]]
+scheme = "qualified"
+from = ["spare_g06_dff0"]
+reason = "the engine's busy bit, held stable with the counter words while the handshake runs and captured under its synchronized acknowledge"
