@@ -6,6 +6,7 @@ module ring_snapshot_tb;
   localparam int CORE_PERIOD = 943;
   localparam int RING_PERIOD = 4000;
   localparam int REPLY_WAIT = 40;
+  localparam logic [7:0] ADDRESS_STATUS = 8'h02;
   localparam logic [7:0] ADDRESS_SENT = 8'h04;
 
   // clocks
@@ -57,6 +58,7 @@ module ring_snapshot_tb;
   logic        count_valid;
   logic [2:0]  count_reason;
   logic        count_external;
+  logic        engine_busy;
   logic [1:0]  cull_mode;
   logic        winding;
   logic [8:0]  command_limit;
@@ -75,6 +77,7 @@ module ring_snapshot_tb;
     .count_valid(count_valid),
     .count_reason(count_reason),
     .count_external(count_external),
+    .engine_busy(engine_busy),
     .cull_mode(cull_mode),
     .winding(winding),
     .command_limit(command_limit),
@@ -122,10 +125,36 @@ module ring_snapshot_tb;
     count_external = 1'b0;
   endtask
 
+  // busy model: the core takes engine_busy at each capture and the ring node copies it at
+  // the completion of the round, or clears it in a ring reset
+  logic model_busy_hold;
+  logic model_busy;
+
+  initial begin
+    engine_busy = 1'b0;
+    model_busy_hold = 1'b0;
+    model_busy = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (dut.capture) begin
+      model_busy_hold <= engine_busy;
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_rst) begin
+      model_busy <= 1'b0;
+    end else if (dut.complete) begin
+      model_busy <= model_busy_hold;
+    end
+  end
+
   // ring traffic, one word per ring clock cycle
   typedef struct {
     logic [7:0]  address;
     logic [15:0] expected;
+    logic [15:0] mask;
     bit          in_window;
     realtime     served;
   } read_t;
@@ -144,6 +173,10 @@ module ring_snapshot_tb;
   int          handshake_reads [COUNTERS];
   int          reads_queued;
   int          replies;
+  int          busy_reads [2];
+  int          busy_held_reads;
+  int          busy_cleared_reads;
+  bit          busy_before_reset;
 
   initial begin
     ring_in = '0;
@@ -154,6 +187,10 @@ module ring_snapshot_tb;
     window_cycles_max = 0;
     reads_queued = 0;
     replies = 0;
+    busy_reads = '{0, 0};
+    busy_held_reads = 0;
+    busy_cleared_reads = 0;
+    busy_before_reset = 1'b0;
     for (int index = 0; index < COUNTERS; index++) begin
       window_reads[index] = 0;
       handshake_reads[index] = 0;
@@ -162,6 +199,7 @@ module ring_snapshot_tb;
 
   function automatic void check_reply(input logic [15:0] header, input logic [15:0] data);
     read_t read;
+    string source;
     replies++;
     if (served_reads.size() == 0) begin
       fail($sformatf("reply %h %h to no served read", header, data));
@@ -171,9 +209,10 @@ module ring_snapshot_tb;
     if (header !== {3'b101, 5'd0, read.address}) begin
       fail($sformatf("read of %h came back with header %h", read.address, header));
     end
-    if (data !== read.expected) begin
-      fail($sformatf("counter %h served at %0t ps read %0d, expected %0d (%s)", read.address, read.served, data,
-                     read.expected, read.in_window ? "after a ring reset, before its first handshake" : "snapshot"));
+    if ((data & read.mask) !== (read.expected & read.mask)) begin
+      source = read.in_window ? string'("after a ring reset, before its first round") : string'("snapshot");
+      fail($sformatf("address %h served at %0t ps read %h, expected %h under mask %h (%s)", read.address, read.served,
+                     data, read.expected, read.mask, source));
     end
   endfunction
 
@@ -193,7 +232,22 @@ module ring_snapshot_tb;
       reply_data_next = 1'b1;
     end
 
-    if (dut.serving && !dut.serve_write) begin
+    // STATUS bit 0 is judged in the ring bench, bit 1 and the unused bits here
+    if (dut.serving && !dut.serve_write && dut.serve_address == ADDRESS_STATUS) begin
+      read.address = dut.serve_address;
+      read.in_window = window_open;
+      read.expected = {14'd0, model_busy, 1'b0};
+      read.mask = 16'hFFFE;
+      read.served = $realtime;
+      served_reads.push_back(read);
+      busy_reads[model_busy]++;
+      if (model_busy != engine_busy) begin
+        busy_held_reads++;
+      end
+      if (window_open && busy_before_reset) begin
+        busy_cleared_reads++;
+      end
+    end else if (dut.serving && !dut.serve_write) begin
       index = int'(dut.serve_address) - int'(ADDRESS_SENT);
       if (index < 0 || index >= COUNTERS) begin
         fail($sformatf("served address %h is not a counter", dut.serve_address));
@@ -201,6 +255,7 @@ module ring_snapshot_tb;
         read.address = dut.serve_address;
         read.in_window = window_open;
         read.expected = window_open ? 16'd0 : expected_count[index];
+        read.mask = 16'hFFFF;
         read.served = $realtime;
         served_reads.push_back(read);
         if (window_open) begin
@@ -212,6 +267,9 @@ module ring_snapshot_tb;
     end
 
     if (ring_rst) begin
+      if (!window_open) begin
+        busy_before_reset = model_busy;
+      end
       window_open = 1'b1;
       cycles_since_reset = 0;
     end else if (window_open) begin
@@ -260,6 +318,12 @@ module ring_snapshot_tb;
     end
   endtask
 
+  task automatic queue_status_read();
+    send_queue.push_back({3'b100, 5'd0, ADDRESS_STATUS});
+    send_queue.push_back(16'hffff);
+    reads_queued++;
+  endtask
+
   task automatic read_all_counters();
     for (int index = 0; index < COUNTERS; index++) begin
       queue_read(index);
@@ -281,6 +345,45 @@ module ring_snapshot_tb;
     queue_read((first + 1) % COUNTERS);
     queue_read((first + 2) % COUNTERS);
     wait_for_replies();
+  endtask
+
+  // engine_busy turned over in the cycle after a capture, then STATUS read before and
+  // after the next round takes the new value
+  task automatic busy_rounds(input int rounds);
+    for (int round = 0; round < rounds; round++) begin
+      do begin
+        @(negedge clk);
+      end while (dut.capture !== 1'b1);
+      @(negedge clk);
+      engine_busy = !engine_busy;
+      queue_status_read();
+      wait_for_replies();
+      ring_cycles(round % 9);
+      queue_status_read();
+      wait_for_replies();
+    end
+  endtask
+
+  // STATUS read first after a ring reset, with engine_busy high before it and after it
+  task automatic busy_ring_resets(input int rounds);
+    for (int round = 0; round < rounds; round++) begin
+      engine_busy = 1'b1;
+      ring_cycles(12 + round);
+      ring_rst_n = 1'b0;
+      ring_cycles(3);
+      #((round * 457) % RING_PERIOD);
+      ring_rst_n = 1'b1;
+      do begin
+        ring_step();
+      end while (ring_rst !== 1'b0);
+      queue_status_read();
+      queue_read(round % COUNTERS);
+      queue_status_read();
+      wait_for_replies();
+      ring_cycles(12);
+      queue_status_read();
+      wait_for_replies();
+    end
   endtask
 
   int core_resets_seen;
@@ -335,6 +438,14 @@ module ring_snapshot_tb;
       read_all_counters();
     end
 
+    // BUSY through the snapshot
+    busy_rounds(24);
+    busy_ring_resets(6);
+    engine_busy = 1'b0;
+    ring_cycles(20);
+    queue_status_read();
+    wait_for_replies();
+
     $display("FIGURE replies %0d", replies);
     $display("FIGURE window_cycles_min %0d", window_cycles_min);
     $display("FIGURE window_cycles_max %0d", window_cycles_max);
@@ -345,6 +456,11 @@ module ring_snapshot_tb;
         fail($sformatf("counter %0d was read %0d times before a handshake and %0d after", index,
                        window_reads[index], handshake_reads[index]));
       end
+    end
+    $display("FIGURE busy_reads zero %0d one %0d held_between_rounds %0d cleared_by_ring_reset %0d", busy_reads[0],
+             busy_reads[1], busy_held_reads, busy_cleared_reads);
+    if (busy_reads[0] < 10 || busy_reads[1] < 10 || busy_held_reads < 10 || busy_cleared_reads < 4) begin
+      fail("too few STATUS reads of each BUSY value, held between rounds, or cleared by a ring reset");
     end
     if (core_resets_seen != 1) begin
       fail($sformatf("the core reset rose %0d times, expected once at power-up", core_resets_seen));

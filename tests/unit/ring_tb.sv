@@ -7,7 +7,7 @@ module ring_tb;
   localparam int REPORT_LIMIT = 20;
   localparam int HISTORY = 1024;
   localparam logic [8:0] LIMIT_RESET = 9'd169;
-  localparam logic [15:0] REVISION_VALUE = 16'h1200;
+  localparam logic [15:0] REVISION_VALUE = 16'h1201;
 
   // bounds stated in the interface document, in ring clock cycles: from the
   // edge that samples a write's data word to the core using the value, from
@@ -45,6 +45,9 @@ module ring_tb;
     logic [11:0] core_config;
     logic        core_valid;
     realtime     write_time;
+    logic        busy;
+    logic        live_busy;
+    bit          cleared;
   } tag_t;
 
   typedef struct {
@@ -118,6 +121,7 @@ module ring_tb;
   logic [NODES-1:0]  count_valid;
   logic [2:0]        count_reason [NODES];
   logic [NODES-1:0]  count_external;
+  logic [NODES-1:0]  engine_busy;
   logic [1:0]        cull_mode [NODES];
   logic [NODES-1:0]  winding;
   logic [8:0]        command_limit [NODES];
@@ -146,6 +150,7 @@ module ring_tb;
       .count_valid(count_valid[n]),
       .count_reason(count_reason[n]),
       .count_external(count_external[n]),
+      .engine_busy(engine_busy[n]),
       .cull_mode(cull_mode[n]),
       .winding(winding[n]),
       .command_limit(command_limit[n]),
@@ -379,6 +384,33 @@ module ring_tb;
   logic [8:0]  model_limit [NODES];
   realtime     model_write_time [NODES];
 
+  // BUSY as the snapshot should hold it: taken by the core at each capture, copied by the
+  // ring node at completion and cleared by a ring reset
+  logic        model_busy_hold [NODES];
+  logic        model_busy [NODES];
+  bit          busy_clear_window [NODES];
+  bit          busy_before_reset [NODES];
+  int          busy_reads [2];
+  int          busy_held_reads;
+  int          busy_core_reset_reads;
+  int          busy_cleared_reads;
+  int          busy_force;
+
+  initial begin
+    engine_busy = '0;
+    busy_force = -1;
+    busy_reads = '{0, 0};
+    busy_held_reads = 0;
+    busy_core_reset_reads = 0;
+    busy_cleared_reads = 0;
+    for (int n = 0; n < NODES; n++) begin
+      model_busy_hold[n] = 1'b0;
+      model_busy[n] = 1'b0;
+      busy_clear_window[n] = 1'b0;
+      busy_before_reset[n] = 1'b0;
+    end
+  end
+
   function automatic tag_t exact_tag();
     tag_t tag;
     tag.kind = KIND_EXACT;
@@ -389,6 +421,9 @@ module ring_tb;
     tag.core_config = '0;
     tag.core_valid = 1'b0;
     tag.write_time = 0;
+    tag.busy = 1'b0;
+    tag.live_busy = 1'b0;
+    tag.cleared = 1'b0;
     return tag;
   endfunction
 
@@ -441,6 +476,9 @@ module ring_tb;
           8'h02: begin
             next_out = 'x;
             next_tag.kind = KIND_STATUS;
+            next_tag.busy = model_busy[n];
+            next_tag.live_busy = engine_busy[n];
+            next_tag.cleared = busy_clear_window[n] && busy_before_reset[n];
           end
           8'h03: next_out = {8'd0, 4'(interval), 4'(multipliers)};
           8'h04, 8'h05, 8'h06, 8'h07, 8'h08, 8'h09: begin
@@ -497,8 +535,22 @@ module ring_tb;
   function automatic void check_status(input tag_t tag, input logic [15:0] value);
     realtime from;
     status_reads++;
-    if (value[15:1] != 15'd0) begin
+    if (value[15:2] != 14'd0) begin
       fail($sformatf("node %0d STATUS read %h has unused bits set", tag.node, value));
+    end
+    if (value[1] !== tag.busy) begin
+      fail($sformatf("node %0d STATUS read %h, BUSY of the last snapshot is %b (engine_busy %b)", tag.node, value,
+                     tag.busy, tag.live_busy));
+    end
+    busy_reads[tag.busy]++;
+    if (tag.busy != tag.live_busy) begin
+      busy_held_reads++;
+    end
+    if (tag.busy && rst) begin
+      busy_core_reset_reads++;
+    end
+    if (tag.cleared) begin
+      busy_cleared_reads++;
     end
     if (value[0] == 1'b0) begin
       if (tag.core_valid && tag.core_config != tag.ring_config) begin
@@ -654,6 +706,20 @@ module ring_tb;
     word = send_queue.size() > 0 ? send_queue.pop_front() : 16'h0000;
     ring_in_word = word;
     model_step(word, ring_rst, edge_time);
+
+    // the snapshot's BUSY as of the next edge
+    for (int n = 0; n < NODES; n++) begin
+      if (ring_rst) begin
+        if (!busy_clear_window[n]) begin
+          busy_before_reset[n] = model_busy[n];
+        end
+        busy_clear_window[n] = 1'b1;
+        model_busy[n] = 1'b0;
+      end else if (probe_complete[n]) begin
+        model_busy[n] = model_busy_hold[n];
+        busy_clear_window[n] = 1'b0;
+      end
+    end
   end
 
   // launch to launch, away from resets
@@ -845,6 +911,18 @@ module ring_tb;
       model_counted_valid[n] = rst ? 1'b0 : count_valid[n];
       model_counted_reason[n] = count_reason[n];
       model_counted_external[n] = count_external[n];
+
+      // engine_busy is 0 while the core is reset, as in the engine
+      if (rst) begin
+        engine_busy[n] = 1'b0;
+      end else if (busy_force >= 0) begin
+        engine_busy[n] = busy_force[0];
+      end else if ($urandom_range(0, 15) == 0) begin
+        engine_busy[n] = !engine_busy[n];
+      end
+      if (probe_capture[n]) begin
+        model_busy_hold[n] = engine_busy[n];
+      end
     end
     if (rst) begin
       rst_seen = 1'b1;
@@ -930,8 +1008,8 @@ module ring_tb;
       if (head !== header_word(1'b1, 1'b1, 0, address) || value !== data) begin
         fail($sformatf("write to node %0d address %h came back as %h %h", n, address, head, value));
       end
-      if (reply_queue[2 * POLLS + 1] !== 16'd0) begin
-        fail($sformatf("node %0d STATUS still %h after %0d polls", n, reply_queue[2 * POLLS + 1], POLLS));
+      if (reply_queue[2 * POLLS + 1][0] !== 1'b0) begin
+        fail($sformatf("node %0d STATUS bit 0 still set (%h) after %0d polls", n, reply_queue[2 * POLLS + 1], POLLS));
       end
     end
     if (core_config_of(n) != {model_limit[n], model_control[n]}) begin
@@ -1169,6 +1247,46 @@ module ring_tb;
     end
   endtask
 
+  // BUSY held high before each reset: a core reset alone leaves the snapshot until the
+  // next round, and a ring reset alone clears it. Node 0 or 1 is read first after each ring
+  // reset, because a read of node 2 may be served after its first round.
+  task automatic busy_through_resets(input int rounds);
+    logic [15:0] value;
+    int n;
+    for (int round = 0; round < rounds; round++) begin
+      busy_force = 1;
+      ring_cycles(20);
+      #($urandom_range(1, ring_period / 2));
+      rst_n = 1'b0;
+      core_resets++;
+      ring_cycles(2);
+      for (int k = 0; k < NODES; k++) begin
+        read_register(k, 8'h02, value);
+      end
+      #($urandom_range(1, ring_period / 2));
+      rst_n = 1'b1;
+      ring_cycles(20);
+      for (int k = 0; k < NODES; k++) begin
+        read_register(k, 8'h02, value);
+      end
+
+      n = round % 2;
+      #($urandom_range(1, ring_period / 2));
+      ring_rst_n = 1'b0;
+      ring_resets++;
+      ring_cycles(3);
+      #($urandom_range(1, ring_period / 2));
+      ring_rst_n = 1'b1;
+      do begin
+        @(negedge ring_clk);
+      end while (ring_rst !== 1'b0);
+      read_register(n, 8'h02, value);
+      ring_cycles(20);
+      read_register(n, 8'h02, value);
+    end
+    busy_force = -1;
+  endtask
+
   // polling under traffic
   task automatic random_polls(input int count);
     logic [15:0] value;
@@ -1203,6 +1321,7 @@ module ring_tb;
     random_ring_traffic = 1'b0;
     ring_cycles(40);
     random_polls(100);
+    busy_through_resets(2 * NODES);
 
     // both resets together, then counters past a wrap
     fork
@@ -1240,6 +1359,10 @@ module ring_tb;
     $display("FIGURE first_accesses_after_ring_reset %0d", first_ring_accesses);
     $display("FIGURE consecutive_control_writes %0d", consecutive_checked);
     $display("FIGURE consecutive_first_value_taken %0d", consecutive_first_taken);
+    $display("FIGURE busy_reads zero %0d one %0d", busy_reads[0], busy_reads[1]);
+    $display("FIGURE busy_reads_held_between_rounds %0d", busy_held_reads);
+    $display("FIGURE busy_reads_one_in_core_reset %0d", busy_core_reset_reads);
+    $display("FIGURE busy_reads_cleared_by_ring_reset %0d", busy_cleared_reads);
     if (arrival_max > ARRIVAL_BOUND || status_max >= STATUS_BOUND || age_max > AGE_BOUND || valid_max > VALID_BOUND
         || round_max > ROUND_BOUND) begin
       fail("a measured time exceeds its bound");
@@ -1249,6 +1372,10 @@ module ring_tb;
     end
     if (arrivals < 50 || status_pending_reads < 50 || status_reads < 100 || counter_reads < 100 || ring_resets < 50 || core_resets < 50) begin
       fail("too few events were checked");
+    end
+    if (busy_reads[0] < 50 || busy_reads[1] < 50 || busy_held_reads < 50 || busy_core_reset_reads < 2 * NODES * NODES
+        || busy_cleared_reads < 2 * NODES) begin
+      fail("too few STATUS reads of each BUSY value, held between rounds or through a core reset, or cleared by a ring reset");
     end
     if (errors > 0) begin
       $fatal(1, "BENCH FAIL: %0d errors", errors);
