@@ -240,6 +240,37 @@ REVISION register of release 1.2.
        forced to the other level, of which only the one that drives its bit
        may change it)
 
+   * - 16
+     - A change request adds STATUS bit 1 (BUSY, release 1.2.1): 1 when,
+       at the core's counter snapshot, a command accepted by ``cmd_ready``
+       has not yet been culled or sent in full. The testbench read STATUS
+       only for bit 0, checked bits 15:1 at 0, and never read a counter
+       between a ring reset and the first round after it, so a snapshot
+       that the reset does not clear (mutant 104) passed it.
+     - tests changed
+     - The testbench keeps, from the port events and its reference model,
+       the clock edges at which each command can, must and may still be
+       in the engine, and judges every STATUS read over the interface
+       manual's window: 1 where the engine was busy throughout, 0 where it
+       was idle throughout. The runs below fail without reads of both
+       kinds. A ring reset reads SENT and STATUS as the first packets after
+       it, which must return 0 and 1. STATUS's unused bits are 15:2, and
+       ``REVISION_VALUE`` is 0x1201.
+     - runs ``test=backpressure`` (a stall with triangles in the plane
+       buffer, its drain, culled-only streams, a third beat held in the port
+       register), ``test=core_reset`` (reads during each probed reset, after
+       a reset in traffic and one while idle), ``test=ring_reset`` (reads in
+       traffic, under a stall and as the first packets after a reset, busy
+       and idle) and ``test=config``; the ring unit testbenches
+       (``engine_busy`` driven at random and in directed sequences, bit 1
+       checked through every round, core reset and ring reset). Planted
+       faults that each failed: bit 1 tied to 0 or 1, no port register
+       term, the busy bit or the whole snapshot not cleared by a ring
+       reset, and bit 1 taken from the live state. A BUSY without its
+       command term passes every testbench, since that term decides only
+       the first five cycles after an idle engine takes a command, less
+       than the window allows.
+
 Changes after the review
 ------------------------
 

@@ -137,11 +137,111 @@ a change are those of its sign-off run (checks ``clocks`` and
 frozen check's clock tree item fails on the added sink, and the ECO's
 configuration must list it under ``except`` with its reason.
 
+Worked example: STATUS bit 1
+----------------------------
+
+Release 1.2.1 (``eco/status-busy``) adds STATUS bit 1, BUSY (interface
+manual, section Engine busy), and raises the metal revision to 1. Its
+patches give the RTL (specification, section Release 1.2.1 change), and
+its change file builds the same logic from 21 spare cells in six groups.
+Every input is a register output or a net of release 1.2's netlist whose
+function was read off the netlist by simulating its cells against the
+register values (``accepted``, ``queue_empty``, the FIFO count test, the
+STATUS address decode and the served-read select).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells taken
+     - Function
+   * - 44
+     - NAND2, NOR2, BUF
+     - no beat arriving, in the port register or in the FIFO (arriving,
+       pln_valid and the FIFO count test), and its drive west
+   * - 20
+     - BUF
+     - the same signal halfway across the core
+   * - 0
+     - two NAND2, NOR2
+     - no command in the input register, the queue memory, its read or the
+       head register
+   * - 9
+     - OAI21 (as NAND2), NOR2, INV
+     - the engine is busy: a command, a beat or a plane buffer credit out
+   * - 6
+     - two SDFH, two BUF, two NAND2, two NOR2, INV
+     - the core's copy on a leaf of the counter hold gate's clock, two
+       buffers for the crossing's hold, the ring node's copy with its ring
+       reset gate on a leaf of the snapshot gate's clock, and the STATUS
+       read select
+   * - 7
+     - INV, OAI21
+     - bit 1 of the ring output register's next value
+
+The two flip-flops keep their place names (``spare_g06_dff0`` and
+``spare_g06_dff1``). ``eco/status-busy/registers.txt`` maps them to the
+RTL's ``busy_hold`` and ``snapshot_busy``, and the equivalence proof reads
+a copy of the netlist that carries those names. The frozen check lists
+both under ``except``, since they join the clock tree as sinks, and a
+``[[crossing]]`` entry of the metal-only configuration names the core's
+copy as a held word of the handshake, like the counter words.
+
+A tap joins an existing net, whose wiring the stage then routes again as a
+whole, so the change rerouted the 24 nets that it tapped besides its 20
+new nets. Each spare flip-flop's clock joins the nearest leaf of its gated
+clock: ``clknet_leaf_0__11457_`` (the counter hold registers, 32 sinks) and
+``clknet_leaf_3__11455_`` (the counter snapshot, 12 sinks). ``make
+leaf-latency`` reports the change of clock arrival at the other sinks of
+each leaf, and ``make eco-paths`` the slack of every new path in both modes
+at SS and FF, from the change's sign-off run. The records of run
+release-1.2.1 give the figures.
+
+A spare flip-flop has no reset. The ring node's copy is cleared through its
+data input while the ring reset holds the snapshot gate open, and the
+core's copy is loaded at every capture of the handshake, before the ring
+node can load it, so BUSY never reads an unknown value.
+
 Spares left
 -----------
 
-The trial change ``eco/revision-1`` moves bit 0 of REVISION to the high
-tie cell of its own pair and takes no spare cell, so all 48 groups stay
-free for the first real fix: 96 flip-flops, 48 clock gates and 672 other
-cells, besides the groups' tie-off cells. A fix raises the metal revision
-in the same way, with the pairs of the bits that change.
+After release 1.2.1, 843 spare cells are left. Groups 0, 6, 7, 9, 20 and
+44 gave up cells, and the other 42 groups are whole (17 cells each besides
+the tie-off cell: 2 SDFH, ICG, 2 NAND2, 2 NOR2, 2 INV, AOI21, OAI21,
+XOR2, AO22, 2 BUF, TIEHI and TIELO).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Place (um)
+     - Left
+   * - 0
+     - 5.1, 52.1
+     - 14: 2 SDFH, ICG, NOR2, 2 INV, AOI21, OAI21, XOR2, AO22, 2 BUF, TIEHI,
+       TIELO
+   * - 6
+     - 22.1, 27.3
+     - 8: ICG, INV, AOI21, OAI21, XOR2, AO22, TIEHI, TIELO
+   * - 7
+     - 22.7, 4.6
+     - 15: 2 SDFH, ICG, 2 NAND2, 2 NOR2, INV, AOI21, XOR2, AO22, 2 BUF,
+       TIEHI, TIELO
+   * - 9
+     - 31.1, 49.1
+     - 14: 2 SDFH, ICG, 2 NAND2, NOR2, INV, AOI21, XOR2, AO22, 2 BUF, TIEHI,
+       TIELO
+   * - 20
+     - 89.1, 52.1
+     - 16: every kind, one BUF
+   * - 44
+     - 178.1, 52.1
+     - 14: 2 SDFH, ICG, NAND2, NOR2, 2 INV, AOI21, OAI21, XOR2, AO22, BUF,
+       TIEHI, TIELO
+
+``make eco-spares`` writes the same per group for any change
+(``spares_left.csv`` in its folder). A TIEHI or TIELO that a change takes
+must have had a connection in the base: sign-off's frozen figures count a
+cell with no connection at all as absent, so taking an unconnected spare
+tie counts as an added cell (run release-1.2.1). The trial change
+``eco/revision-1`` took no spare.

@@ -11,6 +11,9 @@ below are those of release 1.2, the layout of runs signoff-12 and
 release-1.2, unless another run is named. Release 1.2 adds the REVISION
 register, spare cells and the means of a metal-only fix (section Revision
 and metal fixes) to the ports, outline and function of release 1.1.
+Release 1.2.1 is a metal-only change of release 1.2 that adds STATUS bit 1
+(BUSY) and reads REVISION 0x1201; its figures are those of run
+release-1.2.1 where they differ.
 
 Views
 -----
@@ -376,7 +379,8 @@ Revision and metal fixes
 ------------------------
 
 REVISION (ring address 0x0A, interface manual, section Registers) reads
-0x1200 in release 1.2: base revision 0x12 and metal revision 0. It holds
+0x1200 in release 1.2 and 0x1201 in release 1.2.1: base revision 0x12 and
+metal revision 0 or 1. It holds
 no flip-flop and reads the same from power-up on, so software can read it
 at any time after the ring runs. A fix made in metal alone raises the
 metal revision in the same layers, and a new base raises the base
@@ -390,9 +394,18 @@ alone. They are not on the scan chains and add no pin. A metal-only fix
 is written and checked as the ECO guide says. It keeps the outline, the
 pins, the LEF and every cell of the base, and comes with a new GDS,
 netlist, SPEF and timing models, which must replace the old ones in the
-raster engine's views. The trial change ``eco/revision-1``, which raises
-the metal revision to 1, takes no spare cell, so all 48 groups stay
-free.
+raster engine's views.
+
+Release 1.2.1 (``eco/status-busy``) takes 21 spare cells from groups 0, 6,
+7, 9, 20 and 44, and leaves 843, with 42 groups whole (ECO guide, section
+Spares left). Its two new flip-flops hang on leaves of the core clock's
+counter gates and are on no scan chain. STATUS bit 1 travels from the core
+clock to the ring clock with the counter words, under the same handshake,
+so it adds no constraint for the raster engine. Its crossing keeps more
+hold margin in the ``shift`` mode than the counter words' (section Scan),
+so the clock phase figure there stands. The release's views replace
+release 1.2's: the LEF, pins and outline are unchanged, and the GDS,
+netlist, SPEF and timing models are new.
 
 Sign-off status
 ---------------

@@ -305,7 +305,8 @@ Registers
      - read
      - 1
      - 0: a configuration write, or the reset values after a ring reset,
-       has not yet reached the core clock domain
+       has not yet reached the core clock domain; 1 (BUSY): the engine held
+       a command at the last counter snapshot (section Engine busy)
    * - 0x03
      - SIZE
      - read
@@ -344,14 +345,16 @@ Registers
    * - 0x0A
      - REVISION
      - read
-     - 0x1200
-     - 7:0 metal revision, 15:8 base revision (0x12 for release 1.2)
+     - 0x1201
+     - 7:0 metal revision, 15:8 base revision (0x1201 for release 1.2.1,
+       whose base layers are release 1.2's)
 
 REVISION holds no flip-flop. Each bit is a tie cell, so it reads the same
 value at any time, from power-up and through either reset. The base
 revision changes with the base layers and the metal revision with each
 metal-only change (see the ECO guide), so that software can tell the
-revisions of a die apart.
+revisions of a die apart. Release 1.2 reads 0x1200 and has no BUSY bit
+(STATUS bit 1 reads 0).
 
 Other addresses read as 0 and ignore writes, and writes to read-only
 registers are ignored. Unused bits read as 0.
@@ -393,6 +396,9 @@ bounds below are counted in ring clock cycles from the rising edge of
        write's data word
    * - a counter read returns the count
      - as it stood at most 11 cycles before the read's data word
+   * - a read of STATUS bit 1 returns BUSY
+     - as it stood at a rising edge of ``clk`` at most 11 cycles before the
+       read's data word, and no later than the edge that serves the read
 
 A write is taken into the register one cycle after its data word. It can
 miss the round that starts at that edge, so it waits up to 8 cycles for the
@@ -401,6 +407,37 @@ when that round ends, at most 4 cycles after it starts. A read is served
 one cycle after its data word and returns the counts of the last round that
 ended before it. That round ended at most 8 cycles earlier, and the core
 had copied the counts less than 4 cycles before it ended.
+
+Engine busy
+~~~~~~~~~~~
+
+STATUS bit 1 (BUSY) tells software whether the engine has drained, for
+instance before it changes the cull mode between draws or stops the core
+clock. A command counts from the rising edge of ``clk`` at which it is
+transferred (``cmd_valid`` and ``cmd_ready`` high) until the edge at which
+the third beat of its planes is transferred (``pln_valid`` and
+``pln_ready`` high), or, if its triangle is culled, until the edge at which
+the classification leaves the array. That edge comes one cycle before the
+culled counter counts the triangle. BUSY is 1 when, at the edge at which
+the core copies its counters into the holding register, some command
+transferred at an earlier edge has not yet ended at an earlier edge, and 0
+otherwise.
+
+BUSY is copied with the counters, so it is exactly as old as they are and
+follows the bound of the table above. A read therefore returns 1 whenever
+the engine was busy from 11 ring clock cycles before its data word until
+the cycle that serves it, and 0 whenever it was idle throughout that time.
+Back-pressure keeps BUSY at 1, since a beat held in the port register or
+the plane buffer keeps its command in the engine.
+
+Both resets treat BUSY as they treat the counters. A ring reset alone
+clears it with the counter snapshot, so it reads 0 until the first round
+after the reset ends. During a core reset alone it reads the last snapshot,
+and the first round after the reset, which copies the configuration
+across, takes it as 0, since the core reset empties the engine and
+``cmd_ready`` is 0 until that round. It never reads an unknown value: the
+ring reset at power-up clears the ring node's copy, and the ring node loads
+the core's copy only when a round ends, after the core has written it.
 
 Clocks and resets
 -----------------
@@ -449,8 +486,8 @@ cut short, and the core copies nothing while it is in reset. Ring accesses
 are served throughout with the last counter snapshot.
 
 A ring reset alone returns CONTROL and LIMIT to their reset values, sets
-STATUS bit 0 and clears the counter snapshot, so counters read 0 until the
-first round after the reset ends. The ring node drops its request, and
+STATUS bit 0 and clears the counter snapshot with BUSY, so counters and
+BUSY read 0 until the first round after the reset ends. The ring node drops its request, and
 after the reset it treats the acknowledge as high until it has seen it low,
 so that an acknowledge which answers the dropped request is never taken for
 the next one. This needs four core clock periods plus both crossing delays

@@ -242,8 +242,9 @@ Units
      - three 64x256 banks (one per beat), flags and release times in flops,
        drain, output FIFO and port register
    * - ``ring_node``
-     - ring register stage, configuration and counter registers, and the
-       handshakes to the core clock
+     - ring register stage, configuration and counter registers, the
+       engine's busy bit beside the counters, and the handshakes to the core
+       clock
    * - ``revision``
      - the REVISION register, a tie cell of each kind for each of its 16
        bits, one of which drives the bit
@@ -1128,6 +1129,47 @@ placement puts the unused cell beside the one in use. ``make
 revision-flip`` swaps the pair of every bit in the final netlist and
 proves the result equal to the RTL with the value inverted.
 
+Release 1.2.1 change
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2.1 adds STATUS bit 1 (BUSY, interface manual, section Engine
+busy) and raises the metal revision to 1, in metal alone on release 1.2's
+base layers (``eco/status-busy``). The RTL holds the change as any other
+logic. The units report whether they hold a command, and the ring node
+copies the OR of the three with the counters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Unit
+     - High while
+   * - ``commands_busy``
+     - ``command_queue``
+     - a command is in the input register (``accepted``), the queue
+       memory, its read or the head register
+   * - ``triangles_busy``
+     - ``scheduler``
+     - a plane buffer credit is out, from issue until the triangle is culled
+       or its last beat is read from the memory (credits bit 6 is 0, since
+       the credits never exceed 64)
+   * - ``beats_busy``
+     - ``plane_buffer``
+     - a beat is arriving from the memory, in the output FIFO or in the port
+       register (``next_valid`` or ``pln_valid``)
+
+The terms overlap at every hand-over, so a command counts without a gap
+from its transfer until its triangle is culled or its last beat leaves.
+``busy_hold`` is loaded with ``counter_hold`` under the captured request,
+and ``snapshot_busy`` with the snapshot under the synchronized acknowledge,
+cleared by the ring reset. Every term is a register output or a net that
+release 1.2's netlist already holds (``accepted``, ``queue_empty``, the
+FIFO count test), so the layout needs no new instance.
+
+In the layout the logic takes 21 spare cells from six groups, and the two
+flip-flops join leaves of the counter gates' clocks. The ECO guide gives
+the cells, nets and timing, and the spares left.
+
 Clocks
 ~~~~~~
 
@@ -1314,6 +1356,18 @@ may use the kit's delay cells ``HB1xp67`` to ``HB4xp67``, which the
 platform bars, and the bar is put back before the repair of setup and
 hold. Besides the hold cells, only 12 input buffers that the hold repair
 resized became delay cells.
+
+The two flip-flops of STATUS bit 1 (release 1.2.1) are spare cells and on
+no chain, so scan can neither load nor unload them. Stuck-at faults of the
+busy logic before them (spare groups 0, 9, 20 and 44, and the two buffers
+and the reset gate in group 6), and of the flip-flops themselves, are
+therefore neither controlled nor observed by scan. The STATUS decode and
+the output gate (groups 6 and 7) sit between scanned flip-flops and are
+tested by scan, except the output gate's input from the ring node's copy,
+which scan cannot set. These faults are covered by function instead: the
+top-level testbench's BUSY checks run on the routed netlist in sign-off's
+gate-level simulation, and a production test reads STATUS through the ring
+once with the engine idle and once with it held busy by back-pressure.
 
 Register cloning
 ~~~~~~~~~~~~~~~~

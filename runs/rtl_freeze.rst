@@ -1,6 +1,24 @@
 RTL freeze
 ==========
 
+Release 1.2.1 changes the RTL under the freeze for a change request on the
+register map: software must learn from the ring when the engine has
+drained, without comparing six counters with what it sent. STATUS gains
+bit 1 (BUSY), taken into the counter snapshot, and the metal revision rises
+to 1 (REVISION 0x1201). The change is made in metal alone on release 1.2's
+base layers, from spare cells (``eco/status-busy``, ECO guide), so the base
+layers stay frozen.
+
+``rtl/`` and ``tb/`` describe release 1.2.1, as the changed silicon
+behaves. The base layout is still built from release 1.2's RTL: ``make
+base-source`` writes it to ``build/base/source`` by taking the change's
+patches (``eco/status-busy/rtl.patch`` and ``tb.patch``) back out of
+``rtl/`` and ``tb/``, synthesis and layout start from there, and ``make
+signoff`` checks that the base's final DEF equals the one that run
+release-1.2 wrote. The ECO stage then applies the same patches to that copy
+and fails unless the result equals ``rtl/`` and ``tb/``. The RTL of the
+base is therefore the RTL of commit e021ad8, where it was frozen.
+
 Release 1.2 lifts the freeze of commit f68e7a0. The block has no spare
 cells and no register that tells one metal revision from another, and a
 fix made later in metal alone needs both: spare gates and flip-flops in
