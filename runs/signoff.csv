@@ -6,14 +6,14 @@ triangle_setup,cell_area_um2,7780.73
 triangle_setup,core_area_um2,29167.3
 triangle_setup,die_area_um2,29930.2
 triangle_setup,die_aspect_ratio,1.59094
-triangle_setup,excepted_endpoints,230
+triangle_setup,excepted_endpoints,232
 triangle_setup,exceptions,7
 triangle_setup,hold_slack_ns,0.009885
 triangle_setup,max_delays_ns,0.943
 triangle_setup,multiplier_slots_per_triangle,40
 triangle_setup,period_ns,0.943
-triangle_setup,power_mw,49.476
-triangle_setup,setup_slack_ns,0.024136
-triangle_setup,synth_cells,42026
-triangle_setup,timed_endpoints,54979
-triangle_setup,wire_length_um,411118
+triangle_setup,power_mw,49.4815
+triangle_setup,setup_slack_ns,0.024073
+triangle_setup,synth_cells,42110
+triangle_setup,timed_endpoints,54983
+triangle_setup,wire_length_um,411533
