@@ -108,7 +108,7 @@ eco:
 
 # Sign-off's DRC on further draws of windows, and the windows that the
 # change's rerouted nets cross, each of which some draw must have checked
-ECO_DRC_SEEDS ?= 2 3 4 5 6 7
+ECO_DRC_SEEDS ?= 2 4 8 11 25 42 44
 
 .PHONY: eco-drc-draws
 
