@@ -91,7 +91,8 @@ signoff: views
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(RELEASE_RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck NETLIST="$(RELEASE_WORK)/synth/triangle_setup.v $(RELEASE_RESULTS)/6_final.v" || status=1; \
 	$(MAKE) --no-print-directory clone-record SIGNOFF_OUT=$(RELEASE_WORK)/signoff CLONE_RECORD_DEF=$(RELEASE_RESULTS)/6_final.def || status=1; \
-	$(MAKE) --no-print-directory revision-flip REVISION_FLIP_NETLIST=$(RELEASE_RESULTS)/6_final.v REVISION_FLIP_RTL=rtl || status=1; \
+	$(MAKE) --no-print-directory revision-flip REVISION_FLIP_NETLIST=$(RELEASE_RESULTS)/6_final.v REVISION_FLIP_RTL=rtl \
+	    REVISION_FLIP_REGISTERS=$(wildcard eco/$(RELEASED_ECO)/registers.txt) || status=1; \
 	$(MAKE) --no-print-directory -k eco-paths leaf-latency ECO=$(RELEASED_ECO) || status=1; \
 	exit $$status
 
@@ -206,6 +207,8 @@ include base_layers.mk
 # RTL with the value inverted: a change of metal can flip every bit.
 REVISION_FLIP_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 REVISION_FLIP_RTL ?= $(BASE_SOURCE)/rtl
+# a metal change's netlist names its spare flip-flops as the equivalence proof does
+REVISION_FLIP_REGISTERS ?=
 REVISION_FLIP_WORK = build/revision-flip
 
 .PHONY: revision-flip
@@ -216,7 +219,10 @@ revision-flip: $(REVISION_FLIP_NETLIST) scripts/flip_revision.py $(BASE_STAMP)
 	cp $(REVISION_FLIP_RTL)/*.sv $(REVISION_FLIP_WORK)/rtl/
 	sed -i 's/VALUE = {BASE, METAL};/VALUE = ~{BASE, METAL};/' $(REVISION_FLIP_WORK)/rtl/revision.sv
 	grep -q 'VALUE = ~{BASE, METAL};' $(REVISION_FLIP_WORK)/rtl/revision.sv
-	$(PYTHON) scripts/flip_revision.py $< --output $(abspath $(REVISION_FLIP_WORK))/flipped.v
+	$(if $(REVISION_FLIP_REGISTERS),$(PYTHON) scripts/rename_instances.py $< $(REVISION_FLIP_REGISTERS) \
+	    --output $(REVISION_FLIP_WORK)/named.v)
+	$(PYTHON) scripts/flip_revision.py $(if $(REVISION_FLIP_REGISTERS),$(REVISION_FLIP_WORK)/named.v,$<) \
+	    --output $(abspath $(REVISION_FLIP_WORK))/flipped.v
 	$(MAKE) --no-print-directory equivalence SYNTH_RTL="$(patsubst rtl/%,$(REVISION_FLIP_WORK)/rtl/%,$(RTL_FILES))" \
 	    SYNTH_DIR=$(REVISION_FLIP_WORK)/synth EQUIVALENCE_NETLIST=$(abspath $(REVISION_FLIP_WORK))/flipped.v \
 	    EQUIVALENCE_HOME=$(REVISION_FLIP_WORK)
