@@ -112,7 +112,9 @@ works in ``build/eco/NAME``:
    with the base. Any net outside the change that differs fails the stage.
 4. The hand-off views are written and checked as for a release.
 5. The patched RTL is synthesized, and the changed netlist is proved equal
-   to it.
+   to it, through a copy in which the spare flip-flops that
+   ``eco/NAME/registers.txt`` lists carry the names of the RTL registers
+   that they implement.
 6. The base-layer check compares the changed GDS with the released one:
    every placed cell with its master, place and orientation, and every
    shape on every layer below M1, must be the same. Only metal and via

@@ -331,9 +331,14 @@ chains and the synchronizers cross between them there. The margins below
 bound the phase error that the chip's two clocks may have at the block's
 pins in that mode: ``ring_clk`` may arrive up to the ``clk`` to
 ``ring_clk`` figure later than ``clk``, and ``clk`` up to the other figure
-later than ``ring_clk``. At FF both figures are above 38 ps, so the
-raster engine must bring the two clock pins within 38 ps of each other in
-the ``shift`` mode, against about 6 ps in release 1.1. The layout flow
+later than ``ring_clk``. At FF both figures are above 37 ps, so the
+raster engine must bring the two clock pins within 37 ps of each other in
+the ``shift`` mode, against about 6 ps in release 1.1. Release 1.2 allowed
+38 ps. In release 1.2.1 (run signoff-13) the counter words' crossing has
++37.9 ps and +48.6 ps at FF, 0.3 and 0.1 ps less than in release 1.2,
+and the new crossing of STATUS bit 1 has +39.1 ps. The worst pair,
+``counter_hold[84]`` to ``snapshot[84]``, launches from the counter hold
+leaf that gained a spare flip-flop; what took the 0.3 ps was not traced. The layout flow
 repairs hold on the paths between the clocks against the shift
 constraints (specification, section Clocks), to at least 25 ps in its own
 estimate. The table is written by ``scripts/port_slack.py`` from
@@ -403,7 +408,8 @@ counter gates and are on no scan chain. STATUS bit 1 travels from the core
 clock to the ring clock with the counter words, under the same handshake,
 so it adds no constraint for the raster engine. Its crossing keeps more
 hold margin in the ``shift`` mode than the counter words' (section Scan),
-so the clock phase figure there stands. The release's views replace
+whose margin fell by 0.3 ps, so the clock phase figure there is now
+37 ps. The release's views replace
 release 1.2's: the LEF, pins and outline are unchanged, and the GDS,
 netlist, SPEF and timing models are new.
 

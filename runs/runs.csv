@@ -41,3 +41,10 @@ signoff-12,2026-12-20,signoff,8,24.1,0.0,9.9,0,0,48655,7781,SIGNOFF PASS (make r
 release-1.2,2026-12-20,signoff,8,24.1,0.0,9.9,0,0,48655,7781,SIGNOFF PASS --release with the record compared (clean clone of d43bc8c); record 20 of 20; own checks pass (views floorplan clock scan shift reset cloning record cloning trial clone equivalence spare report revision flip base-layer self-test); layout equals signoff-12
 eco-2,2026-12-20,signoff,8,24.1,0.0,9.9,0,0,-,7781,trial ECO revision-1 on the release layout with the low tie left unconnected; 29 passed; goals failed (cells_removed 1 though placement and base layers unchanged); replaced by eco-3
 eco-3,2026-12-20,signoff,8,24.1,0.0,9.9,0,0,-,7781,trial ECO revision-1 (metal revision 1) swapping bit 0's tie nets; SIGNOFF PASS 30 passed with frozen and goals; eqcheck exit 0; base-layer check PASS; 2 nets touched 1 rerouted; DRC window 2,2 checked by seed 5 (PASS)
+eco-4,2026-12-20,signoff,8,24.1,0.0,9.9,0,-,-,7781,change status-busy first form (AO22 read gate on the group's unconnected spare TIEHI; complements in the spare flip-flops); slack electrical pass; cells_added 1 (the unconnected tie counted as absent); frozen and crossings need except and entry; equivalence undecided (exit 2); replaced by eco-5
+eco-5,2026-12-20,signoff,8,24.1,0.0,9.9,0,-,-,7781,change status-busy (OAI21 read gate; true polarity): 45 nets touched 44 rerouted 0 router violations; frozen crossings structure slack electrical pass; cells added removed resized moved 0; equivalence undecided (spare flip-flops without a partner)
+eco-6,2026-12-20,signoff,8,24.1,0.0,9.9,0,-,-,7781,eco-5 layout proved through a copy with the two spare flip-flops renamed to their RTL registers: equivalence exit 0 (mode replace; registers free); sign-off equiv rtl size pass
+record-1,2026-12-20,signoff,8,24.1,0.0,9.9,0,0,48655,7781,first --record run on the release 1.2.1 layout: 27 passed; power and ir could not run (the activity build failed when the disk filled with DRC probe folders); record written without power; repeated as signoff-13
+signoff-13,2026-12-20,signoff,8,24.1,0.0,9.9,0,0,48655,7781,SIGNOFF PASS 29 passed (signoff/triangle_setup_eco.toml --record on the release 1.2.1 layout; figures written to runs/signoff.csv); power 49.482 mW; IR 1.11%; shift FF hold between the clocks +37.9 and +48.6 ps; new paths setup +222.3 hold +33.2 worst; coverage 100/100; mutants 28/30 and 20/20
+release-1.2.1a,2026-12-21,signoff,8,24.1,0.0,9.9,0,0,48655,7781,make signoff in a clean clone of 237c51d (81 min): base DEF equals release-1.2; SIGNOFF PASS --release 29 passed record 20 of 20; own checks pass but the revision flip proof on the changed netlist (exit 2: spare flip-flops under their place names); fixed in 13e0a9e
+release-1.2.1,2026-12-21,signoff,8,24.1,0.0,9.9,0,0,48655,7781,make signoff in a clean clone of 13e0a9e (72 min; exit 0): base DEF equals release-1.2; change applied (45 nets touched 44 rerouted 0 violations); eqcheck exit 0; base layers PASS; SIGNOFF PASS --release 29 passed record 20 of 20; own checks pass (views floorplan clock cloning trial and equivalence base-layer self-test scan shift reset xcheck x2 cloning record revision flip spare report eco paths leaf latency)

@@ -23,6 +23,10 @@ The picture is the routed design of run release-1.2, drawn by
 
 ## Targets and results
 
+The table gives release 1.2's figures, whose base layers release 1.2.1
+keeps. Release 1.2.1's own figures, which differ only where its section
+below says, come from run release-1.2.1.
+
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
 | Core clock at SS (0.63 V, 100 C), 28 ps setup uncertainty, 5% OCV | 943 ps | setup slack +24.1 ps at SS, +122.1 at TT, +165.4 at FF (func) | release-1.2 |
@@ -43,6 +47,118 @@ The picture is the routed design of run release-1.2, drawn by
 | Layers | signals on M1 to M7 | no signal above M7 | release-1.2, routing |
 | Coverage | 90% of lines and branches | 100% and 100% | release-1.2 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 19 of 20; the three survivors are caught by the gating and ring unit testbenches (`runs/function-2.rst`) | release-1.2 |
+
+## Release 1.2.1
+
+Release 1.2.1 answers a change request on the register map, made in metal
+alone on release 1.2's base layers. Software must learn from the ring when
+an engine has drained, for instance before it changes the cull mode
+between draws or stops the core clock, without reading six counters and
+comparing them with what it sent. STATUS bit 1 (BUSY) is 1 when, at the
+core's counter snapshot, some command that `cmd_ready` accepted had not yet
+been culled or sent in full. It travels in the snapshot with the counters,
+so it is as old as they are (at most 11 ring clock cycles before a read's
+data word), and reads as they do after either reset. REVISION reads
+0x1201 (interface manual, sections Registers and Engine busy).
+
+`rtl/`, the testbenches, the specification and the interface manual
+describe release 1.2.1. The base layout is release 1.2's, built from the
+RTL and bench of the base, which `make base-source` writes to
+`build/base/source` by taking `eco/status-busy/rtl.patch` and `tb.patch`
+back out of `rtl/` and `tb/` (`runs/rtl_freeze.rst`). `make signoff` now
+synthesizes and lays out that base to GDS and views, checks that its final
+DEF is byte for byte run release-1.2's (`make base-check`), applies
+`eco/status-busy/changes.txt` to the routed database (`make eco`), proves
+and checks the change, signs it off with `signoff run
+signoff/triangle_setup_eco.toml --release`, and runs the project's own
+checks on the changed layout. Release 1.2's commit (d011d7c) still builds
+release 1.2 as it was.
+
+The change takes 21 spare cells from six groups and touches 45 nets, 44 of
+them routed anew; no instance is added, removed, moved, resized or
+swapped, and no other net's wiring changed. The picture shows the southern
+part of the die (y up to 62 um) with the macros pale blue, the spare
+groups grey and orange where a spare was taken, the taken spares red, and
+the touched nets' wiring by layer (M2 blue, M3 green, M4 red, M5 purple,
+M6 brown, M7 pink), drawn by `make eco-picture`:
+
+![Release 1.2.1 change](doc/eco_status_busy.png)
+
+Release 1.2.1 is commit 13e0a9e, on which run release-1.2.1 was made;
+the commits after it change documents and run records only. Run
+release-1.2.1 (`make signoff` in a clean clone with an empty build folder)
+rebuilt the base, found its final DEF byte for byte release-1.2's, applied
+the change (45 nets touched, 44 rerouted, no router violation, no other net
+changed), proved the changed netlist equal to the RTL (exit 0), passed the
+base-layer check (128,634 cells and 18 layers below M1 unchanged), and ran
+`signoff run signoff/triangle_setup_eco.toml --release` against the record
+of run signoff-13 (`runs/signoff.csv`). It ended in **SIGNOFF PASS**: 29 checks passed, among them frozen (8 of
+8, the two spare flip-flops under its `except`), crossings (the new
+crossing listed as the counter words' is), gatesim on the changed netlist
+and goals (cells added, removed, resized and moved 0), and the record 20
+of 20; lock (no locked folder beside the clone), antenna, rebuilt, levels
+and faults had nothing to judge. The project's own checks in the same run
+passed: the views check of the changed layout, the floorplan check, the
+clock report, the cloning trial and its equivalence, the base-layer
+self-test, the scan shift through all 16 chains of the changed netlist,
+the four-state reset check on the changed synthesized and routed
+netlists, the cloning record, the revision flip proof on the changed
+netlist, the spare report, and the new paths (`make eco-paths`), with the
+clock arrival at the leaves' other sinks (`make leaf-latency`). The same steps
+in run release-1.2.1a, on commit 237c51d, gave SIGNOFF PASS too, but its
+revision flip proof met the spare flip-flops under their place names and
+ended undecided (exit 2); the fix gives that proof the change's register
+map.
+
+| Figure | Release 1.2 (release-1.2) | Release 1.2.1 | Target |
+| --- | --- | --- | --- |
+| REVISION | 0x1200 | 0x1201 (bench, release-1.2.1) | 0x1201 |
+| Cells added, removed, resized, moved | - | 0, 0, 0, 0 (frozen check, release-1.2.1) | 0 |
+| Base-layer differences | - | 0 cells and 0 shapes below M1 (`make eco-base-layers`, release-1.2.1) | 0 |
+| Setup at SS, func, new paths included (ps) | +24.1 | +24.1 (signoff-13); the new paths +222.3 at worst (`make eco-paths`) | at least +15 |
+| Hold at SS / FF, func and shift (ps) | +25.1 / +9.9 | +25.1 / +9.9 (signoff-13); the new paths +33.2 at worst (FF) | met |
+| Hold between the clocks, shift, FF (ps) | +38.2 / +48.7 | +37.9 / +48.6 (signoff-13, `scripts/port_slack.py`); the new crossing +39.1; the integration notes now ask for the clock pins within 37 ps in the shift mode | at least +15 each way |
+| Power, TT, workload (mW) | 49.48 | 49.48 (signoff-13) | at most 57.0 |
+| IR drop | 1.11% | 1.11% (signoff-13) | at most 3% |
+| Hold cells, cell area without spares | 2,562; 7,672.9 um2 | unchanged, no instance changes (release-1.2.1) | unchanged |
+| Spare cells | 864 in 48 groups | 21 taken, 843 left, 42 groups whole (`make eco-spares`, release-1.2.1) | reported |
+| Throughput, latency | 5 cycles, 56 | 5 cycles, 56 (bench, release-1.2.1) | unchanged |
+| Coverage, mutants | 100/100, 28/30 and 19/20 | 100/100, 28/30 and 20/20 (signoff-13); mutant 104 is now caught | 90, 26/30 and 14/20 |
+| Port budgets, outline, layers, SLVT, scan chains, views | met | unchanged, since no cell or pin moves: sdc 23 of 23, placement, routing (M7 and below), 16 chains shifted clean with the spare flip-flops on none, views check PASS (release-1.2.1) | met |
+
+Spares taken (group: cells): 44: NAND2, NOR2, BUF (beats idle, and its
+drive west); 20: BUF; 0: two NAND2, NOR2 (no command before issue); 9:
+OAI21, NOR2, INV (engine busy); 6: two SDFH on leaves of the counter gates'
+clocks, two BUF on the crossing, two NAND2, two NOR2, INV (the two copies,
+the ring reset gate and the STATUS read select); 7: INV, OAI21 (ring output
+bit 1). The ECO guide (sections Worked example and Spares left) gives the
+cells, nets and the spares left group by group, and `runs/release-1.2.1.rst`
+the runs, the new paths' timing, the clock arrival at the leaves' other
+sinks and the DRC windows.
+
+Open items:
+
+- Sign-off's DRC has checked 32 of the 35 windows that the change's new
+  wiring crosses: the sign-off run's own draw and seeds 2, 4, 8, 11, 25,
+  42 and 44 (`make eco-drc-draws`), all passing. Windows (3, 5), (14, 5)
+  and (15, 5) lie over memories, and none of about 90 probed seeds drew
+  them. The router's DRC check of the whole changed layout found no
+  violation and stands in for them.
+- A BUSY that lacked its command term (a command accepted and not yet
+  issued) passes every testbench: that term decides only the first five
+  cycles after an idle engine takes a command, less than the read window
+  allows, and no port shows the difference. The RTL and the change have
+  the term, and the equivalence proof covers it.
+- Scan cannot control or observe the busy logic before the two spare
+  flip-flops, nor the flip-flops themselves, which are on no chain
+  (specification, section Scan). The testbench's BUSY checks on the
+  routed netlist in sign-off's gate-level simulation cover them, and a
+  production test must read STATUS busy and idle.
+- Mutants 2 and 14 still survive sign-off's draw; the gating testbench
+  catches both. Mutant 104 no longer survives.
+- The release rests on release 1.2's layout, so release 1.2's open items
+  below stand: its margins rest on one layout, DRC is sampled, ASAP7 has
+  no antenna rules or device LVS, and memory figures are estimates.
 
 ## Release 1.2
 
@@ -298,12 +414,13 @@ Python 3.
 
 | Command | Result |
 | --- | --- |
-| `make ci` | the test command: model tests, the unit testbenches and the gating testbench, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and the cloning trial, equivalence of the placed netlist, the revision flip proof on it and `signoff run --early` on it |
-| `make synth` | netlist in `build/synth/` |
+| `make ci` | the test command: model tests, the unit testbenches and the gating testbench, `signoff run --only lock,design,bench,coverage,mutants` on release 1.2.1's RTL and bench, the flow of the base through placement, the floorplan check and the cloning trial, equivalence of the placed netlist, the revision flip proof on it and `signoff run --early` on it |
+| `make base-source` | release 1.2's RTL and bench in `build/base/source/` (the released change's patches taken back out of `rtl/` and `tb/`), from which synthesis and layout start |
+| `make synth` | netlist of the base in `build/synth/` |
 | `make place`, `make final` | layout through placement, or to the GDS, in `build/flow/` |
 | `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/views/`, then `make check-views` |
-| `make signoff` | everything from the RTL to the GDS and the views, then the release sign-off run (compared with `runs/signoff.csv`) and the project's own checks |
-| `make record` | the same build and a sign-off run that rewrites `runs/signoff.csv`, after a change that moves the figures |
+| `make signoff` | release 1.2.1: the base from its RTL to the GDS and the views, `make base-check`, the change `eco/status-busy` with its proofs, the release sign-off run of the changed layout (compared with `runs/signoff.csv`) and the project's own checks |
+| `make record` | the same build and change, and a sign-off run that rewrites `runs/signoff.csv`, after a change that moves the figures |
 | `make clone-record` | the cloning record `runs/clone_registers.csv`, after a sign-off run |
 | `make scan-shift`, `make reset-xcheck` | shift through every scan chain, and the four-state reset check, on a netlist |
 | `make clone-trial` | the cloning stage on the placed design with a 60 ps guard band, then a trace of every scan chain of its netlist |
@@ -316,6 +433,7 @@ Python 3.
 | `make eco ECO=NAME` | the metal-only change `eco/NAME` on the layout in `build/flow` (`ECO_BASE=`), in `build/eco/NAME`: layout, views, equivalence with the patched RTL, base-layer check, spare report and sign-off (ECO guide) |
 | `make eco-drc-draws ECO=NAME` | sign-off's DRC on further draws (`ECO_DRC_SEEDS`), and which of the change's windows each checked |
 | `make base-layers-selftest` | the base-layer check against the released GDS and planted faults |
+| `make eco-paths`, `make leaf-latency`, `make eco-picture` | a change's new paths timed from its sign-off run; the change of clock arrival at the other sinks of each clock net that gained one; the picture of its region |
 
 `build/` holds every generated result and is never committed.
 
