@@ -39,9 +39,12 @@ foreach inst [$block getInsts] {
 # already spent outside, and the tree clocks the gate 170 to 200 ps before
 # its registers. Its SLVT twin sets up 8 ps sooner and passes the clock
 # 4 ps sooner.
+# A port register with a hold multiplexer in place of the gate takes
+# pln_ready at its D inputs instead.
 set port_gate [$block findInst u_plane_buffer.u_port_gate.u_cell]
-if {$port_gate eq "NULL"} {
-  error "clock tree: no port clock gate"
+if {$port_gate ne "NULL"} {
+  $port_gate swapMaster [$db findMaster ICGx4_ASAP7_75t_SL]
+  puts "clock tree: [$port_gate getName] taken to ICGx4_ASAP7_75t_SL"
+} else {
+  puts "clock tree: no port clock gate"
 }
-$port_gate swapMaster [$db findMaster ICGx4_ASAP7_75t_SL]
-puts "clock tree: [$port_gate getName] taken to ICGx4_ASAP7_75t_SL"

@@ -192,17 +192,22 @@ if {$scan_inputs != 16} {
 # gating left only a NOR2 before each D, a BUFx2 there kept 6.4 ps of
 # shift-mode hold at FF (release 1.1). Each bit gets a delay cell before its
 # D instead, so that the crossing repair below has little to do on these
-# 96 paths.
+# 96 paths. From release 1.2.1 the busy bit of STATUS is captured with them.
 set snapshot_bits 0
+set busy_bits 0
 foreach inst [$block getInsts] {
   set name [string map {\\ ""} [$inst getName]]
   if {[string match {u_ring_node.snapshot*} $name] && [[$inst getMaster] isSequential]} {
     insert_buffer -load_pins [get_pins "$name/D"] -buffer_cell HB3xp67_ASAP7_75t_R -buffer_name snapshot_hold
-    incr snapshot_bits
+    if {[string match {u_ring_node.snapshot_busy*} $name]} {
+      incr busy_bits
+    } else {
+      incr snapshot_bits
+    }
   }
 }
-if {$snapshot_bits != 96} {
-  error "clock tree: $snapshot_bits snapshot flops found, 96 expected"
+if {$snapshot_bits != 96 || $busy_bits > 1} {
+  error "clock tree: $snapshot_bits counter and $busy_bits busy snapshot flops found, 96 and at most 1 expected"
 }
 
 # The crossings between clk and ring_clk are timed for hold only in the
