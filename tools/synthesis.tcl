@@ -28,7 +28,12 @@ if {$parameter eq "-"} {
 read_sdc -read_dir /opt/signoff $sdc
 
 # port budgets count from the mean clock arrival at the registers, so the tree's depth takes nothing from them
-set_layout_estimate -figures {latency 0}
+# SYNTH_ESTIMATE_FIGURES adds figures, such as the constraints' derate, which the estimate leaves out
+set figures {latency 0}
+if {[info exists ::env(SYNTH_ESTIMATE_FIGURES)]} {
+    set figures [concat $figures $::env(SYNTH_ESTIMATE_FIGURES)]
+}
+set_layout_estimate -figures $figures
 
 # instantiated clock gates stay, also one whose enable turns out constant
 set gate_outputs [get_pins -hierarchical -quiet */GCLK]

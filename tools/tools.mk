@@ -12,6 +12,7 @@ SYNTH_TOP ?= triangle_setup
 MULTIPLIERS ?= $(shell sed -n 's/^ *parameter int MULTIPLIERS = \([0-9]*\).*/\1/p' rtl/triangle_setup.sv)
 SYNTH_DIR ?= build/synth
 SYNTH_SDC ?= constraints/triangle_setup.sdc
+SYNTH_ESTIMATE_FIGURES ?=
 SYNTH_RTL ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 SYNTH_NETLIST := $(SYNTH_DIR)/$(SYNTH_TOP).v
 
@@ -36,7 +37,7 @@ $(SYNTH_NETLIST): $(SYNTH_RTL) $(SYNTH_SDC) tools/synthesis.tcl
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/equivalence
 	mkdir -p $(SYNTH_DIR)
 	@echo "synthesis of $(SYNTH_TOP) at MULTIPLIERS=$(MULTIPLIERS) into $(SYNTH_DIR)"
-	@SYNTH_LIBS="$(SYNTH_LIBS)" $(GATESYN) tools/synthesis.tcl $(SYNTH_DIR) $(SYNTH_TOP) $(SYNTH_SDC) \
+	@SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_ESTIMATE_FIGURES="$(SYNTH_ESTIMATE_FIGURES)" $(GATESYN) tools/synthesis.tcl $(SYNTH_DIR) $(SYNTH_TOP) $(SYNTH_SDC) \
 	    MULTIPLIERS=$(MULTIPLIERS) $(SYNTH_RTL) > $(SYNTH_DIR)/synthesis.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/synthesis.log; rm -f $@; exit 1; }
 	@grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synthesis.log
