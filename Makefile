@@ -202,6 +202,7 @@ include ci.mk
 include tools/eco.mk
 include eco_reports.mk
 include base_layers.mk
+include trial.mk
 
 # Each REVISION bit with its pair of tie cells swapped, proved equal to the
 # RTL with the value inverted: a change of metal can flip every bit.

@@ -93,9 +93,11 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("libraries", nargs="+", help="Liberty files, plain or gzip")
     parser.add_argument("--max-slvt", type=float, help="fail if SLVT holds more than this percentage of the standard cells")
+    parser.add_argument("--physical", nargs="*", default=[], help="cells without function, such as taps, counted apart")
     arguments = parser.parse_args()
 
     top, instances = read_instances(arguments.netlist)
+    physical = {name: instances.pop(name) for name in arguments.physical if name in instances}
     cells = read_libraries(arguments.libraries, set(instances))
     unknown = sorted(set(instances) - set(cells))
     if unknown:
@@ -122,6 +124,8 @@ def main():
     print(f"area_um2           {total_area:.1f}")
     print(f"standard_area_um2  {total_area - area['macro']:.1f}")
     print(f"macro_area_um2     {area['macro']:.1f}")
+    if arguments.physical:
+        print(f"physical_cells     {sum(physical.values())}")
     for flavor in FLAVORS:
         share = 100.0 * flavors[flavor] / standard if standard else 0.0
         print(f"{flavor.lower() + '_percent':<18} {share:.1f}")

@@ -1,0 +1,85 @@
+#!/usr/bin/env python3
+"""Summary of a placement trial: slack by class, cells, Vt mix and power."""
+
+import argparse
+import csv
+import os
+import re
+import sys
+
+
+def fail(message):
+    sys.exit(f"trial_summary: {message}")
+
+
+def read_pairs(path):
+    try:
+        with open(path) as handle:
+            pairs = [line.split(None, 1) for line in handle if line.strip()]
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    if any(len(pair) != 2 for pair in pairs):
+        fail(f"unparsed line in {path}")
+    return {key: value.strip() for key, value in pairs}
+
+
+def read_classes(path):
+    try:
+        with open(path, newline="") as handle:
+            return list(csv.DictReader(handle))
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+
+
+def total_power_w(path):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    match = re.search(r"^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", text, re.M)
+    if not match:
+        fail(f"no Total line in {path}")
+    return float(match.group(4))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--trial", required=True)
+    parser.add_argument("--period-ps", type=int, required=True)
+    parser.add_argument("--signed-off-power-mw", type=float, default=49.48,
+                        help="release 1.2.1's power at TT on the workload (run signoff-13)")
+    arguments = parser.parse_args()
+
+    print(f"trial {arguments.trial} at {arguments.period_ps} ps, setup at SS")
+    stages = [stage for stage in ("place", "cts") if os.path.isdir(os.path.join(arguments.report, stage))]
+    if "place" not in stages:
+        fail("no placement timing")
+    for stage in stages:
+        summary = read_pairs(os.path.join(arguments.report, stage, "summary.txt"))
+        for key in ("worst_slack_ps", "total_negative_slack_ps", "failing_endpoints"):
+            if key not in summary:
+                fail(f"no {key} in {stage}/summary.txt")
+        print(f"\n{stage}: worst {summary['worst_slack_ps']} ps, total {summary['total_negative_slack_ps']} ps, "
+              f"{summary['failing_endpoints']} failing endpoints")
+        for row in read_classes(os.path.join(arguments.report, stage, "classes.csv")):
+            print(f"  {row['class']:32s} {int(row['failing_endpoints']):6d} {float(row['worst_slack_ps']):8.1f}")
+
+    for stage in stages:
+        cells = read_pairs(os.path.join(arguments.report, f"{stage}_cells.txt"))
+        try:
+            print(f"\n{stage} cells: {cells['cells']} cells, standard cell area {cells['standard_area_um2']} um2, "
+                  f"SLVT {cells['slvt_percent']}%, LVT {cells['lvt_percent']}%, RVT {cells['rvt_percent']}%")
+        except KeyError as error:
+            fail(f"no {error} in {stage}_cells.txt")
+
+    trial = total_power_w(os.path.join(arguments.report, "power_trial.txt")) * 1e3
+    release = total_power_w(os.path.join(arguments.report, "power_release.txt")) * 1e3
+    print(f"\npower at TT, placement estimate: trial {trial:.2f} mW, release placement at 943 ps {release:.2f} mW, "
+          f"ratio {trial / release:.3f}, scaled from the signed-off {arguments.signed_off_power_mw:.2f} mW: "
+          f"{arguments.signed_off_power_mw * trial / release:.1f} mW")
+
+
+if __name__ == "__main__":
+    main()
