@@ -94,42 +94,42 @@ set stage_left [expr {$middle_left + $plane_width + $pin_channel}]
 set stage_bottom [expr {$core_bottom + $plane_height + 2.0}]
 set stage_top [expr {$core_top - $plane_height - 2.0}]
 
-proc register_behind {net} {
-  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    if {[[$driver getMaster] isSequential]} {
-      return $driver
-    }
+# the registers that drive a net through up to four levels of logic
+proc registers_behind {net} {
+  set registers {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
     set inputs {}
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend inputs $iterm
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set driver [$iterm getInst]
+        if {[[$driver getMaster] isSequential]} {
+          lappend registers $driver
+          continue
+        }
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend inputs [$input getNet]
+          }
+        }
       }
     }
-    if {[llength $inputs] != 1} {
-      return ""
-    }
-    set net [[lindex $inputs 0] getNet]
+    set nets $inputs
   }
-  return ""
+  return $registers
 }
 
 set output_stage {}
 foreach bterm [$block getBTerms] {
   if {[string match pln_* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
-    set register [register_behind [$bterm getNet]]
-    if {$register eq ""} {
+    set registers [registers_behind [$bterm getNet]]
+    if {[llength $registers] == 0} {
       error "floorplan: no port register behind [$bterm getName]"
     }
-    lappend output_stage $register
+    lappend output_stage {*}$registers
   }
 }
 set port_registers [llength [lsort -unique $output_stage]]
