@@ -132,3 +132,32 @@ bench-multipliers:
 	    grep "^FIGURE\|^BENCH" $$log; \
 	    $(call sim_verdict,$$log,BENCH) || exit 1; \
 	done
+
+# A trial's plane port against the delivered one, cycle by cycle, under
+# random traffic, pln_ready patterns and resets
+PORT_LOCKSTEP_PATCH ?= runs/trial-833/port_two_registers.patch
+PORT_LOCKSTEP_WORK ?= build/trial/port-lockstep
+PORT_LOCKSTEP_SEEDS ?= 1 2 3
+PORT_LOCKSTEP_CYCLES ?= 200000
+
+.PHONY: port-lockstep
+
+port-lockstep:
+	rm -rf $(PORT_LOCKSTEP_WORK)
+	mkdir -p $(PORT_LOCKSTEP_WORK)/rtl
+	cp rtl/plane_buffer.sv $(PORT_LOCKSTEP_WORK)/rtl/
+	patch -p1 -d $(PORT_LOCKSTEP_WORK) --no-backup-if-mismatch < $(PORT_LOCKSTEP_PATCH) > /dev/null
+	sed 's/^module plane_buffer$$/module plane_buffer_two/' $(PORT_LOCKSTEP_WORK)/rtl/plane_buffer.sv \
+	    > $(PORT_LOCKSTEP_WORK)/plane_buffer_two.sv
+	grep -q '^module plane_buffer_two$$' $(PORT_LOCKSTEP_WORK)/plane_buffer_two.sv
+	@for seed in $(PORT_LOCKSTEP_SEEDS); do \
+	    log=$(PORT_LOCKSTEP_WORK)/seed$$seed.log; \
+	    timeout $(SIM_TIME_LIMIT_S) $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $$seed \
+	        --timescale 1ns/1ps --top port_lockstep_tb rtl/schedule_pkg.sv rtl/clock_gate.sv rtl/sram_64x256.sv \
+	        tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram7_64x256.sv rtl/plane_buffer.sv \
+	        $(PORT_LOCKSTEP_WORK)/plane_buffer_two.sv runs/trial-833/port_lockstep_tb.sv \
+	        +seed=$$seed +cycles=$(PORT_LOCKSTEP_CYCLES) > $$log 2>&1; \
+	    status=$$?; \
+	    grep "^lockstep\|^mismatch" $$log; \
+	    $(call sim_verdict,$$log,LOCKSTEP) || exit 1; \
+	done
