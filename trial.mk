@@ -21,7 +21,7 @@ TRIAL_ACTIVITY_PERIOD_PS ?= 943
 TRIAL_PHYSICAL_CELLS = TAPCELL_ASAP7_75t_L
 POWER_LIBS_TT = $(sort $(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_2*)) $(MEMORY_LIBS)
 
-.PHONY: trial-source trial-place trial-cts trial-report trial-picture
+.PHONY: trial-source trial-place trial-cts trial-final trial-report trial-picture
 
 # files are replaced only where their content changed, so that a trial
 # starts again from the first stage whose inputs changed
@@ -47,6 +47,11 @@ trial-place: trial-source
 trial-cts: trial-place
 	$(TRIAL_MAKE) cts
 	$(TRIAL_MAKE) $(TRIAL_RESULTS)/4_cts.v
+
+# routing and the final report with extracted parasitics, where a trial is
+# taken that far
+trial-final: trial-cts
+	$(TRIAL_MAKE) final
 
 # timing at SS by class after placement and, where the tree is built, after it;
 # cell area and threshold-voltage mix; power at TT against the release's placement

@@ -63,8 +63,13 @@ def main():
                 fail(f"no {key} in {stage}/summary.txt")
         print(f"\n{stage}: worst {summary['worst_slack_ps']} ps, total {summary['total_negative_slack_ps']} ps, "
               f"{summary['failing_endpoints']} failing endpoints")
+        print(f"  {'class':32s} {'endpoints':>9s} {'failing':>8s} {'worst ps':>9s}")
         for row in read_classes(os.path.join(arguments.report, stage, "classes.csv")):
-            print(f"  {row['class']:32s} {int(row['failing_endpoints']):6d} {float(row['worst_slack_ps']):8.1f}")
+            try:
+                print(f"  {row['class']:32s} {int(row['endpoints']):9d} {int(row['failing_endpoints']):8d} "
+                      f"{float(row['worst_slack_ps']):9.1f}")
+            except (KeyError, TypeError, ValueError):
+                fail(f"unparsed row in {stage}/classes.csv: {row}")
 
     for stage in stages:
         cells = read_pairs(os.path.join(arguments.report, f"{stage}_cells.txt"))

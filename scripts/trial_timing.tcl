@@ -10,8 +10,8 @@ foreach name {TIMING_DEF TIMING_LEFS TIMING_LIBS TIMING_SDC TIMING_STAGE TIMING_
     fail "$name is not set"
   }
 }
-if {$::env(TIMING_STAGE) ni {place cts}} {
-  fail "TIMING_STAGE is place or cts"
+if {$::env(TIMING_STAGE) ni {place cts route}} {
+  fail "TIMING_STAGE is place, cts or route"
 }
 file mkdir $::env(TIMING_OUT)
 
@@ -23,13 +23,23 @@ if {[catch {
     read_liberty $library
   }
   read_def $::env(TIMING_DEF)
+  source [file join [file dirname [info script]] .. flow parasitics.tcl]
+  if {[info exists ::env(TIMING_CLOCK_LAYER)]} {
+    set_wire_rc -clock -layer $::env(TIMING_CLOCK_LAYER)
+  }
+  if {[info exists ::env(TIMING_SPEF)]} {
+    read_spef $::env(TIMING_SPEF)
+  } else {
+    estimate_parasitics -placement
+  }
+
+  # the port budgets' reference register is chosen from the clock arrivals
+  # that the estimate gives, so the constraints are read after it
   set ::env(SIGNOFF_MODE) func
-  if {$::env(TIMING_STAGE) eq "cts"} {
+  if {$::env(TIMING_STAGE) ne "place"} {
     set ::clock_tree_built 1
   }
   read_sdc $::env(TIMING_SDC)
-  source [file join [file dirname [info script]] .. flow parasitics.tcl]
-  estimate_parasitics -placement
 } message]} {
   fail "cannot load the design: $message"
 }
@@ -105,15 +115,18 @@ proc cell_of {object} {
   return [object_name [lindex $cells 0]]
 }
 
-set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0]
+# every endpoint's worst path: the failing ones listed, all of them counted by class
+set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
 set csv [open $::env(TIMING_OUT)/endpoints.csv w]
 puts $csv "class,endpoint,startpoint,slack_ps"
 array set count {}
+array set failing {}
 array set worst {}
 array set worst_from {}
 array set worst_to {}
 set worst_slack 1e9
 set total 0.0
+set failing_endpoints 0
 foreach path $paths {
   set end [get_property $path endpoint]
   set start [get_property $path startpoint]
@@ -121,15 +134,22 @@ foreach path $paths {
   set end_name [object_name $end]
   set start_name [object_name $start]
   set class [path_class $start_name $end_name [cell_of $end] [master_of $end] [master_of $start]]
-  puts $csv "\"$class\",$end_name,$start_name,[format %.1f $slack]"
   set worst_slack [expr {min($worst_slack, $slack)}]
-  set total [expr {$total + $slack}]
   if {![info exists count($class)]} {
     set count($class) 0
+    set failing($class) 0
     set worst($class) $slack
+    set worst_from($class) $start
+    set worst_to($class) $end
   }
   incr count($class)
-  if {$slack <= $worst($class)} {
+  if {$slack < 0.0} {
+    puts $csv "\"$class\",$end_name,$start_name,[format %.1f $slack]"
+    incr failing($class)
+    incr failing_endpoints
+    set total [expr {$total + $slack}]
+  }
+  if {$slack < $worst($class)} {
     set worst($class) $slack
     set worst_from($class) $start
     set worst_to($class) $end
@@ -138,25 +158,25 @@ foreach path $paths {
 close $csv
 
 set summary [open $::env(TIMING_OUT)/classes.csv w]
-puts $summary "class,failing_endpoints,worst_slack_ps"
+puts $summary "class,endpoints,failing_endpoints,worst_slack_ps"
 foreach class [lsort [array names count]] {
-  puts $summary "\"$class\",$count($class),[format %.1f $worst($class)]"
+  puts $summary "\"$class\",$count($class),$failing($class),[format %.1f $worst($class)]"
 }
 close $summary
 
 # worst slack of any setup check, and total negative slack over the failing endpoints
-foreach path [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] {
-  set worst_slack [expr {min($worst_slack, [get_property $path slack])}]
-}
 set report [open $::env(TIMING_OUT)/summary.txt w]
 puts $report "stage $::env(TIMING_STAGE)"
 puts $report "worst_slack_ps [format %.1f $worst_slack]"
 puts $report "total_negative_slack_ps [format %.1f $total]"
-puts $report "failing_endpoints [llength $paths]"
+puts $report "failing_endpoints $failing_endpoints"
 close $report
 
 # the worst path of each class
 foreach class [lsort [array names count]] {
+  if {$worst($class) >= 0.0 && ![string match *port* $class]} {
+    continue
+  }
   set file_name [string map {" " _ ( {} ) {} : {}} $class]
   set from $worst_from($class)
   set to $worst_to($class)
@@ -164,5 +184,5 @@ foreach class [lsort [array names count]] {
   report_checks -path_delay max -from $from -to $to -fields {fanout cap slew} -digits 1
   sta::redirect_file_end
 }
-puts "trial timing: [llength $paths] failing endpoints, worst [format %.1f $worst_slack] ps"
+puts "trial timing: $failing_endpoints failing endpoints, worst [format %.1f $worst_slack] ps"
 puts "trial timing: done"
