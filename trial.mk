@@ -21,7 +21,7 @@ TRIAL_ACTIVITY_PERIOD_PS ?= 943
 TRIAL_PHYSICAL_CELLS = TAPCELL_ASAP7_75t_L
 POWER_LIBS_TT = $(sort $(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_2*)) $(MEMORY_LIBS)
 
-.PHONY: trial-source trial-place trial-cts trial-final trial-report trial-picture
+.PHONY: trial-source trial-place trial-cts trial-final trial-signoff trial-report trial-picture
 
 # files are replaced only where their content changed, so that a trial
 # starts again from the first stage whose inputs changed
@@ -53,6 +53,28 @@ trial-cts: trial-place
 trial-final: trial-cts
 	$(TRIAL_MAKE) final
 
+# Sign-off's timing of a routed trial, from a configuration written for it:
+# the specification's limits, the delivered settings with the trial's
+# constraints, and a design description that names the trial's RTL and period
+TRIAL_SIGNOFF_CHECKS ?= slack
+
+trial-signoff:
+	@test -s $(TRIAL_RESULTS)/6_final.def || { echo "trial: no routed layout in $(TRIAL_FLOW)"; exit 1; }
+	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); \
+	    d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; \
+	    d["clocks"][0]["period_ns"] = d["clocks"][0]["target_ns"] = int(sys.argv[2]) / 1000; \
+	    json.dump(d, open(sys.argv[3], "w"), indent=2)' $(TRIAL_SOURCE) $(TRIAL_PERIOD_PS) $(TRIAL_WORK)/design.json
+	{ echo 'include = ["signoff/triangle_setup.limits.toml"]'; \
+	  echo 'name = "triangle_setup"'; \
+	  echo 'design = "$(TRIAL_WORK)/design.json"'; \
+	  echo '[files]'; \
+	  echo 'synth = "$(TRIAL_WORK)/synth/triangle_setup.v"'; \
+	  echo 'def = "$(TRIAL_RESULTS)/6_final.def"'; \
+	  echo 'gds = "$(TRIAL_RESULTS)/6_final.gds"'; \
+	  sed 's|"constraints/triangle_setup.sdc"|"$(TRIAL_SDC)"|' signoff/triangle_setup.common.toml; } > $(TRIAL_WORK)/signoff.toml
+	grep -q '$(TRIAL_SDC)' $(TRIAL_WORK)/signoff.toml
+	signoff run $(TRIAL_WORK)/signoff.toml -j $(SIGNOFF_CORES) --only $(TRIAL_SIGNOFF_CHECKS) --out $(TRIAL_WORK)/signoff
+
 # timing at SS by class after placement and, where the tree is built, after it;
 # cell area and threshold-voltage mix; power at TT against the release's placement
 trial_timing = TIMING_DEF=$(1) TIMING_LEFS="$(LAYOUT_LEFS)" TIMING_LIBS="$(CORNER_LIBS_slow)" \
@@ -73,6 +95,8 @@ trial-report:
 	mkdir -p $(TRIAL_REPORT)
 	@$(call trial_timing,$(TRIAL_RESULTS)/3_place.def,place)
 	@if [ -s $(TRIAL_RESULTS)/4_cts.def ]; then $(call trial_timing,$(TRIAL_RESULTS)/4_cts.def,cts); fi
+	@if [ -s $(TRIAL_RESULTS)/6_final.spef ]; then \
+	    TIMING_SPEF=$(TRIAL_RESULTS)/6_final.spef $(call trial_timing,$(TRIAL_RESULTS)/6_final.def,route); fi
 	@$(PYTHON) scripts/netlist_summary.py $(TRIAL_RESULTS)/3_place.v $(SYNTH_LIBS) --max-slvt $(SLVT_MAX_PERCENT) --physical $(TRIAL_PHYSICAL_CELLS) \
 	    > $(TRIAL_REPORT)/place_cells.txt || { cat $(TRIAL_REPORT)/place_cells.txt; exit 1; }
 	@if [ -s $(TRIAL_RESULTS)/4_cts.v ]; then \
@@ -88,3 +112,4 @@ trial-picture:
 	PICTURE_DEF=$(TRIAL_RESULTS)/4_cts.def PICTURE=$(TRIAL_REPORT)/placed.png QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -exit -no_init scripts/layout_picture.tcl > $(TRIAL_REPORT)/picture.log 2>&1 \
 	    || { tail -5 $(TRIAL_REPORT)/picture.log; exit 1; }
+	convert $(TRIAL_REPORT)/placed.png -resize 800x -colors 64 $(TRIAL_REPORT)/placed_small.png

@@ -74,5 +74,28 @@ foreach {objects setter} [list [get_pins -hierarchical *] sta::set_power_pin_act
 sta::redirect_file_begin $::env(POWER_OUT).txt
 report_power
 sta::redirect_file_end
+
+# The plane port's own cells: the registers that hold, choose or gate the
+# shown beat, and the logic between the port registers and the pln_ pins.
+set port_cells [get_cells -quiet {u_plane_buffer.held_* u_plane_buffer.ready_taken* u_plane_buffer.refill_taken*
+  u_plane_buffer.choose* u_plane_buffer.next_taken* u_plane_buffer.next_first_taken* u_plane_buffer.u_port_gate*}]
+set frontier [get_nets -quiet {pln_valid pln_data* pln_external}]
+for {set depth 0} {$depth < 4 && [llength $frontier] > 0} {incr depth} {
+  set next {}
+  foreach pin [get_pins -quiet -of_objects $frontier -filter "direction == output"] {
+    set cell [get_cells -of_objects $pin]
+    if {[dict exists $sequential [string map {\\ {}} [get_full_name $cell]]]} {
+      continue
+    }
+    lappend port_cells $cell
+    lappend next {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+  set frontier $next
+}
+set port_cells [lsort -unique $port_cells]
+sta::redirect_file_begin $::env(POWER_OUT)_port.txt
+report_power -instances $port_cells
+sta::redirect_file_end
+puts "trial power: [llength $port_cells] plane port cells"
 puts "trial power: $entries activity entries, $matched pins and ports annotated, rates scaled by $scale"
 puts "trial power: done"

@@ -43,6 +43,24 @@ def total_power_w(path):
     return float(match.group(4))
 
 
+def port_power_w(path):
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    total = 0.0
+    cells = 0
+    for line in lines:
+        fields = line.split()
+        if len(fields) == 5 and re.fullmatch(r"[-+0-9.e]+", fields[3]):
+            total += float(fields[3])
+            cells += 1
+    if cells == 0:
+        fail(f"no cells in {path}")
+    return cells, total
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--report", required=True)
@@ -53,7 +71,7 @@ def main():
     arguments = parser.parse_args()
 
     print(f"trial {arguments.trial} at {arguments.period_ps} ps, setup at SS")
-    stages = [stage for stage in ("place", "cts") if os.path.isdir(os.path.join(arguments.report, stage))]
+    stages = [stage for stage in ("place", "cts", "route") if os.path.isdir(os.path.join(arguments.report, stage))]
     if "place" not in stages:
         fail("no placement timing")
     for stage in stages:
@@ -71,7 +89,7 @@ def main():
             except (KeyError, TypeError, ValueError):
                 fail(f"unparsed row in {stage}/classes.csv: {row}")
 
-    for stage in stages:
+    for stage in [stage for stage in stages if stage != "route"]:
         cells = read_pairs(os.path.join(arguments.report, f"{stage}_cells.txt"))
         try:
             print(f"\n{stage} cells: {cells['cells']} cells, standard cell area {cells['standard_area_um2']} um2, "
@@ -84,6 +102,10 @@ def main():
     print(f"\npower at TT, placement estimate: trial {trial:.2f} mW, release placement at 943 ps {release:.2f} mW, "
           f"ratio {trial / release:.3f}, scaled from the signed-off {arguments.signed_off_power_mw:.2f} mW: "
           f"{arguments.signed_off_power_mw * trial / release:.1f} mW")
+    port_cells, port_trial = port_power_w(os.path.join(arguments.report, "power_trial_port.txt"))
+    release_cells, port_release = port_power_w(os.path.join(arguments.report, "power_release_port.txt"))
+    print(f"plane port cells: trial {port_cells} cells, {port_trial * 1e3:.2f} mW; "
+          f"release placement {release_cells} cells, {port_release * 1e3:.2f} mW")
 
 
 if __name__ == "__main__":
