@@ -40,7 +40,7 @@ crossing-1,2026-12-20,route,8,14.3,0.0,-,0,-,-,-,flow estimate only; shift-mode 
 signoff-12,2026-12-20,signoff,8,24.1,0.0,9.9,0,0,48655,7781,SIGNOFF PASS (make record; figures written to runs/signoff.csv); 28 passed; power 49.476 mW; 2562 hold cells; 48 spare groups 864 cells 107.8 um2 (cell area without spares 7672.9 um2); shift FF hold between the clocks +38.2 and +48.7 ps; IR 1.11%
 release-1.2,2026-12-20,signoff,8,24.1,0.0,9.9,0,0,48655,7781,SIGNOFF PASS --release with the record compared (clean clone of d43bc8c); record 20 of 20; own checks pass (views floorplan clock scan shift reset cloning record cloning trial clone equivalence spare report revision flip base-layer self-test); layout equals signoff-12
 eco-2,2026-12-20,signoff,8,24.1,0.0,9.9,0,0,-,7781,trial ECO revision-1 on the release layout with the low tie left unconnected; 29 passed; goals failed (cells_removed 1 though placement and base layers unchanged); replaced by eco-3
-eco-3,2026-12-20,signoff,8,24.1,0.0,9.9,0,0,-,7781,trial ECO revision-1 (metal revision 1) swapping bit 0's tie nets; SIGNOFF PASS 30 passed with frozen and goals; eqcheck exit 0; base-layer check PASS; 2 nets touched 1 rerouted; DRC window 2,2 checked by seed 5 (PASS)
+eco-3,2026-12-20,signoff,8,24.1,0.0,9.9,0,0,-,7781,trial ECO revision-1 (metal revision 1) swapping bit 0's tie nets; SIGNOFF PASS 30 passed with frozen and goals; eqcheck exit 0; base-layer check PASS; 2 nets touched 1 rerouted; DRC window (2 2) checked by seed 5 (PASS)
 eco-4,2026-12-20,signoff,8,24.1,0.0,9.9,0,-,-,7781,change status-busy first form (AO22 read gate on the group's unconnected spare TIEHI; complements in the spare flip-flops); slack electrical pass; cells_added 1 (the unconnected tie counted as absent); frozen and crossings need except and entry; equivalence undecided (exit 2); replaced by eco-5
 eco-5,2026-12-20,signoff,8,24.1,0.0,9.9,0,-,-,7781,change status-busy (OAI21 read gate; true polarity): 45 nets touched 44 rerouted 0 router violations; frozen crossings structure slack electrical pass; cells added removed resized moved 0; equivalence undecided (spare flip-flops without a partner)
 eco-6,2026-12-20,signoff,8,24.1,0.0,9.9,0,-,-,7781,eco-5 layout proved through a copy with the two spare flip-flops renamed to their RTL registers: equivalence exit 0 (mode replace; registers free); sign-off equiv rtl size pass
@@ -48,3 +48,12 @@ record-1,2026-12-20,signoff,8,24.1,0.0,9.9,0,0,48655,7781,first --record run on 
 signoff-13,2026-12-20,signoff,8,24.1,0.0,9.9,0,0,48655,7781,SIGNOFF PASS 29 passed (signoff/triangle_setup_eco.toml --record on the release 1.2.1 layout; figures written to runs/signoff.csv); power 49.482 mW; IR 1.11%; shift FF hold between the clocks +37.9 and +48.6 ps; new paths setup +222.3 hold +33.2 worst; coverage 100/100; mutants 28/30 and 20/20
 release-1.2.1a,2026-12-21,signoff,8,24.1,0.0,9.9,0,0,48655,7781,make signoff in a clean clone of 237c51d (81 min): base DEF equals release-1.2; SIGNOFF PASS --release 29 passed record 20 of 20; own checks pass but the revision flip proof on the changed netlist (exit 2: spare flip-flops under their place names); fixed in 13e0a9e
 release-1.2.1,2026-12-21,signoff,8,24.1,0.0,9.9,0,0,48655,7781,make signoff in a clean clone of 13e0a9e (72 min; exit 0): base DEF equals release-1.2; change applied (45 nets touched 44 rerouted 0 violations); eqcheck exit 0; base layers PASS; SIGNOFF PASS --release 29 passed record 20 of 20; own checks pass (views floorplan clock cloning trial and equivalence base-layer self-test scan shift reset xcheck x2 cloning record revision flip spare report eco paths leaf latency)
+period-833,2026-12-21,cts,8,-82.9,-4021.2,-,-,-,48647,7779,trial at 833 ps of the current RTL with the delivered flow (runs/trial-833.rst): placement +51.2 with ideal clocks; after the tree pln_ready to the port gate -82.9 and 174 multiplier stage 1 endpoints -49.1; OpenROAD estimate
+port-833,2026-12-21,cts,8,-61.8,-18396.0,-,-,-,49232,7850,trial at 833 ps with a hold multiplexer at the port (port_hold_mux.patch): pln_ready to 268 D inputs misses; OpenROAD estimate
+port-800,2026-12-21,cts,8,-66.1,-19390.8,-,-,-,50893,8014,as port-833 at 800 ps; OpenROAD estimate
+derate-833,2026-12-21,cts,8,-98.6,-98.6,-,-,-,51508,8043,trial at 833 ps with synthesis counting the 5% derate and the delivered port: only the port gate fails; every datapath class +20.8 or more; OpenROAD estimate
+fix-833,2026-12-21,route,8,-3.0,-3.0,9.4,-,-,50248,8091,trial at 833 ps: two-register port (enable registered) and synthesis derate 0.05; routed; sign-off slack check (signoff run --only slack): setup -3.0 (pln_ready) hold +9.4
+fix-800,2026-12-21,route,8,-35.8,-,7.9,-,-,50507,8085,as fix-833 at 800 ps; routed; sign-off slack: setup -35.8 (multipliers; reciprocal -24.3; pln_ready -25.1; outputs -16.2) hold +7.9
+fix2-833,2026-12-21,route,8,1.6,0.0,6.5,-,-,51867,8163,trial at 833 ps: two-register port (pln_ready registered alone in 17 copies) and synthesis derate 0.10; routed; sign-off slack check PASS: setup +1.6 (plane port outputs) hold +6.5; power estimate 70.2 mW at TT
+fix2-800,2026-12-21,route,8,-55.0,-,5.8,-,-,52195,8223,as fix2-833 at 800 ps; routed; sign-off slack: setup -55.0 hold +5.8
+fix3-833,2026-12-21,route,8,-16.3,-,-2.8,-,-,-,-,as fix2-833 with the repair asked for 15 ps of setup margin: the router's port estimate (-37.2) stopped its repair (RSZ-9962); sign-off slack: setup -16.3 (multiplier stage 1) hold -2.8 (pln_ready at FF)
