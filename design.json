@@ -56,6 +56,9 @@
       "tb/triangle_setup_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "REVISION_VALUE": "16'h1201"
+    },
     "data": [
       "tests/cases/triangles_workload.hex",
       "tests/cases/triangles_special.hex",

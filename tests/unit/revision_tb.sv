@@ -6,7 +6,16 @@ module revision_tb;
   localparam int RING_PERIOD = 4000;
   localparam int REPLY_WAIT = 20;
   localparam int BITS = 16;
-  localparam logic [15:0] REVISION_VALUE = 16'h1201;
+`ifdef REVISION_VALUE
+  localparam logic [15:0] REVISION_VALUE = `REVISION_VALUE;
+`else
+  localparam logic [15:0] REVISION_VALUE = 16'h0000;
+
+  initial begin
+    $display("BENCH FAIL: no expected REVISION value: build the bench with the define REVISION_VALUE");
+    $fatal(1);
+  end
+`endif
 
   localparam logic [7:0] ADDRESS_CONTROL = 8'h00;
   localparam logic [7:0] ADDRESS_LIMIT = 8'h01;

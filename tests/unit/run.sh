@@ -10,7 +10,12 @@ out=$root/build/unit/$name
 [ -f "$list" ] || { echo "no source list $list" >&2; exit 2; }
 mkdir -p "$out"
 cd "$root"
-verilator --binary --timing -j 4 --timescale 1ps/1ps -Wno-fatal \
+
+# the expected REVISION value, as the top-level testbench takes it
+revision=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["defines"]["REVISION_VALUE"])') \
+  || { echo "design.json gives the bench no REVISION_VALUE define" >&2; exit 2; }
+
+verilator --binary --timing -j 4 --timescale 1ps/1ps -Wno-fatal "-DREVISION_VALUE=$revision" \
   --Mdir "$out/obj" -o "$name" -f "$list" > "$out/build.log" 2>&1 || { tail -20 "$out/build.log" >&2; exit 2; }
 status=0
 "$out/obj/$name" "$@" > "$out/run.log" 2>&1 || status=$?
