@@ -113,6 +113,10 @@ BENCH_WORK = build/bench-m$(BENCH_MULTIPLIERS)
 BENCH_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_FILES = tb/setup_reference_pkg.sv tb/triangle_source_pkg.sv
 
+# the bench's defines, quoted for the shell, and the core period, which it takes last
+BENCH_DEFINES = $(shell $(PYTHON) -c "import json, shlex; print(' '.join(shlex.quote('-D%s=%s' % item) for item in json.load(open('design.json'))['bench']['defines'].items()))")
+BENCH_PERIOD = $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+
 .PHONY: bench-multipliers
 
 bench-multipliers:
@@ -123,10 +127,12 @@ bench-multipliers:
 	    tb/triangle_setup_tb.sv > $(BENCH_WORK)/triangle_setup_tb.sv
 	grep -q '^module triangle_setup_tb #(parameter int MULTIPLIERS' $(BENCH_WORK)/triangle_setup_tb.sv
 	grep -q 'MULTIPLIERS(MULTIPLIERS)) dut' $(BENCH_WORK)/triangle_setup_tb.sv
+	test -n "$(BENCH_PERIOD)"
 	@for run in $(BENCH_RUNS); do \
 	    log=$(BENCH_WORK)/$$run.log; \
 	    timeout $(SIM_TIME_LIMIT_S) $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(SIM_SEED) \
-	        --timescale 1ns/1ps --top triangle_setup_tb -G MULTIPLIERS=$(BENCH_MULTIPLIERS) +test=$$run \
+	        --timescale 1ns/1ps --top triangle_setup_tb -G MULTIPLIERS=$(BENCH_MULTIPLIERS) $(BENCH_DEFINES) \
+	        +test=$$run +period_ns=$(BENCH_PERIOD) \
 	        tb/models/*.sv $(BENCH_RTL) $(BENCH_FILES) $(BENCH_WORK)/triangle_setup_tb.sv > $$log 2>&1; \
 	    status=$$?; \
 	    grep "^FIGURE\|^BENCH" $$log; \
