@@ -1,7 +1,9 @@
 # The base layers are release 1.2's. rtl/ and tb/ describe the released metal
 # change, so the layout is built from copies with that change's patches taken
-# back out. Files are replaced only where their content changed, so that a new
-# checkout does not redo synthesis for dates alone.
+# back out. The base's bench is release 1.2's, which holds its REVISION value
+# and a default period in its text, so it takes no bench defines. Files are
+# replaced only where their content changed, so that a new checkout does not
+# redo synthesis for dates alone.
 RELEASED_ECO ?= status-busy
 BASE_SOURCE ?= build/base/source
 BASE_PATCHES = $(sort $(wildcard eco/$(RELEASED_ECO)/*.patch))
@@ -25,6 +27,7 @@ $(BASE_STAMP): $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv) $(BASE_PATCHES) d
 	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); \
 	    d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; \
 	    d["bench"]["files"] = [sys.argv[1] + "/" + f for f in d["bench"]["files"]]; \
+	    d["bench"].pop("defines", None); \
 	    json.dump(d, open(sys.argv[2], "w"), indent=2)' $(BASE_SOURCE) $(BASE_SOURCE).new/design.json
 	rsync -rc --delete $(BASE_SOURCE).new/ $(BASE_SOURCE)/
 	rm -rf $(BASE_SOURCE).new

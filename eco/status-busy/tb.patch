@@ -1,8 +1,28 @@
 diff --git a/tb/triangle_setup_tb.sv b/tb/triangle_setup_tb.sv
-index ac2451a..f7ce025 100644
+index ac2451a..2a2d692 100644
 --- a/tb/triangle_setup_tb.sv
 +++ b/tb/triangle_setup_tb.sv
-@@ -48,6 +48,7 @@ module triangle_setup_tb;
+@@ -31,12 +31,16 @@ module triangle_setup_tb;
+   localparam real EDGE_DET_ALLOWANCE = 4.76837158203125e-7;
+   localparam real EDGE_FLUSH_ALLOWANCE = 7.52316384526264e-37;
+ 
+-  // bench timing inside each cycle
+-  localparam real TEST_NS = 0.05;
+-  localparam real DRIVE_NS = 0.10;
++  // bench timing inside each cycle, on the core clock as a share of its period
++  localparam real TEST_FRACTION = 0.0625;
++  localparam real DRIVE_FRACTION = 0.125;
++  localparam real RESET_FRACTION = 0.25;
++
++  // ring clock
+   localparam real RING_PERIOD_NS = 4.0;
+   localparam real RING_START_NS = 1.291;
+   localparam real RING_TEST_NS = 0.5;
++  localparam real RING_RELEASE_NS = 0.731;
+   localparam real RING_DRIVE_NS = 1.0;
+ 
+   // a vertex accepted this close before a core reset may still sit in a write buffer
+@@ -48,6 +52,7 @@ module triangle_setup_tb;
    localparam int READY_RANDOM = 3;
    localparam int READY_TWO_IN_THREE = 4;
    localparam int READY_BURSTS = 5;
@@ -10,7 +30,47 @@ index ac2451a..f7ce025 100644
  
    localparam int STYLE_LIST = 0;
    localparam int STYLE_STRIP = 1;
-@@ -468,6 +469,7 @@ module triangle_setup_tb;
+@@ -78,16 +83,25 @@ module triangle_setup_tb;
+ 
+   // clocks
+ 
+-  real period_ns = 0.943;
++  real period_ns = 0.0;
+   logic clk = 1'b0;
+   logic ring_clk = 1'b0;
+ 
+-  int total_ps = 943;
+-  int high_ps = 471;
++  int total_ps = 0;
++  int high_ps = 0;
+ 
++  // The core period has no default, because the bench is run at more than one. Its ring
++  // bounds hold only while three core periods fit in one ring period.
+   initial begin
+-    if (!$value$plusargs("period_ns=%f", period_ns))
+-      period_ns = 0.943;
++    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0) begin
++      fail("no core clock period: run the bench with +period_ns=<ns>");
++      finish_run();
++    end
++    if (3.0 * period_ns >= RING_PERIOD_NS) begin
++      fail($sformatf("+period_ns=%0g: the ring bounds need three core periods within one ring period of %0g ns",
++                     period_ns, RING_PERIOD_NS));
++      finish_run();
++    end
+     total_ps = $rtoi(period_ns * 1000.0 + 0.5);
+     high_ps = total_ps / 2;
+     forever begin
+@@ -339,7 +353,7 @@ module triangle_setup_tb;
+   task automatic step(int count = 1);
+     repeat (count) begin
+       @(posedge clk);
+-      #(TEST_NS);
++      #(TEST_FRACTION * period_ns);
+     end
+   endtask
+ 
+@@ -468,6 +482,7 @@ module triangle_setup_tb;
    int ready_burst_left = 0;
    bit ready_toggle = 1'b0;
    int ready_pattern = 0;
@@ -18,7 +78,7 @@ index ac2451a..f7ce025 100644
  
    function automatic void drive_vertex_port();
      if (!vertex_offering && vertex_requests.size() > 0) begin
-@@ -513,6 +515,7 @@ module triangle_setup_tb;
+@@ -513,6 +528,7 @@ module triangle_setup_tb;
          ready_pattern = (ready_pattern + 1) % 3;
          pln_ready = ready_pattern != 2;
        end
@@ -26,7 +86,16 @@ index ac2451a..f7ce025 100644
        READY_BURSTS: begin
          if (ready_burst_left == 0) begin
            ready_burst_left = 1 + random_below(40);
-@@ -1243,6 +1246,60 @@ module triangle_setup_tb;
+@@ -527,7 +543,7 @@ module triangle_setup_tb;
+ 
+   always @(posedge clk) begin
+     cycle <= cycle + 1;
+-    #(DRIVE_NS);
++    #(DRIVE_FRACTION * period_ns);
+     if (auto_drive) begin
+       drive_vertex_port();
+       drive_command_port();
+@@ -1243,6 +1259,60 @@ module triangle_setup_tb;
      return current_beat != 0;
    endfunction
  
@@ -87,7 +156,7 @@ index ac2451a..f7ce025 100644
    // core reset as seen from the ports
  
    localparam int RESET_RUNNING = 0;
-@@ -1435,6 +1492,12 @@ module triangle_setup_tb;
+@@ -1435,6 +1505,12 @@ module triangle_setup_tb;
  
    function automatic void flush_core();
      command_record_t record;
@@ -100,7 +169,7 @@ index ac2451a..f7ce025 100644
      triangles_lost += expected.size() + (current_beat != 0 ? 1 : 0);
      for (int j = oldest_open; j < commands_transferred; j++)
        if (records.exists(j) && records[j].fate == FATE_OPEN) begin
-@@ -1610,8 +1673,11 @@ module triangle_setup_tb;
+@@ -1610,8 +1686,11 @@ module triangle_setup_tb;
        beat_offered = cycle;
      if (!pln_ready)
        last_ready_low = cycle;
@@ -113,16 +182,25 @@ index ac2451a..f7ce025 100644
      beat_waiting = pln_valid && !pln_ready;
      held_data = pln_data;
      held_external = pln_external;
-@@ -1642,7 +1708,7 @@ module triangle_setup_tb;
+@@ -1642,7 +1721,16 @@ module triangle_setup_tb;
    localparam logic [7:0] CULLED_FACING = 8'h09;
    localparam logic [7:0] REVISION = 8'h0A;
  
 -  localparam logic [15:0] REVISION_VALUE = 16'h1200;
-+  localparam logic [15:0] REVISION_VALUE = 16'h1201;
++`ifdef REVISION_VALUE
++  localparam logic [15:0] REVISION_VALUE = `REVISION_VALUE;
++`else
++  localparam logic [15:0] REVISION_VALUE = 16'h0000;
++
++  initial begin
++    fail("no expected REVISION value: build the bench with the define REVISION_VALUE");
++    finish_run();
++  end
++`endif
  
    class RingTransaction;
      int id;
-@@ -1655,6 +1721,7 @@ module triangle_setup_tb;
+@@ -1655,6 +1743,7 @@ module triangle_setup_tb;
      bit dropped;
      logic [15:0] header_out;
      logic [15:0] value;
@@ -130,7 +208,7 @@ index ac2451a..f7ce025 100644
    endclass
  
    typedef struct {
-@@ -1754,7 +1821,7 @@ module triangle_setup_tb;
+@@ -1754,7 +1843,7 @@ module triangle_setup_tb;
          fail($sformatf("ring read of CONTROL gave %h, expected %h", value, 16'(ring_control)));
        LIMIT: if (value != 16'(ring_limit))
          fail($sformatf("ring read of LIMIT gave %h, expected %h", value, 16'(ring_limit)));
@@ -139,7 +217,7 @@ index ac2451a..f7ce025 100644
          fail($sformatf("ring read of STATUS gave %h, unused bits must read 0", value));
        SIZE: begin
          if (value[15:8] != 0 || value[3:0] < 4 || value[3:0] > 8 || value[7:4] != 4'((39 + value[3:0] - 1) / value[3:0]))
-@@ -1791,6 +1858,8 @@ module triangle_setup_tb;
+@@ -1791,6 +1880,8 @@ module triangle_setup_tb;
        ring_after_header = 1'b0;
        if (ring_serving && !ring_serving_write) begin
          check_register_read(ring_address, seen);
@@ -148,7 +226,7 @@ index ac2451a..f7ce025 100644
          complete_ring(ring_header_tag, 1'b1, 1'b0, 16'd0, seen);
        end else begin
          if (seen != word)
-@@ -1865,6 +1934,7 @@ module triangle_setup_tb;
+@@ -1865,6 +1956,7 @@ module triangle_setup_tb;
      transaction.id = ring_next_id++;
      transaction.header = {1'b1, write, done, 5'(hops), address};
      transaction.word = word;
@@ -156,7 +234,7 @@ index ac2451a..f7ce025 100644
      transaction.header_edge = -1;
      transaction.data_edge = -1;
      ring_open[transaction.id] = transaction;
-@@ -1939,6 +2009,284 @@ module triangle_setup_tb;
+@@ -1939,6 +2031,284 @@ module triangle_setup_tb;
      fail("STATUS bit 0 stayed 1: a configuration write did not reach the core clock");
    endtask
  
@@ -441,7 +519,7 @@ index ac2451a..f7ce025 100644
    // configuration changes, as the producer and the scoreboard follow them
  
    function automatic bit ambiguous_outstanding();
-@@ -2243,6 +2591,7 @@ module triangle_setup_tb;
+@@ -2243,6 +2613,7 @@ module triangle_setup_tb;
      end
      note($sformatf("%s: counters sent %0d external %0d non-finite %0d behind %0d degenerate %0d facing %0d", where,
                     count_sent, count_external, count_nonfinite, count_behind, count_degenerate, count_facing));
@@ -449,11 +527,38 @@ index ac2451a..f7ce025 100644
    endtask
  
    // start and end of every run
-@@ -2440,9 +2789,68 @@ module triangle_setup_tb;
+@@ -2273,7 +2644,15 @@ module triangle_setup_tb;
+     checking = 1'b1;
+     ring_checking = 1'b1;
+     repeat (28) @(posedge clk);
+-    #(0.317);
++
++    // The ring reset ends before the ring driver moves in its ring cycle, so that the words
++    // of the first packet below fall in the dropped edges whatever the core period.
++    if ($realtime < ring_edge_time(ring_edges) + RING_RELEASE_NS) begin
++      #(ring_edge_time(ring_edges) + RING_RELEASE_NS - $realtime);
++    end else begin
++      @(posedge ring_clk);
++      #(RING_RELEASE_NS);
++    end
+     ring_rst_n = 1'b1;
+ 
+     // REVISION back to back from the first ring edge after the rise; the words of the
+@@ -2281,7 +2660,7 @@ module triangle_setup_tb;
+     foreach (after_ring_reset[n])
+       after_ring_reset[n] = queue_revision_read();
+     repeat (7) @(posedge clk);
+-    #(0.213);
++    #(RESET_FRACTION * period_ns);
+     rst_n = 1'b1;
+     step();
+ 
+@@ -2440,9 +2819,282 @@ module triangle_setup_tb;
      end
      vertex_gap_percent = 0;
      command_gap_percent = 0;
 +    busy_segments();
++    busy_sweep();
      check_counters("back-pressure");
    endtask
  
@@ -515,16 +620,230 @@ index ac2451a..f7ce025 100644
 +    poll_status("after the third beat");
 +  endtask
 +
++  // BUSY from the transfer on: a lone sent triangle, transferred in frame phase 0 so that it
++  // waits I cycles for its issue, is moved one core cycle at a time against the snapshot that
++  // one STATUS read returns
++
++  localparam int ROUND_CYCLES = 6;
++  localparam int HALF_ROUND_CYCLES = 3;
++  localparam int CAPTURE_EDGES = 3;
++
++  // Where a round of six ring cycles is close to a whole number of frames, the snapshots
++  // fall in a few frame phases only. Offsets that need another phase are left after this
++  // many rounds.
++  localparam int SWEEP_ROUNDS = 64;
++
++  // A ring edge at which a handshake round ends, from STATUS bit 0 after a LIMIT write of
++  // the value it holds. The bit clears at the end of the first round that starts two or more
++  // edges after the write's data word. Reads fall on every second edge, so a second pass on
++  // edges of the other parity fixes the edge.
++  task automatic find_round_end(output longint round_end);
++    RingTransaction write;
++    RingTransaction reads [6];
++    longint cleared [2];
++    longint written;
++    int agreeing;
++    for (int pass = 0; pass < 2; pass++) begin
++      ring_step();
++      if (ring_words.size() > 0) begin
++        fail("bench: the ring was not idle for the round search");
++        round_end = -1;
++        return;
++      end
++      written = ring_edges + 2;
++      write = queue_packet(1'b1, LIMIT, 16'(ring_limit));
++      if (pass == 1 && (written + 2 - cleared[0]) % 2 == 0) begin
++        ring_words.push_back(16'd0);
++        ring_word_tags.push_back(-1);
++      end
++      foreach (reads[n]) begin
++        reads[n] = queue_packet(1'b0, STATUS, 16'hFFFF);
++        reads[n].situation = "round search";
++      end
++      wait_ring(reads[5]);
++      if (write.data_edge != written || !write.served)
++        fail("bench: the LIMIT write of the round search was not placed");
++      cleared[pass] = -1;
++      foreach (reads[n])
++        if (cleared[pass] < 0 && reads[n].served && !reads[n].value[0])
++          cleared[pass] = reads[n].data_edge;
++      if (!reads[0].served || !reads[0].value[0] || cleared[pass] < 0) begin
++        fail($sformatf("STATUS bit 0 after a LIMIT write read %b at ring edge %0d and cleared at %0d", reads[0].value[0],
++                       reads[0].data_edge - written, cleared[pass] - written));
++        round_end = -1;
++        return;
++      end
++    end
++
++    // the end is at the first clear read or the edge before it, in both passes
++    agreeing = 0;
++    round_end = -1;
++    for (longint candidate = cleared[1] - 1; candidate <= cleared[1]; candidate++)
++      for (longint other = cleared[0] - 1; other <= cleared[0]; other++)
++        if ((candidate - other) % ROUND_CYCLES == 0) begin
++          agreeing++;
++          round_end = candidate;
++        end
++    if (agreeing != 1) begin
++      fail($sformatf("STATUS bit 0 cleared at ring edges %0d and %0d, which no single round of %0d edges explains",
++                     cleared[0], cleared[1], ROUND_CYCLES));
++      round_end = -1;
++    end
++  endtask
++
++  task automatic busy_sweep();
++    logic [2:0][127:0] content;
++    setup_result_t probe;
++    logic [26:0] slots;
++    longint round_end;
++    longint request_edge;
++    longint capture;
++    longint transfer_at;
++    longint previous_closed;
++    int planned;
++    int first_offset;
++    int last_offset;
++    int offsets [$];
++    int chosen;
++    int offset;
++    int index;
++    int waited;
++    int rounds;
++    int lifetime;
++    int count;
++    int placed;
++    int in_wait;
++    bit read_busy;
++    RingTransaction read;
++
++    wait_idle();
++    do begin
++      content = source.make_triangle(KIND_NORMAL);
++      probe = setup_triangle(content, config_now[1:0], config_now[2]);
++    end while (probe.reason != 3'(REASON_SENT));
++    push_content(content);
++    wait_idle(20);
++    slots = records[commands_transferred - 1].slots;
++    previous_closed = records[commands_transferred - 1].closed;
++    find_round_end(round_end);
++    if (round_end < 0)
++      return;
++
++    // transfer offsets before the capture, two beyond the command's life at each end
++    planned = expected_latency + 2;
++    first_offset = -1;
++    last_offset = planned + 3;
++    for (int n = first_offset; n <= last_offset; n++)
++      offsets.push_back(n);
++    count = 0;
++    placed = 0;
++    in_wait = 0;
++    lifetime = -1;
++
++    while (offsets.size() > 0) begin
++      // The request of a round rises three ring edges before its end, and the core captures
++      // at its third edge after that. A round whose request edge meets a core edge is skipped.
++      // The first round that captures after the last command has ended is taken, with the
++      // largest offset left whose transfer falls in frame phase 0 after that end.
++      chosen = -1;
++      rounds = 0;
++      while (chosen < 0 && rounds < SWEEP_ROUNDS) begin
++        round_end += ROUND_CYCLES;
++        if (ring_edge_time(round_end - 2) <= $realtime)
++          continue;
++        request_edge = round_end - HALF_ROUND_CYCLES;
++        capture = first_core_edge(ring_edge_time(request_edge));
++        if (core_edge_time(capture) - ring_edge_time(request_edge) < 0.001
++            || ring_edge_time(request_edge) - core_edge_time(capture - 1) < 0.001)
++          continue;
++        capture += CAPTURE_EDGES - 1;
++        if (capture < previous_closed + 2)
++          continue;
++        rounds++;
++        foreach (offsets[n]) begin
++          transfer_at = capture - offsets[n];
++          if (transfer_at < cycle + 4 || transfer_at < previous_closed + 3 || frame_phase(transfer_at) != 0)
++            continue;
++          if (chosen < 0 || offsets[n] > offsets[chosen])
++            chosen = n;
++        end
++      end
++      if (chosen < 0)
++        break;
++      offset = offsets[chosen];
++      offsets.delete(chosen);
++      transfer_at = capture - offset;
++
++      index = commands_transferred;
++      push_indexed(int'(slots[8:0]), int'(slots[17:9]), int'(slots[26:18]), transfer_at);
++      while (ring_edges < round_end - 1)
++        ring_step();
++      if (ring_edges != round_end - 1 || ring_words.size() > 0) begin
++        fail("bench: the STATUS read of the busy sweep could not be placed");
++        return;
++      end
++      read = queue_packet(1'b0, STATUS, 16'hFFFF);
++      read.situation = "one command swept across a snapshot";
++      wait_ring(read);
++      if (read.data_edge != round_end + 1) begin
++        fail("bench: the STATUS read of the busy sweep was not sampled at its planned edge");
++        return;
++      end
++
++      waited = 0;
++      while (!records.exists(index) || records[index].closed < 0) begin
++        step();
++        waited++;
++        if (waited == 2000) begin
++          fail($sformatf("busy sweep: command %0d sent no third beat", index));
++          return;
++        end
++      end
++      if (records[index].accepted != transfer_at)
++        fail($sformatf("busy sweep: command %0d was transferred in cycle %0d, planned in %0d", index,
++                       records[index].accepted, transfer_at));
++      previous_closed = records[index].closed;
++
++      // Busy from the edge after the transfer to the edge of the third beat's transfer. A
++      // synchronizer that goes metastable may move the capture one core edge later, so the
++      // first and the last offset of the span may read either value.
++      lifetime = int'(records[index].closed - records[index].accepted);
++      read_busy = read.value[1];
++      placed++;
++      if (read_busy)
++        count++;
++      if (offset >= 2 && offset <= interval + 1)
++        in_wait++;
++      if (offset >= 2 && offset <= lifetime && !read_busy)
++        fail($sformatf("busy sweep: BUSY reads 0 in the snapshot taken %0d core cycles after the transfer, %0d before the third beat",
++                       offset - 1, lifetime + 1 - offset));
++      if (offset <= 0 && read_busy)
++        fail($sformatf("busy sweep: BUSY reads 1 in the snapshot taken %0d core cycles before the transfer", 1 - offset));
++      if (offset >= lifetime + 2 && read_busy)
++        fail($sformatf("busy sweep: BUSY reads 1 in the snapshot taken %0d core cycles after the third beat",
++                       offset - lifetime - 1));
++    end
++
++    note($sformatf("busy sweep: BUSY read 1 at %0d of %0d transfer offsets (%0d to %0d), the command lived %0d cycles, %0d offsets left",
++                   count, placed, first_offset, last_offset, lifetime, offsets.size()));
++    if (in_wait == 0)
++      fail("busy sweep: no snapshot fell between a transfer and its issue");
++    else if (offsets.size() == 0 && (count < lifetime - 1 || count > lifetime + 1))
++      fail($sformatf("busy sweep: BUSY read 1 at %0d offsets of the transfer, the command lived %0d cycles", count,
++                     lifetime));
++  endtask
++
    // special values and every cull reason
  
    localparam int SPECIAL_TRIANGLES = 37;
-@@ -2597,13 +3005,16 @@ module triangle_setup_tb;
+@@ -2597,13 +3249,16 @@ module triangle_setup_tb;
      logic [15:0] again;
      RingTransaction transaction;
      RingTransaction revision;
 +    RingTransaction status;
      longint fell;
-     #(0.05 + 0.003 * random_below(100));
+-    #(0.05 + 0.003 * random_below(100));
++    #(period_ns * (0.05 + 0.003 * random_below(100)));
      rst_n = 1'b0;
      fell = cycle;
      if (probe_ring) begin
@@ -536,7 +855,16 @@ index ac2451a..f7ce025 100644
        ring_read(CONTROL, value);
        check_revision_reply(revision, "during a core reset");
        if (value != 16'(ring_control))
-@@ -2658,6 +3069,7 @@ module triangle_setup_tb;
+@@ -2619,7 +3274,7 @@ module triangle_setup_tb;
+     end
+     while (cycle - fell < hold_cycles)
+       step();
+-    #(0.05 + 0.003 * random_below(100));
++    #(period_ns * (0.05 + 0.003 * random_below(100)));
+     rst_n = 1'b1;
+     // an access on the ring in its first cycle after the core reset ends
+     transaction = queue_packet(1'b0, CONTROL, 16'(random32()));
+@@ -2658,6 +3313,7 @@ module triangle_setup_tb;
  
      // in full traffic
      step(600);
@@ -544,7 +872,7 @@ index ac2451a..f7ce025 100644
      hold_both_ports();
      core_reset_pulse(12, 1'b1);
      step(500);
-@@ -2713,9 +3125,31 @@ module triangle_setup_tb;
+@@ -2713,9 +3369,31 @@ module triangle_setup_tb;
                       first_cycle_vertices, first_cycle_commands));
      note($sformatf("first-cycle transfers after core resets: %0d vertices, %0d commands, %0d beats",
                     first_cycle_vertices, first_cycle_commands, first_cycle_beats));
@@ -577,7 +905,7 @@ index ac2451a..f7ce025 100644
      RingTransaction during;
      RingTransaction early;
      RingTransaction first;
-@@ -2723,9 +3157,14 @@ module triangle_setup_tb;
+@@ -2723,9 +3401,14 @@ module triangle_setup_tb;
      RingTransaction revision;
      RingTransaction second;
      RingTransaction status;
@@ -592,7 +920,7 @@ index ac2451a..f7ce025 100644
      begin_config_change(3'b000);
      if (DEFAULT_LIMIT > producer_limit)
        producer_limit = DEFAULT_LIMIT;
-@@ -2745,16 +3184,24 @@ module triangle_setup_tb;
+@@ -2745,16 +3428,24 @@ module triangle_setup_tb;
      ring_rst_n = 1'b1;
  
      // from the first edge after the rise: two words dropped, then the first word taken,
@@ -620,7 +948,7 @@ index ac2451a..f7ce025 100644
      end
      second = queue_packet(1'b0, LIMIT, 16'(random32()));
      wait_ring(second);
-@@ -2771,9 +3218,20 @@ module triangle_setup_tb;
+@@ -2771,9 +3462,20 @@ module triangle_setup_tb;
      check_revision_reply(revision, "after a ring reset");
      if (!second.served || second.value != 16'(DEFAULT_LIMIT))
        fail($sformatf("LIMIT read after the ring reset gave %h", second.value));
@@ -642,7 +970,7 @@ index ac2451a..f7ce025 100644
      // the core keeps its configuration until the first round after the reset
      polls = 0;
      status = queue_packet(1'b0, STATUS, 16'(random32()));
-@@ -2802,7 +3260,8 @@ module triangle_setup_tb;
+@@ -2802,7 +3504,8 @@ module triangle_setup_tb;
      start_traffic(KIND_MIXED);
  
      step(500);
@@ -652,7 +980,7 @@ index ac2451a..f7ce025 100644
      ring_read(LIMIT, value);
      if (value != 16'(DEFAULT_LIMIT))
        fail($sformatf("LIMIT reads %0d after a ring reset", value));
-@@ -2815,12 +3274,22 @@ module triangle_setup_tb;
+@@ -2815,12 +3518,22 @@ module triangle_setup_tb;
      step(300);
      ready_mode = READY_LOW;
      step(700);
@@ -676,7 +1004,7 @@ index ac2451a..f7ce025 100644
      check_counters("after ring resets");
    endtask
  
-@@ -3542,6 +4011,7 @@ module triangle_setup_tb;
+@@ -3542,6 +4255,7 @@ module triangle_setup_tb;
      endcase
      if (triangles_checked == 0)
        fail("no triangle was checked");
@@ -684,3 +1012,18 @@ index ac2451a..f7ce025 100644
      note($sformatf("%0d triangles checked, %0d lost to resets, %0d uncontended latencies checked",
                     triangles_checked, triangles_lost, latency_checks));
      note($sformatf("ready rules checked in %0d cycles (vtx_ready) and %0d cycles (cmd_ready), %0d ring words dropped",
+@@ -3553,12 +4267,10 @@ module triangle_setup_tb;
+ 
+   initial begin
+     longint limit;
+-    real period;
+     limit = 120000;
+     void'($value$plusargs("watchdog_cycles=%d", limit));
+-    if (!$value$plusargs("period_ns=%f", period))
+-      period = 0.943;
+-    #(real'(limit) * period);
++    wait (total_ps > 0);
++    #(real'(limit) * period_ns);
+     fail($sformatf("watchdog: the run did not finish within %0d cycles", limit));
+     finish_run();
+   end
