@@ -113,8 +113,9 @@ A second reading of the plan against the requirements gave five more cases,
 again worked by hand. Each was turned into a directed test or a flow check
 and run on the design. Two needed a change, and three were already handled
 by the design as built. Row 14 was added with the clock gating of release
-1.1, whose memory gates could drop or shift an access, and row 15 with the
-REVISION register of release 1.2.
+1.1, whose memory gates could drop or shift an access, row 15 with the
+REVISION register of release 1.2, row 16 with STATUS bit 1 of release
+1.2.1, and rows 17 and 18 when the testbench was made ready to be locked.
 
 .. list-table::
    :header-rows: 1
@@ -267,9 +268,47 @@ REVISION register of release 1.2.
        faults that each failed: bit 1 tied to 0 or 1, no port register
        term, the busy bit or the whole snapshot not cleared by a ring
        reset, and bit 1 taken from the live state. A BUSY without its
-       command term passes every testbench, since that term decides only
+       command term passed every testbench, since that term decides only
        the first five cycles after an idle engine takes a command, less
-       than the window allows.
+       than the window allows. Row 17 adds a check for it.
+
+   * - 17
+     - A BUSY without the term "a command accepted and not yet issued"
+       reads 0 in the first cycles after an idle engine takes a command.
+       Reads judged over the interface manual's window of 11 ring clock
+       cycles cannot see it, so this fault passed every testbench.
+     - tests changed
+     - With the engine otherwise idle, run ``test=backpressure`` transfers
+       one sent triangle at a chosen core cycle before the snapshot that
+       one STATUS read returns, and moves it one core cycle at a time from
+       one cycle after the snapshot to two cycles beyond the command's
+       life. The bench finds the ring edge at which a handshake round ends
+       from STATUS bit 0 after a LIMIT write, so it knows the capture edge
+       to within a synchronizer cycle. A read must return 1 where the
+       snapshot lies from the edge after the transfer to the third beat,
+       and 0 outside, with one offset at each end left free. The number of
+       busy reads must match the command's life at the ports within one.
+     - run ``test=backpressure`` (58 busy reads of 63 offsets for a
+       command that lived 58 cycles, at 0.833 and 0.943 ns); the planted
+       BUSY without the command term failed it (BUSY 0 one to four cycles
+       after the transfer)
+
+   * - 18
+     - The testbench is to be locked while a faster speed grade changes
+       the core period and the REVISION value. It took 0.943 ns when no
+       period was given, timed its drives and samples in absolute
+       nanoseconds, and held 0x1201 in its text, as did ``revision_tb``.
+     - tests changed
+     - The expected REVISION value is the bench define ``REVISION_VALUE``
+       in the design description, which the specification's register
+       table governs. Without it the testbench and ``revision_tb`` fail.
+       The bench has no default period and fails without
+       ``+period_ns``. Every time inside a core cycle is a share of the
+       period, and times of the ring clock stay in nanoseconds.
+     - all twelve runs at ``+period_ns=0.833`` and ``0.943`` (and at 0.7 and
+       1.3); with the define at 16'h1202 every run failed (REVISION read
+       1201, expected 1202), and without the define the four runs tried
+       failed
 
 Changes after the review
 ------------------------

@@ -240,7 +240,7 @@ What closes each class at 833 ps
    * - multiplier stage 1, reciprocal stages 1 to 5, adder stage 1
      - synthesis that counts the constraints' 5% derate (``SYNTH_ESTIMATE_FIGURES="derate 0.05"``): with the port gate still failing, derate-833 left every datapath class at +20.8 ps or more after the tree. Routed, fix-833 kept +6.2 ps in multiplier stage 1
    * - operand crossbar, classifier, memory pins, clock-gate enables, vertex and command ports, plane buffer
-     - none needed: +52 ps or more in every trial
+     - none needed: +33 ps or more in every trial at 833 ps
 
 Not needed at 833 ps, so not tried: moving logic between stages, duplicating
 operand registers, and another Vt mix. The repair ends each trial near 0 ps
@@ -340,13 +340,13 @@ pln_ pins.
 800 ps was not met: fix-800 missed by 35.8 ps and fix2-800 by 55.0 ps
 (sign-off). At 800 ps the multipliers missed by up to 35.8 ps, the
 reciprocal by 24.3 ps, pln_ready by 25.1 ps and the port outputs by
-16.2 ps (fix-800). The plane port binds first: its budget is absolute, so
-at 800 ps 159 ps remain from the mean clock arrival to the pins after the
+16.2 ps (fix-800). The plane port's budget is absolute, so at 800 ps
+159 ps remain from the mean clock arrival to the pins after the
 uncertainty. Between the choosing register and a pin there are its clock
 to output (55 ps), the select buffer (30 ps), the multiplexer (30 ps) and
 the output buffer and wire (35 ps), and the port paths lose about 20 ps to
-the derate on the clock tree's insertion beyond its common part. More pipeline stages do not help
-there. Below about 830 ps the plane port needs a shorter budget outside the
+the derate on the clock tree's insertion beyond its common part. More
+pipeline stages do not help there. Below about 830 ps the plane port needs a shorter budget outside the
 block or a port that drives its pins straight from registers, which the
 pln_ready handshake does not allow without a cycle of latency at the port.
 In the datapath, 800 ps would need multiplier stage 1 and the reciprocal's

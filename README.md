@@ -48,6 +48,94 @@ below says, come from run release-1.2.1.
 | Coverage | 90% of lines and branches | 100% and 100% | release-1.2 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 19 of 20; the three survivors are caught by the gating and ring unit testbenches (`runs/function-2.rst`) | release-1.2 |
 
+## Toward a faster speed grade
+
+The next grade keeps the engine and closes it at a shorter core period.
+Two pieces of work prepare it. The top-level testbench is made ready to
+be locked as it stands, and placement trials at 833 ps (1.20 GHz at SS)
+measure how far the current RTL is from that period. Neither cuts a
+release: `make signoff` still builds and signs off release 1.2.1.
+
+### The testbench
+
+The testbench can now be locked as it stands (design review rows 17 and
+18, `runs/bench-lock.rst`):
+
+- The expected REVISION value is the bench define `REVISION_VALUE` in
+  `design.json` (16'h1201), which the specification's register table
+  governs. The top-level testbench and `revision_tb` fail without it, and
+  with 16'h1202 every run of the testbench failed on release 1.2.1's RTL.
+- The bench takes every time inside a core cycle as a share of
+  `+period_ns`, which has no default. All twelve runs passed on the RTL at
+  `+period_ns=0.833` and at `0.943`.
+- Run `test=backpressure` sweeps one command's transfer across the
+  snapshot of a STATUS read, one core cycle at a time, with the engine
+  otherwise idle: 58 busy reads of 63 offsets for a command that lived 58
+  cycles. A BUSY without its command term, which passed every bench
+  before, fails it.
+- The checks are added to the bench, and only the source of the REVISION
+  value changed. On release 1.2.1's RTL and bench (CI rehearsal on
+  4eccae3) coverage stayed 100% of 598 lines and 232 branches, and the
+  mutants 28 of 30 and 20 of 20 (survivors 2 and 14, as before).
+- The base's bench is release 1.2's. The released change's bench patch
+  (`eco/status-busy/tb.patch`) carries the new checks, and `make
+  eco-source` still finds the base with the change's patches equal to
+  `rtl/` and `tb/`.
+
+### Trials at 833 ps
+
+`make trial-cts`, `make trial-final`, `make trial-signoff` and
+`make trial-report` build the current RTL, with a trial's patches, under
+the delivered constraints with the core clock at `TRIAL_PERIOD_PS`, in
+`build/trial/NAME/` (`runs/trial-833.rst` has the runs, each class's
+slack, the port structures and the figures below).
+
+| Trial | Change | Setup at SS after the tree | Routed, sign-off slack |
+| --- | --- | --- | --- |
+| period-833 | none | -82.9 ps (pln_ready to the port gate; multiplier stage 1 -49.1, 174 endpoints) | not routed |
+| derate-833 | synthesis counts the 5% derate | -98.6 ps, the port gate alone; datapath +20.8 ps or more | not routed |
+| fix2-833 | synthesis derate 0.10 and a two-register plane port | -1.9 ps | setup +1.6 ps, hold +6.5 ps |
+| fix-833, fix3-833 | derate 0.05 and the port's first version; fix2-833 with a repair margin of 15 ps | -3.0 ps; not timed | setup -3.0 ps; -16.3 ps |
+| fix-800, fix2-800 | as fix-833 and fix2-833 at 800 ps | -1.6 ps; -53.1 ps | setup -35.8 ps; -55.0 ps |
+
+- 833 ps is met with latency 56 and one triangle every 5 cycles, but
+  without margin: one routed trial passed sign-off's slack check by
+  1.6 ps, and two with the same fixes missed by 3.0 and 16.3 ps. No
+  shorter period was met: at 800 ps the multipliers missed by up to
+  35.8 ps and the plane port by 25.1 ps (pln_ready) and 16.2 ps (outputs).
+  The port's 613 ps budget is absolute, so more pipeline cycles would not
+  help the port; the multipliers would need stage 1 shortened.
+- Plane port: the port shows one of two registers, the beat shown in the
+  cycle before or the next beat, chosen by registers that take pln_ready,
+  so pln_ready reaches 17 D inputs and no clock gate
+  (`runs/trial-833/port_two_registers.patch`). `make port-lockstep` found
+  no mismatch against the delivered port in 600,000 cycles. It costs 294
+  flip-flops, about 141 um2 and 2.3 mW.
+- The datapath classes (multiplier stage 1, reciprocal stages 1 to 5,
+  adder stage 1) close once synthesis counts the constraints' derate.
+  The crossbar, classifier, memory pins, clock-gate enables and the
+  vertex and command ports kept 33 ps or more in every trial at 833 ps.
+- Cell area after the tree 8,163.1 um2 with spares, SLVT 12.2%, LVT
+  23.7%, RVT 64.0%, and power at TT about 70.2 mW by a placement estimate
+  scaled to sign-off's 49.48 mW (fix2-833).
+
+Open:
+
+- 833 ps has no margin yet. The router's own estimate read the port
+  outputs 20 to 40 ps worse than sign-off, and with a margin asked of it
+  its repair stopped early on that estimate and left the datapath
+  failing (fix3-833). A flow for the grade should time the ports as
+  sign-off does.
+- The trials are single layouts, timed by sign-off's slack check alone:
+  no DRC, power, IR drop, equivalence or gate-level simulation of a trial.
+- The two-register port was checked by simulation only; the equivalence
+  checker pairs registers and cannot compare the two ports.
+- Power and area grow: about 70 mW at TT against 49.48 mW, by an estimate.
+
+The trial figures come from the runs in `runs/trial-833.rst`, made with
+the flow and scripts of commit 23f3f2c. The testbench figures come from
+the CI rehearsal of commit 4eccae3.
+
 ## Release 1.2.1
 
 Release 1.2.1 answers a change request on the register map, made in metal
@@ -145,10 +233,8 @@ Open items:
   them. The router's DRC check of the whole changed layout found no
   violation and stands in for them.
 - A BUSY that lacked its command term (a command accepted and not yet
-  issued) passes every testbench: that term decides only the first five
-  cycles after an idle engine takes a command, less than the read window
-  allows, and no port shows the difference. The RTL and the change have
-  the term, and the equivalence proof covers it.
+  issued) passed every testbench of the release. The testbench has since
+  gained a check that fails on it (section Toward a faster speed grade).
 - Scan cannot control or observe the busy logic before the two spare
   flip-flops, nor the flip-flops themselves, which are on no chain
   (specification, section Scan). The testbench's BUSY checks on the
@@ -433,6 +519,8 @@ Python 3.
 | `make eco ECO=NAME` | the metal-only change `eco/NAME` on the layout in `build/flow` (`ECO_BASE=`), in `build/eco/NAME`: layout, views, equivalence with the patched RTL, base-layer check, spare report and sign-off (ECO guide) |
 | `make eco-drc-draws ECO=NAME` | sign-off's DRC on further draws (`ECO_DRC_SEEDS`), and which of the change's windows each checked |
 | `make base-layers-selftest` | the base-layer check against the released GDS and planted faults |
+| `make trial-cts TRIAL=NAME`, `make trial-final`, `make trial-signoff`, `make trial-report`, `make trial-picture` | a placement trial of the current RTL and `TRIAL_PATCHES` at `TRIAL_PERIOD_PS` in `build/trial/NAME/`, through the clock tree or routing; sign-off's slack check of a routed trial; slack by class, cells, Vt mix and power (`runs/trial-833.rst`) |
+| `make port-lockstep` | the delivered plane buffer against a patched copy (`PORT_LOCKSTEP_PATCH`), every output in every cycle |
 | `make eco-paths`, `make leaf-latency`, `make eco-picture` | a change's new paths timed from its sign-off run; the change of clock arrival at the other sinks of each clock net that gained one; the picture of its region |
 
 `build/` holds every generated result and is never committed.
