@@ -49,9 +49,12 @@ Change file
 A change lives in ``eco/NAME/``: ``changes.txt`` for the layout, and a
 patch for ``patch -p1`` of each RTL or bench file that the fix changes
 (``rtl.patch``, ``tb.patch``). The RTL patch must describe the same logic
-as the change file, since the stage proves the two equal. Every patch must
-raise ``METAL`` in ``rtl/revision.sv`` and the bench's ``REVISION_VALUE``
-to match.
+as the change file, since the stage proves the two equal. Every change
+must raise ``METAL`` in ``rtl/revision.sv``, and the bench define
+``REVISION_VALUE`` in ``design.json`` to match, which the bench reads
+instead of a value of its own. The base's bench is release 1.2's, with
+0x1200 in its text, so ``tb.patch`` of the released change carries every
+check added to the bench since.
 
 ``changes.txt`` holds one edit a line, applied in order:
 
