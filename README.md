@@ -74,9 +74,12 @@ The testbench can now be locked as it stands (design review rows 17 and
   cycles. A BUSY without its command term, which passed every bench
   before, fails it.
 - The checks are added to the bench, and only the source of the REVISION
-  value changed. On release 1.2.1's RTL and bench (CI rehearsal on
-  4eccae3) coverage stayed 100% of 598 lines and 232 branches, and the
-  mutants 28 of 30 and 20 of 20 (survivors 2 and 14, as before).
+  value changed. On release 1.2.1's RTL and bench, run release-1.2.1b
+  (`make signoff` in a clean clone of 4eccae3) gave SIGNOFF PASS with the
+  release bars, 29 checks passed and the record 20 of 20: coverage 100% of
+  598 lines and 232 branches, mutants 28 of 30 and 20 of 20 (survivors 2
+  and 14, as before), gate-level simulation 24 of 24 on the changed
+  netlist, and the base's final DEF equal to release 1.2's.
 - The base's bench is release 1.2's. The released change's bench patch
   (`eco/status-busy/tb.patch`) carries the new checks, and `make
   eco-source` still finds the base with the change's patches equal to
@@ -134,7 +137,7 @@ Open:
 
 The trial figures come from the runs in `runs/trial-833.rst`, made with
 the flow and scripts of commit 23f3f2c. The testbench figures come from
-the CI rehearsal of commit 4eccae3.
+run release-1.2.1b and the CI rehearsal, both of commit 4eccae3.
 
 ## Release 1.2.1
 
