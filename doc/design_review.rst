@@ -300,7 +300,7 @@ REVISION register of release 1.2, row 16 with STATUS bit 1 of release
        nanoseconds, and held 0x1201 in its text, as did ``revision_tb``.
      - tests changed
      - The expected REVISION value is the bench define ``REVISION_VALUE``
-       in the design description, which the specification's register
+       in the design description, which the interface manual's register
        table governs. Without it the testbench and ``revision_tb`` fail.
        The bench has no default period and fails without
        ``+period_ns``. Every time inside a core cycle is a share of the

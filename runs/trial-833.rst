@@ -201,8 +201,8 @@ of this cycle for all 258 bits. Three structures were tried:
 side by side and compares pln_valid, pln_data, pln_external, the two
 credits and the busy term in every cycle, over three seeds of 200,000
 cycles of random traffic, pln_ready patterns and resets: 253,427 transfers
-and 294,043 stalled cycles, no mismatch for either structure. Two planted
-faults in the two-register port failed it (the count of started triangles
+and 294,043 stalled cycles, no mismatch for any of the three structures.
+Two planted faults in the two-register port failed it (the count of started triangles
 left out: 178,801 mismatches; the held register loaded with the next beat:
 83,040). The top-level testbench of release 1.2.1 passed all twelve runs at
 943 ps on the RTL with the first version. This is simulation, not a proof:

@@ -62,8 +62,8 @@ The testbench can now be locked as it stands (design review rows 17 and
 18, `runs/bench-lock.rst`):
 
 - The expected REVISION value is the bench define `REVISION_VALUE` in
-  `design.json` (16'h1201), which the specification's register table
-  governs. The top-level testbench and `revision_tb` fail without it, and
+  `design.json` (16'h1201), which the register table of the interface
+  manual governs. The top-level testbench and `revision_tb` fail without it, and
   with 16'h1202 every run of the testbench failed on release 1.2.1's RTL.
 - The bench takes every time inside a core cycle as a share of
   `+period_ns`, which has no default. All twelve runs passed on the RTL at
