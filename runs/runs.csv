@@ -56,6 +56,6 @@ fix-833,2026-12-21,route,8,-3.0,-3.0,9.4,-,-,50248,8091,trial at 833 ps: two-reg
 fix-800,2026-12-21,route,8,-35.8,-,7.9,-,-,50507,8085,as fix-833 at 800 ps; routed; sign-off slack: setup -35.8 (multipliers; reciprocal -24.3; pln_ready -25.1; outputs -16.2) hold +7.9
 fix2-833,2026-12-21,route,8,1.6,0.0,6.5,-,-,51867,8163,trial at 833 ps: two-register port (pln_ready registered alone in 17 copies) and synthesis derate 0.10; routed; sign-off slack check PASS: setup +1.6 (plane port outputs) hold +6.5; power estimate 70.2 mW at TT
 fix2-800,2026-12-21,route,8,-55.0,-,5.8,-,-,52195,8223,as fix2-833 at 800 ps; routed; sign-off slack: setup -55.0 hold +5.8
-fix3-833,2026-12-21,route,8,-16.3,-,-2.8,-,-,-,-,as fix2-833 with the repair asked for 15 ps of setup margin: the router's port estimate (-37.2) stopped its repair (RSZ-9962); sign-off slack: setup -16.3 (multiplier stage 1) hold -2.8 (pln_ready at FF)
+fix3-833,2026-12-21,route,8,-16.3,-,-2.8,-,-,-,-,as fix2-833 with the repair asked for 15 ps of setup margin: the router's port estimate (-37.2) stopped its repair early; sign-off slack: setup -16.3 (multiplier stage 1) hold -2.8 (pln_ready at FF)
 function,2026-12-21,function,8,-,-,-,-,-,-,-,the testbench made ready to lock (runs/bench-lock.rst) on release 1.2.1's RTL and changed netlist: signoff --only design bench coverage mutants gatesim: bench 16/16; coverage 100/100; mutants 28/30 and 20/20 (survivors 2 and 14); gatesim 24/24
 release-1.2.1b,2026-12-21,signoff,8,24.1,0.0,9.9,0,0,48655,7781,make signoff in a clean clone of 4eccae3 (68 min): base DEF equals release-1.2; change applied (45 nets touched 44 rerouted 0 violations); eco-source equals rtl/ and tb/ with the regenerated bench patch; SIGNOFF PASS --release 29 passed record 20 of 20; power 49.482 mW; mutants 28/30 and 20/20; coverage 100/100; gatesim 24/24; own checks pass; cloning record rewritten (sign-off slack of listed registers within 1.2 ps of release-1.2.1)

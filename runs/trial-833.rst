@@ -144,8 +144,8 @@ Two causes stand behind these misses:
   enable must come from pln_ready, which arrives 613 ps after it. Its path
   (input buffer, NAND2, the gate's 41 ps setup) missed by 82.9 ps.
 - The router's repair stops trying harder once one miss exceeds 4% of the
-  period (its message RSZ-9962: "not closed at higher prices or in the
-  clock tree"). With the port path beyond reach, it left the datapath
+  period, as its log says, and then neither upsizes further nor skews the
+  clock tree. With the port path beyond reach, it left the datapath
   misses as well and took 4,244 SLVT cells back to LVT. On the worst
   datapath path the launch register is clocked 16 ps after the capture
   register, and synthesis, which counts no derate, had built the stages
@@ -300,7 +300,7 @@ same SPEF, -3.0 ps by sign-off). The flow's session holds both corners, and
 the port budgets' reference register is then chosen against both corners'
 means, where sign-off chooses it at each corner alone. In fix3-833 the
 repair was asked for 15 ps of margin. With the outputs' estimated miss
-beyond 4% of the period it stopped trying harder (RSZ-9962) and left 70
+beyond 4% of the period it stopped trying harder and left 70
 multiplier and reciprocal endpoints failing by up to 16.3 ps, where
 fix2-833, the same RTL and synthesis without the margin, had met. A flow
 for the speed grade should time the ports as sign-off does before it asks
