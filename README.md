@@ -134,6 +134,11 @@ Open:
 - The two-register port was checked by simulation only; the equivalence
   checker pairs registers and cannot compare the two ports.
 - Power and area grow: about 70 mW at TT against 49.48 mW, by an estimate.
+- The testbench catches mutant 9 only because of where the vertex bank's
+  reads fall (a copy passes the hazard run at 0.9 ns), the BUSY sweep
+  places only part of its offsets at periods whose handshake rounds lock
+  to the frame (0.6, 0.8, 0.9, 0.96 and 1.2 ns), and `revision_tb` keeps
+  its own 943 ps period. Mutants and coverage were measured at 0.943 ns.
 
 The trial figures come from the runs in `runs/trial-833.rst`, made with
 the flow and scripts of commit 23f3f2c. The testbench figures come from
