@@ -27,8 +27,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.943,
-      "target_ns": 0.943
+      "period_ns": 0.833,
+      "target_ns": 0.833
     },
     {
       "port": "ring_clk",
@@ -57,7 +57,7 @@
     ],
     "inc": [],
     "defines": {
-      "REVISION_VALUE": "16'h1201"
+      "REVISION_VALUE": "16'h2000"
     },
     "data": [
       "tests/cases/triangles_workload.hex",

@@ -252,48 +252,130 @@ module plane_buffer
   // a beat read from the memory but not yet transferred at the port
   assign beats_busy = next_valid || pln_valid;
 
-  // port register
-  // pln_ready reaches only the enable of this gate, which clocks the port
-  // register, the fifo read pointer and the count of started triangles
-  logic port_clk;
+  // port registers
+  // The port shows one of two registers: the next beat, or the beat that it
+  // showed in the cycle before. Registers that took pln_ready, and the rest
+  // of the enable, at the last edge choose between them, so pln_ready reaches
+  // only the D inputs of its copies and no clock gate. The read pointer and
+  // the count of started triangles take a transfer one cycle late, from the
+  // chosen register.
+  localparam int COPIES = 16;
+  localparam int SLICE = 256 / COPIES;
 
-  clock_gate u_port_gate (
+  logic [COPIES:0] ready_taken;
+  logic [COPIES:0] refill_taken;
+  logic [COPIES:0] choose;
+  logic            refill;
+  logic            next_taken;
+  logic            next_first_taken;
+  logic            next_shown;
+  logic            next_external_shown;
+  logic [255:0]    next_data_shown;
+  logic            held_valid;
+  logic            held_external;
+  logic [255:0]    held_data;
+  logic [1:0]      kept_read;
+  logic            kept_read_lap;
+  logic [6:0]      kept_started;
+  logic            taken;
+  logic            next_data_load;
+  logic            held_data_load;
+  logic            next_data_clk;
+  logic            held_data_clk;
+
+  // the port loads without pln_ready when it shows no beat or is reset
+  assign refill = !pln_valid || ready_rst || rst;
+
+  // the last copy serves the control bits, each other copy one slice of data
+  always_ff @(posedge clk) begin
+    ready_taken <= {(COPIES + 1){pln_ready}};
+    refill_taken <= {(COPIES + 1){refill}};
+  end
+
+  assign choose = ready_taken | refill_taken;
+
+  // The valid and external bits and the registers that record a load run on
+  // the free clock. A first beat can wait at the head of the fifo for its
+  // release, and its valid bit must rise then although the head is the same.
+  always_ff @(posedge clk) begin
+    if (ready_rst) begin
+      next_shown <= 1'b0;
+      next_external_shown <= 1'b0;
+    end else begin
+      next_shown <= load;
+      next_external_shown <= load && next_external;
+    end
+    next_taken <= load;
+    next_first_taken <= next_first;
+  end
+
+  always_ff @(posedge clk) begin
+    held_valid <= pln_valid;
+    held_external <= pln_external;
+  end
+
+  // next beat data, loaded when the fifo head advances or a beat arrives in an empty fifo
+  assign next_data_load = taken || (fifo_count == 2'd0 && arriving) || rst;
+
+  clock_gate u_next_data_gate (
     .clk(clk),
-    .enable(pln_ready || !pln_valid || ready_rst || rst),
+    .enable(next_data_load),
     .test_enable(scan_en),
-    .gated_clk(port_clk)
+    .gated_clk(next_data_clk)
   );
 
-  always_ff @(posedge port_clk) begin
-    if (ready_rst) begin
-      pln_valid <= 1'b0;
-      pln_external <= 1'b0;
-    end else begin
-      pln_valid <= load;
-      pln_external <= load && next_external;
+  always_ff @(posedge next_data_clk) begin
+    next_data_shown <= next_data;
+  end
+
+  // held data, loaded when the port shows a beat of the next register
+  assign held_data_load = (choose[COPIES] && next_shown) || rst;
+
+  clock_gate u_held_data_gate (
+    .clk(clk),
+    .enable(held_data_load),
+    .test_enable(scan_en),
+    .gated_clk(held_data_clk)
+  );
+
+  always_ff @(posedge held_data_clk) begin
+    held_data <= pln_data;
+  end
+
+  assign pln_valid = choose[COPIES] ? next_shown : held_valid;
+  assign pln_external = choose[COPIES] ? next_external_shown : held_external;
+
+  for (genvar copy = 0; copy < COPIES; copy++) begin : port_slice
+    assign pln_data[SLICE*copy +: SLICE] = choose[copy] ? next_data_shown[SLICE*copy +: SLICE] : held_data[SLICE*copy +: SLICE];
+  end
+
+  // a beat was loaded and the port took it in place of the held one
+  assign taken = choose[COPIES] && next_taken;
+
+  always_comb begin
+    fifo_read = kept_read;
+    fifo_read_lap = kept_read_lap;
+    started = kept_started;
+    if (taken) begin
+      if (kept_read == 2'(FIFO_DEPTH - 1)) begin
+        fifo_read = '0;
+        fifo_read_lap = !kept_read_lap;
+      end else begin
+        fifo_read = kept_read + 2'd1;
+      end
+      started = kept_started + 7'(next_first_taken);
     end
   end
 
-  // the data register stays on port_clk: a second gate in series for it
-  // deepened this branch, the tree clocked the port gate earlier, and the
-  // path from pln_ready failed, for about 0.1 mW
-  always_ff @(posedge port_clk) begin
-    pln_data <= next_data;
-  end
-
-  always_ff @(posedge port_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
-      fifo_read <= '0;
-      fifo_read_lap <= 1'b0;
-      started <= '0;
-    end else if (load) begin
-      if (fifo_read == 2'(FIFO_DEPTH - 1)) begin
-        fifo_read <= '0;
-        fifo_read_lap <= !fifo_read_lap;
-      end else begin
-        fifo_read <= fifo_read + 2'd1;
-      end
-      started <= started + 7'(next_first);
+      kept_read <= '0;
+      kept_read_lap <= 1'b0;
+      kept_started <= '0;
+    end else begin
+      kept_read <= fifo_read;
+      kept_read_lap <= fifo_read_lap;
+      kept_started <= started;
     end
   end
 
