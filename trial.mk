@@ -71,7 +71,8 @@ trial-signoff:
 	  echo 'synth = "$(TRIAL_WORK)/synth/triangle_setup.v"'; \
 	  echo 'def = "$(TRIAL_RESULTS)/6_final.def"'; \
 	  echo 'gds = "$(TRIAL_RESULTS)/6_final.gds"'; \
-	  sed 's|"constraints/triangle_setup.sdc"|"$(TRIAL_SDC)"|' signoff/triangle_setup.common.toml; } > $(TRIAL_WORK)/signoff.toml
+	  cat signoff/triangle_setup.common.toml; \
+	  for mode in func shift; do printf '[[mode]]\nname = "%s"\nsdc = ["%s"]\n' $$mode $(TRIAL_SDC); done; } > $(TRIAL_WORK)/signoff.toml
 	grep -q '$(TRIAL_SDC)' $(TRIAL_WORK)/signoff.toml
 	signoff run $(TRIAL_WORK)/signoff.toml -j $(SIGNOFF_CORES) --only $(TRIAL_SIGNOFF_CHECKS) --out $(TRIAL_WORK)/signoff
 

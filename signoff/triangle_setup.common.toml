@@ -1,12 +1,3 @@
-# one constraint file serves both modes through SIGNOFF_MODE
-[[mode]]
-name = "func"
-sdc = ["constraints/triangle_setup.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/triangle_setup.sdc"]
-
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]

@@ -5,10 +5,19 @@ include = ["signoff/triangle_setup.limits.toml", "signoff/triangle_setup.common.
 design = "$base/design.json"
 
 [vars]
-layout = "build/flow"
+layout = "build/base/flow"
 base = "build/base/source"
 
 [files]
-synth = "build/synth/triangle_setup.v"
+synth = "build/base/synth/triangle_setup.v"
 def = "$layout/results/asap7/triangle_setup/base/6_final.def"
 gds = "$layout/results/asap7/triangle_setup/base/6_final.gds"
+
+# one constraint file serves both modes through SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["constraints/triangle_setup.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/triangle_setup.sdc"]

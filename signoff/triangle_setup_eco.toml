@@ -14,6 +14,15 @@ synth = "$eco/synth/triangle_setup.v"
 def = "$eco/results/asap7/triangle_setup/base/6_final.def"
 gds = "$eco/results/asap7/triangle_setup/base/6_final.gds"
 
+# one constraint file serves both modes through SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["constraints/triangle_setup.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/triangle_setup.sdc"]
+
 [frozen]
 start = "$eco/base/6_final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
