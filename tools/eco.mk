@@ -1,6 +1,6 @@
 # metal-only ECO: a change file applied to a routed layout, in a folder of its own
 ECO ?= $(RELEASED_ECO)
-ECO_BASE ?= build/flow
+ECO_BASE ?= build/base/flow
 ECO_WORK ?= build/eco/$(ECO)
 ECO_CHANGES ?= eco/$(ECO)/changes.txt
 ECO_THREADS ?= 8
@@ -50,7 +50,7 @@ ECO_SIGNOFF_ARGS ?=
 
 .PHONY: eco eco-source eco-synth eco-equivalence eco-views eco-base-layers eco-spares eco-signoff
 
-eco-source: $(BASE_STAMP)
+eco-source: $(BASE_STAMP) $(RELEASE_STAMP)
 	@test -n "$(ECO)" || { echo "eco: ECO=NAME names the change"; exit 1; }
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
@@ -59,18 +59,17 @@ eco-source: $(BASE_STAMP)
 	    patch -p1 -d $(ECO_SOURCE) --no-backup-if-mismatch < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
 	done
 	@if [ "$(ECO)" = "$(RELEASED_ECO)" ]; then \
-	    diff -r $(ECO_SOURCE)/rtl rtl && diff -r $(ECO_SOURCE)/tb tb \
-	        || { echo "eco: the base with $(ECO)'s patches is not rtl/ and tb/"; exit 1; }; \
-	    echo "eco: the base with $(ECO)'s patches equals rtl/ and tb/"; \
+	    diff -r $(ECO_SOURCE)/rtl $(RELEASE_SOURCE)/rtl && diff -r $(ECO_SOURCE)/tb $(RELEASE_SOURCE)/tb \
+	        || { echo "eco: the base with $(ECO)'s patches is not release 1.2.1's sources"; exit 1; }; \
+	    echo "eco: the base with $(ECO)'s patches equals release 1.2.1's sources"; \
 	fi
-	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); \
-	    d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; \
-	    d["bench"]["files"] = [sys.argv[1] + "/" + f for f in d["bench"]["files"]]; \
-	    json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO_SOURCE) $(ECO_WORK)/design.json
+	$(PYTHON) scripts/part_design.py design.json --source $(ECO_SOURCE) --period-ns $(RELEASE_PERIOD_NS) \
+	    --revision "$(RELEASE_REVISION)" --output $(ECO_WORK)/design.json
 
 # the changed RTL, synthesized for the equivalence hints and for sign-off's equiv
 eco-synth: eco-source
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_WORK)/synth SYNTH_RTL="$(ECO_RTL)"
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_WORK)/synth SYNTH_RTL="$(ECO_RTL)" \
+	    SYNTH_SDC=constraints/triangle_setup.sdc SYNTH_ESTIMATE_FIGURES=
 
 # A spare flip-flop keeps its place name, so where eco/NAME/registers.txt
 # maps spares to the registers that they implement, the proof reads a copy
@@ -81,6 +80,7 @@ ECO_PROVED_NETLIST = $(if $(ECO_REGISTERS),$(abspath $(ECO_WORK))/renamed.v,$(EC
 eco-equivalence: eco-synth
 	$(if $(ECO_REGISTERS),$(PYTHON) scripts/rename_instances.py $(ECO_RESULTS)/6_final.v $(ECO_REGISTERS) --output $(ECO_PROVED_NETLIST))
 	$(MAKE) --no-print-directory equivalence SYNTH_DIR=$(ECO_WORK)/synth SYNTH_RTL="$(ECO_RTL)" \
+	    SYNTH_SDC=constraints/triangle_setup.sdc SYNTH_ESTIMATE_FIGURES= \
 	    EQUIVALENCE_NETLIST=$(ECO_PROVED_NETLIST) EQUIVALENCE_HOME=$(ECO_WORK)/equivalence
 
 eco-views:

@@ -11,8 +11,9 @@ SYNTH_TOP ?= triangle_setup
 # the RTL's default multiplier count, unless a trial overrides it
 MULTIPLIERS ?= $(shell sed -n 's/^ *parameter int MULTIPLIERS = \([0-9]*\).*/\1/p' rtl/triangle_setup.sv)
 SYNTH_DIR ?= build/synth
-SYNTH_SDC ?= constraints/triangle_setup.sdc
-SYNTH_ESTIMATE_FIGURES ?=
+SYNTH_SDC ?= constraints/triangle_setup_1200.sdc
+# the grade's datapath closes only if synthesis counts the constraints' derate on its estimate
+SYNTH_ESTIMATE_FIGURES ?= derate 0.10
 SYNTH_RTL ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 SYNTH_NETLIST := $(SYNTH_DIR)/$(SYNTH_TOP).v
 
@@ -100,8 +101,8 @@ equivalence: $(EQUIVALENCE_NETLIST) $(SYNTH_NETLIST)
 # cloned netlist as golden against the folded one. The second shows that
 # the two agree when each clone powers up like its original, which holds
 # from the first clock edge on, since a clone loads its original's D.
-CLONED_NETLIST ?= build/flow/clone-trial/cloned.v
-CLONE_EQUIVALENCE_HOME ?= build/flow/clone-equivalence
+CLONED_NETLIST ?= $(FLOW_WORK)/clone-trial/cloned.v
+CLONE_EQUIVALENCE_HOME ?= $(FLOW_WORK)/clone-equivalence
 
 .PHONY: equivalence-clones
 
