@@ -3,7 +3,6 @@ include tools/tools.mk
 include tools/flow.mk
 
 OPENROAD ?= openroad
-FLOW_RECORDS ?= runs
 
 .PHONY: floorplan place cts grt route final views signoff check-floorplan clock-report bump-sites picture clean
 
@@ -71,17 +70,50 @@ check-views: $(VIEWS_DEF)
 	echo "$$log" | grep -q "^sdc:" || status=1; \
 	exit $$status
 
+# Sign-off of the 833 ps grade (release 2.0) from a clean checkout:
+# synthesis, the layout to GDS and views, sign-off of level
+# triangle_setup_1200 with the release bars, and the project's own checks.
+# Each step runs even if one before failed, and the target fails if any did.
+SIGNOFF_CORES ?= 8
+SIGNOFF_CONFIG_1200 = signoff/triangle_setup_1200.toml
+SIGNOFF_OUT ?= build/signoff/triangle_setup_1200
+SIGNOFF_ARGS ?= --release
+
+signoff: views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG_1200) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k check-floorplan clock-report clone-trial equivalence-clones spare-report || status=1; \
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory reset-xcheck NETLIST="$(SYNTH_NETLIST) $(FLOW_RESULTS)/6_final.v" || status=1; \
+	$(MAKE) --no-print-directory clone-record || status=1; \
+	$(MAKE) --no-print-directory revision-flip REVISION_FLIP_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory cell-report || status=1; \
+	$(MAKE) --no-print-directory -k port-lockstep port-faults || status=1; \
+	exit $$status
+
+# The figures that sign-off compares with, rewritten only after a change
+# that moves them. The file is then committed.
+.PHONY: record signoff-1.2.1 record-1.2.1 release-1.2.1-steps
+
+record: views
+	signoff run $(SIGNOFF_CONFIG_1200) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)
+
+# Any target of the 943 ps part: make 943-TARGET builds TARGET with that
+# part's sources, constraints, settings and folders.
+943-%:
+	$(BASE_MAKE) $*
+
 # Sign-off of release 1.2.1 from a clean checkout: release 1.2's base layout
 # from its own RTL (synthesis, layout to GDS and views, checked against the
 # release's final DEF), the released metal change on it, sign-off of the
-# changed layout with the release bars, and the project's own checks. Each
-# step runs even if one before failed, and the target fails if any did.
-SIGNOFF_CORES ?= 8
-SIGNOFF_OUT ?= build/signoff/triangle_setup
+# changed layout with the release bars, and the project's own checks.
 RELEASE_WORK = build/eco/$(RELEASED_ECO)
 RELEASE_RESULTS = $(RELEASE_WORK)/results/asap7/triangle_setup/base
 
-signoff: views
+signoff-1.2.1:
+	$(BASE_MAKE) release-1.2.1-steps
+
+release-1.2.1-steps: views
 	status=0; \
 	$(MAKE) --no-print-directory base-check || status=1; \
 	$(MAKE) --no-print-directory eco-layout ECO=$(RELEASED_ECO) || status=1; \
@@ -91,20 +123,28 @@ signoff: views
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(RELEASE_RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck NETLIST="$(RELEASE_WORK)/synth/triangle_setup.v $(RELEASE_RESULTS)/6_final.v" || status=1; \
 	$(MAKE) --no-print-directory clone-record SIGNOFF_OUT=$(RELEASE_WORK)/signoff CLONE_RECORD_DEF=$(RELEASE_RESULTS)/6_final.def || status=1; \
-	$(MAKE) --no-print-directory revision-flip REVISION_FLIP_NETLIST=$(RELEASE_RESULTS)/6_final.v REVISION_FLIP_RTL=rtl \
+	$(MAKE) --no-print-directory revision-flip REVISION_FLIP_NETLIST=$(RELEASE_RESULTS)/6_final.v REVISION_FLIP_RTL=$(RELEASE_SOURCE)/rtl \
 	    REVISION_FLIP_REGISTERS=$(wildcard eco/$(RELEASED_ECO)/registers.txt) || status=1; \
 	$(MAKE) --no-print-directory -k eco-paths leaf-latency ECO=$(RELEASED_ECO) || status=1; \
 	exit $$status
 
+record-1.2.1:
+	$(BASE_MAKE) views
+	$(MAKE) --no-print-directory base-check
+	$(BASE_MAKE) eco-layout eco-source eco-synth ECO=$(RELEASED_ECO)
+	$(BASE_MAKE) eco-signoff ECO=$(RELEASED_ECO) ECO_SIGNOFF_ARGS=--record
+
 # the base's final DEF must equal the one that run release-1.2 wrote
 BASE_DEF_MD5 ?= deb976ec99067560d81b39bfcb6f1bf5
+BASE_RESULTS = $(abspath build/base/flow)/results/asap7/triangle_setup/base
 
 .PHONY: base-check
 
-base-check: $(FLOW_RESULTS)/6_final.def
-	@sum=$$(md5sum < $< | cut -d' ' -f1); \
-	if [ "$$sum" = "$(BASE_DEF_MD5)" ]; then echo "base: $< equals release 1.2's final DEF"; \
-	else echo "base: $< is not release 1.2's final DEF ($$sum, expected $(BASE_DEF_MD5))"; exit 1; fi
+base-check:
+	$(BASE_MAKE) final
+	@sum=$$(md5sum < $(BASE_RESULTS)/6_final.def | cut -d' ' -f1); \
+	if [ "$$sum" = "$(BASE_DEF_MD5)" ]; then echo "base: $(BASE_RESULTS)/6_final.def equals release 1.2's final DEF"; \
+	else echo "base: $(BASE_RESULTS)/6_final.def is not release 1.2's final DEF ($$sum, expected $(BASE_DEF_MD5))"; exit 1; fi
 
 # sign-off's DRC on other draws of windows than the run's own
 DRC_SEEDS ?= 2 3
@@ -115,31 +155,23 @@ SIGNOFF_DRC_OUT ?= build/signoff-drc
 drc-draws:
 	@status=0; \
 	for seed in $(DRC_SEEDS); do \
-	    signoff run signoff/triangle_setup.toml -j $(SIGNOFF_CORES) --only drc --seed $$seed \
+	    signoff run $(SIGNOFF_CONFIG_1200) -j $(SIGNOFF_CORES) --only drc --seed $$seed \
 	        --out $(SIGNOFF_DRC_OUT)/seed$$seed > $(SIGNOFF_DRC_OUT)-seed$$seed.log 2>&1 || status=1; \
 	    echo "seed $$seed: $$(grep -h 'drc ' $(SIGNOFF_DRC_OUT)-seed$$seed.log | tail -1)"; \
 	done; \
 	exit $$status
-
-# The figures that sign-off compares with, rewritten only after a change
-# that moves them. The file is then committed.
-.PHONY: record
-
-record: views
-	$(MAKE) --no-print-directory base-check
-	$(MAKE) --no-print-directory eco-layout eco-source eco-synth ECO=$(RELEASED_ECO)
-	$(MAKE) --no-print-directory eco-signoff ECO=$(RELEASED_ECO) ECO_SIGNOFF_ARGS=--record
 
 # cloning record: the registers that the cloning stage considered, with their
 # slack before and after cloning at placement and at sign-off, read with
 # sign-off's slow-corner parasitics
 CLONE_RECORD_WORK = $(FLOW_WORK)/clone-record
 CLONE_RECORD_DEF ?= $(FLOW_RESULTS)/6_final.def
+CLONE_RECORD_FILE ?= runs/clone_registers_1200.csv
 
 .PHONY: clone-record
 
 clone-record: $(CLONE_RECORD_DEF) scripts/clone_slack.tcl scripts/clone_record.py
-	mkdir -p $(CLONE_RECORD_WORK) $(FLOW_RECORDS)
+	mkdir -p $(CLONE_RECORD_WORK) $(dir $(CLONE_RECORD_FILE))
 	$(PYTHON) scripts/clone_record.py select $(FLOW_REPORTS)/clone_candidates.csv --output $(CLONE_RECORD_WORK)/registers.csv
 	@SIGNOFF_MODE=func SLACK_DEF=$< SLACK_LEFS="$(LAYOUT_LEFS)" SLACK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
 	SLACK_SDC=$(FLOW_SDC) SLACK_LIBS="$(CORNER_LIBS_slow)" SLACK_REGISTERS=$(CLONE_RECORD_WORK)/registers.csv \
@@ -147,7 +179,7 @@ clone-record: $(CLONE_RECORD_DEF) scripts/clone_slack.tcl scripts/clone_record.p
 	    > $(CLONE_RECORD_WORK)/slack.log 2>&1 || { tail -3 $(CLONE_RECORD_WORK)/slack.log; exit 1; }
 	@grep "^clone slack" $(CLONE_RECORD_WORK)/slack.log
 	$(PYTHON) scripts/clone_record.py join $(FLOW_REPORTS)/clone_candidates.csv $(FLOW_REPORTS)/clone_registers.csv \
-	    $(CLONE_RECORD_WORK)/signoff_slack.csv --output $(FLOW_RECORDS)/clone_registers.csv
+	    $(CLONE_RECORD_WORK)/signoff_slack.csv --output $(CLONE_RECORD_FILE)
 
 check-floorplan: $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/3_place.def
 	CHECK_FLOORPLAN=$(FLOW_RESULTS)/2_floorplan.def CHECK_PLACED=$(FLOW_RESULTS)/3_place.def \
@@ -172,7 +204,7 @@ $(FLOW_REPORTS)/clock_%.txt: $(FLOW_RESULTS)/4_cts.def scripts/clock_report.tcl
 	$(OPENROAD) -exit -no_init scripts/clock_report.tcl > $@.log 2>&1 || { tail -5 $@.log; rm -f $@; exit 1; }
 	@grep "^$*" $@.log
 
-# bump sites of the IR analysis on the M9 straps, for signoff/triangle_setup.toml
+# bump sites of the IR analysis on the M9 straps, for signoff/triangle_setup.common.toml
 bump-sites: $(FLOW_RESULTS)/4_cts.def scripts/bump_sites.tcl
 	@BUMP_DEF=$< BUMP_LEFS="$(LAYOUT_LEFS)" $(OPENROAD) -exit -no_init scripts/bump_sites.tcl > $(FLOW_WORK)/bump_sites.log 2>&1 \
 	    || { tail -3 $(FLOW_WORK)/bump_sites.log; exit 1; }
@@ -207,14 +239,14 @@ include trial.mk
 # Each REVISION bit with its pair of tie cells swapped, proved equal to the
 # RTL with the value inverted: a change of metal can flip every bit.
 REVISION_FLIP_NETLIST ?= $(FLOW_RESULTS)/6_final.v
-REVISION_FLIP_RTL ?= $(BASE_SOURCE)/rtl
+REVISION_FLIP_RTL ?= rtl
 # a metal change's netlist names its spare flip-flops as the equivalence proof does
 REVISION_FLIP_REGISTERS ?=
-REVISION_FLIP_WORK = build/revision-flip
+REVISION_FLIP_WORK ?= build/revision-flip
 
 .PHONY: revision-flip
 
-revision-flip: $(REVISION_FLIP_NETLIST) scripts/flip_revision.py $(BASE_STAMP)
+revision-flip: $(REVISION_FLIP_NETLIST) scripts/flip_revision.py $(if $(filter build/%,$(REVISION_FLIP_RTL)),$(BASE_STAMP))
 	rm -rf $(REVISION_FLIP_WORK)
 	mkdir -p $(REVISION_FLIP_WORK)/rtl
 	cp $(REVISION_FLIP_RTL)/*.sv $(REVISION_FLIP_WORK)/rtl/
@@ -227,6 +259,16 @@ revision-flip: $(REVISION_FLIP_NETLIST) scripts/flip_revision.py $(BASE_STAMP)
 	$(MAKE) --no-print-directory equivalence SYNTH_RTL="$(patsubst rtl/%,$(REVISION_FLIP_WORK)/rtl/%,$(RTL_FILES))" \
 	    SYNTH_DIR=$(REVISION_FLIP_WORK)/synth EQUIVALENCE_NETLIST=$(abspath $(REVISION_FLIP_WORK))/flipped.v \
 	    EQUIVALENCE_HOME=$(REVISION_FLIP_WORK)
+
+# cell area without spares, hold cells and Vt mix of the final netlist
+CELL_AREA_MAX_UM2 ?= 8300
+HOLD_CELLS_MAX ?= 3000
+
+.PHONY: cell-report
+
+cell-report: $(FLOW_RESULTS)/6_final.v scripts/netlist_summary.py
+	$(PYTHON) scripts/netlist_summary.py $< $(SYNTH_LIBS) --physical TAPCELL_ASAP7_75t_L --spare-prefix spare_ \
+	    --max-area $(CELL_AREA_MAX_UM2) --hold-prefix hold --max-hold $(HOLD_CELLS_MAX) --max-slvt $(SLVT_MAX_PERCENT)
 
 # spare cell groups of the final layout: count, mix, area, reach
 SPARE_LEFS = $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)

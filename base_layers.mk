@@ -1,6 +1,6 @@
 # base-layer check of a metal-only ECO against the released GDS
 BASE_LAYERS_PYTHON ?= $(or $(PYTHON_EXE),python3)
-BASE_GDS ?= build/flow/results/asap7/triangle_setup/base/6_final.gds
+BASE_GDS ?= build/base/flow/results/asap7/triangle_setup/base/6_final.gds
 ECO_GDS ?=
 BASE_LAYERS_WORK ?= build/base-layers
 

@@ -4,7 +4,7 @@
 SIGNOFF_OUT ?= build/signoff/triangle_setup
 POWER_WORK ?= build/power
 POWER_RUN ?=
-POWER_LIMITS ?= signoff/triangle_setup.limits.toml
+POWER_LIMITS ?= signoff/triangle_setup_1200.limits.toml
 POWER_LIBS = $(sort $(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_2*)) $(MEMORY_LIBS)
 
 # median slew at the flip-flops' clock pins of run release-1.0 at TT (23.5 ps)

@@ -105,7 +105,7 @@ trial-report:
 	        > $(TRIAL_REPORT)/cts_cells.txt || { cat $(TRIAL_REPORT)/cts_cells.txt; exit 1; }; \
 	fi
 	@$(call trial_power,$(TRIAL_RESULTS)/3_place.def,$(TRIAL_SDC),$$(echo "$(TRIAL_ACTIVITY_PERIOD_PS) / $(TRIAL_PERIOD_PS)" | bc -l),$(TRIAL_REPORT)/power_trial)
-	@$(call trial_power,$(FLOW_RESULTS)/3_place.def,$(SYNTH_SDC),1,$(TRIAL_REPORT)/power_release)
+	@$(call trial_power,$(BASE_RESULTS)/3_place.def,constraints/triangle_setup.sdc,1,$(TRIAL_REPORT)/power_release)
 	$(PYTHON) scripts/trial_summary.py --report $(TRIAL_REPORT) --trial $(TRIAL) --period-ps $(TRIAL_PERIOD_PS) \
 	    | tee $(TRIAL_REPORT)/summary.md
 

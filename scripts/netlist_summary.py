@@ -74,6 +74,7 @@ def read_instances(path):
     if len(modules) != 1:
         fail(f"{path} holds {len(modules)} modules; a flat netlist has one")
     instances = collections.Counter()
+    names = []
     for statement in text.split(";"):
         words = statement.split()
         if not words or words[0] in KEYWORDS:
@@ -85,7 +86,8 @@ def read_instances(path):
         if len(words) < 2 or "(" not in statement:
             fail(f"cannot read the statement '{' '.join(words)[:80]}'")
         instances[words[0]] += 1
-    return modules[0], instances
+        names.append((words[1].lstrip("\\"), words[0]))
+    return modules[0], instances, names
 
 
 def main():
@@ -94,9 +96,13 @@ def main():
     parser.add_argument("libraries", nargs="+", help="Liberty files, plain or gzip")
     parser.add_argument("--max-slvt", type=float, help="fail if SLVT holds more than this percentage of the standard cells")
     parser.add_argument("--physical", nargs="*", default=[], help="cells without function, such as taps, counted apart")
+    parser.add_argument("--spare-prefix", help="instances whose names start so are spare cells, counted apart")
+    parser.add_argument("--max-area", type=float, help="fail if the standard cells other than spares take more um2")
+    parser.add_argument("--hold-prefix", help="instances whose names start so are hold cells")
+    parser.add_argument("--max-hold", type=int, help="fail if there are more hold cells")
     arguments = parser.parse_args()
 
-    top, instances = read_instances(arguments.netlist)
+    top, instances, names = read_instances(arguments.netlist)
     physical = {name: instances.pop(name) for name in arguments.physical if name in instances}
     cells = read_libraries(arguments.libraries, set(instances))
     unknown = sorted(set(instances) - set(cells))
@@ -130,7 +136,27 @@ def main():
         share = 100.0 * flavors[flavor] / standard if standard else 0.0
         print(f"{flavor.lower() + '_percent':<18} {share:.1f}")
 
+    failures = []
+    if arguments.spare_prefix:
+        spare_area = sum(cells[master][0] for name, master in names
+                         if name.startswith(arguments.spare_prefix) and master in cells)
+        other_area = total_area - area["macro"] - spare_area
+        print(f"spare_area_um2     {spare_area:.1f}")
+        print(f"other_area_um2     {other_area:.1f}")
+        if arguments.max_area is not None and other_area > arguments.max_area:
+            failures.append(f"standard cells other than spares take {other_area:.1f} um2 (at most {arguments.max_area:g})")
+    if arguments.hold_prefix:
+        holds = sum(1 for name, master in names if name.startswith(arguments.hold_prefix))
+        print(f"hold_cells         {holds}")
+        if arguments.max_hold is not None and holds > arguments.max_hold:
+            failures.append(f"{holds} hold cells (at most {arguments.max_hold})")
+    if (arguments.max_area is not None and not arguments.spare_prefix) or \
+            (arguments.max_hold is not None and not arguments.hold_prefix):
+        fail("--max-area needs --spare-prefix and --max-hold needs --hold-prefix")
+
     slvt = 100.0 * flavors["SLVT"] / standard if standard else 0.0
+    if failures:
+        fail("; ".join(failures))
     if arguments.max_slvt is not None and slvt > arguments.max_slvt:
         fail(f"SLVT holds {slvt:.1f}% of the standard cells (at most {arguments.max_slvt:g})")
 
