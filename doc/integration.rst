@@ -15,6 +15,48 @@ Release 1.2.1 is a metal-only change of release 1.2 that adds STATUS bit 1
 (BUSY) and reads REVISION 0x1201; its figures are those of run
 release-1.2.1 where they differ.
 
+Parts and releases
+------------------
+
+The engine is delivered in two parts, which differ in the core clock, in
+the registers of the plane port and in REVISION. Outline, pins, port
+budgets, power grid, function and cycle behaviour are the same, so the
+raster engine can place either part in the same site. Each part is signed
+off at a level of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Level
+     - Core clock at SS
+     - REVISION
+     - Layout
+   * - 1.0, 1.1
+     - ``triangle_setup``
+     - 943 ps
+     - no register (address 0x0A reads 0)
+     - own base layers
+   * - 1.2
+     - ``triangle_setup``
+     - 943 ps
+     - 0x1200
+     - own base layers
+   * - 1.2.1
+     - ``triangle_setup``
+     - 943 ps
+     - 0x1201
+     - release 1.2's base layers, changed in metal
+   * - 2.0
+     - ``triangle_setup_1200``
+     - 833 ps
+     - 0x2000
+     - own base layers
+
+Figures of release 2.0, the 833 ps part, come from its own routed layout
+and sign-off, run release-2.0, and are given where they differ from the
+943 ps part's.
+
 Views
 -----
 
@@ -24,6 +66,14 @@ committed. ``make signoff`` builds them too and then runs the sign-off.
 Every view is made from the routed and filled database of the layout flow
 (``6_final``), the timing models and the SDC with the flow's own extracted
 parasitics.
+
+Both parts are handed off as the same seven files under the same names,
+since the module is ``triangle_setup`` in both. Release 1.2.1's views are
+made from the metal change on release 1.2's layout
+(``build/eco/status-busy/views``), and release 2.0's from the 833 ps part's
+own layout, under its constraints (``constraints/triangle_setup_1200.sdc``).
+The raster engine tells the two apart by the clock period in the SDC, and
+on the die by REVISION.
 
 .. list-table::
    :header-rows: 1
@@ -111,16 +161,26 @@ Clocks and port budgets
      - Period in ``shift``
      - Insertion delay at SS, mean (ps)
      - Insertion delay at FF, mean (ps)
-   * - ``clk``
+   * - ``clk``, 943 ps part
      - 943 ps
      - 10 ns
      - 329
      - 184
-   * - ``ring_clk``
+   * - ``ring_clk``, 943 ps part
      - 4 ns, asynchronous to ``clk``
      - 10 ns, in phase with ``clk``
      - 338
      - 190
+   * - ``clk``, 833 ps part
+     - 833 ps
+     - 10 ns
+     - figure from run release-2.0
+     - figure from run release-2.0
+   * - ``ring_clk``, 833 ps part
+     - 4 ns, asynchronous to ``clk``
+     - 10 ns, in phase with ``clk``
+     - figure from run release-2.0
+     - figure from run release-2.0
 
 The insertion delays are sign-off's mean clock arrival at the registers,
 from the routed layout with extracted parasitics. The clock report on the
@@ -130,11 +190,12 @@ delayed at its root to the core tree's latency, because both clocks shift
 in phase in the ``shift`` mode and the scan chains and synchronizers cross
 between them there. Every port budget counts from the mean clock arrival
 at the block's registers, not from the clock pin, so the integrator's
-timing of a port is the budget below plus that mean. Sign-off found every
-port register of ``clk`` within 9.5 ps of the mean (``func``, SS). The
-exception is the clock gate behind ``pln_ready``, which the clock report
-places 144 ps (SS) and 82 ps (FF) before the mean, so that the port
-registers behind it are clocked at the mean.
+timing of a port is the budget below plus that mean. In the 943 ps part
+sign-off found every port register of ``clk`` within 9.5 ps of the mean
+(``func``, SS). The exception is the clock gate behind ``pln_ready``, which
+the clock report places 144 ps (SS) and 82 ps (FF) before the mean, so that
+the port registers behind it are clocked at the mean. The 833 ps part has
+no such gate (section Plane port at 833 ps).
 
 .. list-table::
    :header-rows: 1
@@ -173,9 +234,9 @@ driver and outputs with a 5 fF load. ``rst_n`` and ``ring_rst_n`` are
 asynchronous and bounded only by one core period to their synchronizers.
 In the ``shift`` mode every port is budgeted at 30% of the 10 ns period.
 
-The worst slack of each port group in run release-1.2, over both modes,
-is given below (``scripts/port_slack.py`` on sign-off's path tables). The
-thinnest margins are the hold of the inputs at FF, where the input's
+The worst slack of each port group of the 943 ps part in run release-1.2,
+over both modes, is given below (``scripts/port_slack.py`` on sign-off's
+path tables). The thinnest margins are the hold of the inputs at FF, where the input's
 minimum delay of 0 at the mean clock arrival is all that the block
 assumes, and the setup of ``pln_ready``. That input drives the enable of
 the port clock gate, which is clocked early. In release 1.1 its path was
@@ -251,13 +312,137 @@ and the worst path lies inside the array.
      - not timed
      - not timed
 
+Plane port at 833 ps
+--------------------
+
+The 833 ps part's plane port transfers the same beats in the same cycles as
+the 943 ps part's, under the same budgets, but its registers differ
+(specification, section Plane port). Its outputs leave through a
+multiplexer, not straight from a flip-flop. Each bit chooses between a
+next-beat register and a held register. Of the 34 select registers, 17
+take ``pln_ready`` alone and 17 take the rest of the port's enable (no beat
+shown, or a reset). Each select is the OR of one of each and drives 16 data
+bits, or ``pln_valid`` and ``pln_external``. ``pln_ready`` reaches only the
+D inputs of its 17 registers, through buffers and no other logic, and no
+clock gate.
+
+The budgets are absolute, so the shorter period leaves less inside the
+block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time inside the block, from the mean clock arrival (ps)
+     - 943 ps part
+     - 833 ps part
+   * - period
+     - 943
+     - 833
+   * - outside the block (``pln_`` output and input delay)
+     - 613
+     - 613
+   * - setup uncertainty
+     - 28
+     - 28
+   * - left for ``pln_data``, ``pln_valid`` and ``pln_external``, from the
+       clock to the pins
+     - 302, from the port register's clock pin
+     - 192, from the select register's clock pin through the select
+       buffers, the multiplexer and the output buffer
+   * - left for ``pln_ready``, from the pin
+     - 302, less the setup of the port gate's enable and the gate's lead
+       over the mean
+     - 192, less the setup of the select register's D input
+
+The timing model's clock-to-output arc of the plane outputs therefore
+includes the multiplexer and the select's buffers. An output can change
+more than once after a clock edge before it settles, also where its value
+stays, because the select and the registers behind the multiplexer switch
+at the same edge. The raster engine must sample the plane outputs only
+with ``clk``. The select registers take ``pln_ready`` with a minimum input
+delay of 0, so its hold at FF rests on the buffers between the pin and
+their D inputs. In the routed trial fix2-833 the worst output path, from a
+select register to ``pln_data[130]``, kept +1.6 ps at sign-off.
+
+The worst slack of each port group of the 833 ps part, over both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup at SS (ps)
+     - Setup at FF (ps)
+     - Hold at SS (ps)
+     - Hold at FF (ps)
+   * - vertex inputs
+     - figure from run release-2.0
+     - figure from run release-2.0
+     - figure from run release-2.0
+     - figure from run release-2.0
+   * - vertex ready
+     - figure from run release-2.0
+     - figure from run release-2.0
+     - figure from run release-2.0
+     - figure from run release-2.0
+   * - command inputs
+     - figure from run release-2.0
+     - figure from run release-2.0
+     - figure from run release-2.0
+     - figure from run release-2.0
+   * - command ready
+     - figure from run release-2.0
+     - figure from run release-2.0
+     - figure from run release-2.0
+     - figure from run release-2.0
+   * - plane ready
+     - figure from run release-2.0
+     - figure from run release-2.0
+     - figure from run release-2.0
+     - figure from run release-2.0
+   * - plane outputs
+     - figure from run release-2.0
+     - figure from run release-2.0
+     - figure from run release-2.0
+     - figure from run release-2.0
+   * - ring inputs
+     - figure from run release-2.0
+     - figure from run release-2.0
+     - figure from run release-2.0
+     - figure from run release-2.0
+   * - ring outputs
+     - figure from run release-2.0
+     - figure from run release-2.0
+     - figure from run release-2.0
+     - figure from run release-2.0
+   * - scan inputs and enable
+     - figure from run release-2.0
+     - figure from run release-2.0
+     - figure from run release-2.0
+     - figure from run release-2.0
+   * - scan outputs
+     - figure from run release-2.0
+     - figure from run release-2.0
+     - figure from run release-2.0
+     - figure from run release-2.0
+   * - core reset
+     - figure from run release-2.0
+     - figure from run release-2.0
+     - not timed
+     - not timed
+   * - ring reset
+     - figure from run release-2.0
+     - figure from run release-2.0
+     - not timed
+     - not timed
+
 Clock gates and memory clocks
 -----------------------------
 
-The block holds 67 integrated clock gates: 63 on ``clk``, 6 of which
+The 943 ps part holds 67 integrated clock gates: 63 on ``clk``, 6 of which
 clock the memories, and 4 on ``ring_clk``. Of the 10,398 flip-flops, 9,806
-are behind a gate. The specification lists every gate with its enable
-(section Clock gating). The gates are part of the block's clock trees,
+are behind a gate. The 833 ps part holds 68 (64 on ``clk``), and 10,052 of
+its 10,694 flip-flops are behind a gate, by the count of its RTL. The
+specification lists every gate with its enable (section Clock gating). The gates are part of the block's clock trees,
 so the integrator still sees only ``clk`` and ``ring_clk`` at the pins.
 
 Every gate takes ``scan_en`` as its test enable. In the ``shift`` mode
@@ -272,8 +457,8 @@ is clocked only while a triangle is in flight, and the other register
 groups only in the cycles in which they load. Once the last plane has
 left, neither the memories nor the arithmetic see a clock edge, which the
 clock gating testbench checks on the RTL (``tests/gating/``). The clock tree, the
-gates' latches and the 592 flip-flops on the free clock switch in every
-cycle.
+gates' latches and the 592 flip-flops on the free clock (642 in the 833 ps
+part) switch in every cycle.
 
 Each memory's gate is placed and balanced by the tree builder with the
 other gates. The clock report places the six memory clock pins between
@@ -289,6 +474,18 @@ the idle engine from a simulation of the routed netlist with every input
 at its idle value, by the method of ``runs/power.rst``. On the layout of
 release 1.1 it gives 3.7 to 4.4 mW (median 3.9 mW over five start states,
 without the 3 mW per memory), against 30.7 to 40.0 mW in release 1.0.
+
+The 833 ps part's budget at TT on the same workload is 62.2 mW
+(specification, section Timing of the 833 ps part), and section Sign-off
+status gives its power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, 833 ps part
+     - Value
+   * - memory clock pins against the registers' mean arrival, SS and FF (ps)
+     - figure from run release-2.0
 
 
 Supply and IR drop
@@ -368,6 +565,27 @@ sign-off's path tables, as the port table above, from run signoff-12.
      - +31.4
      - +12.7
 
+The 833 ps part has 10,694 scan flip-flops by the count of its RTL, in
+chains of 668 or 669, and chain 15 ends with its 171 ``ring_clk``
+flip-flops. Its two STATUS bit 1 flip-flops are on the chains. Its test
+patterns must be made from its own hand-off netlist. The shift mode is the
+same 10 ns in both parts, and the 833 ps part's own layout sets the figures
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, 833 ps part
+     - Value
+   * - flip-flops of each chain, and the place of the lockup latch in
+       chain 15
+     - figure from run release-2.0
+   * - hold in shift at FF, ``clk`` to ``ring_clk`` and back (ps)
+     - figure from run release-2.0
+   * - phase error allowed between the clock pins in the ``shift`` mode
+       (ps)
+     - figure from run release-2.0
+
 
 Reset sequencing
 ----------------
@@ -385,7 +603,8 @@ Revision and metal fixes
 
 REVISION (ring address 0x0A, interface manual, section Registers) reads
 0x1200 in release 1.2 and 0x1201 in release 1.2.1: base revision 0x12 and
-metal revision 0 or 1. It holds
+metal revision 0 or 1. Release 2.0, the 833 ps part, has base layers of its
+own and reads 0x2000: base revision 0x20 and metal revision 0. It holds
 no flip-flop and reads the same from power-up on, so software can read it
 at any time after the ring runs. A fix made in metal alone raises the
 metal revision in the same layers, and a new base raises the base
@@ -395,7 +614,8 @@ The base layers carry 48 groups of spare cells, 864 cells and 107.8 um2
 in all, spread so that every standard cell is within 20 um of a group
 (specification, section Spare cells). Their inputs are tied low and their
 outputs open, and their clock pins are tied too, so they draw leakage
-alone. They are not on the scan chains and add no pin. A metal-only fix
+alone. They are not on the scan chains and add no pin. The 833 ps part
+carries the same spare groups in its own base layers. A metal-only fix
 is written and checked as the ECO guide says. It keeps the outline, the
 pins, the LEF and every cell of the base, and comes with a new GDS,
 netlist, SPEF and timing models, which must replace the old ones in the
@@ -426,6 +646,33 @@ self-test. Its worst setup slack was +24.1 ps (``func``, SS), its worst
 hold slack +9.9 ps (FF), +38.2 ps between the clocks in ``shift`` (FF),
 the IR drop 1.11%, and the power 49.48 mW (TT, the bench's workload).
 
+Release 2.0 is signed off at the level ``triangle_setup_1200``, with the
+limits of the 943 ps part apart from the core period and the bound on the
+crossings, and the budgets of the specification (section Timing of the
+833 ps part).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (release-1.2)
+     - Release 2.0 (release-2.0)
+   * - worst setup slack, ``func``, SS (ps)
+     - +24.1
+     - figure from run release-2.0
+   * - worst hold slack, FF (ps)
+     - +9.9
+     - figure from run release-2.0
+   * - static IR drop, worst rail
+     - 1.11%
+     - figure from run release-2.0
+   * - power at TT, the bench's workload (mW)
+     - 49.48
+     - figure from run release-2.0
+   * - standard-cell area without spares (um2)
+     - 7,672.9
+     - figure from run release-2.0
+
 The following rest on estimates or were not checked:
 
 * The memories have a typical timing view only, derated by 10%, so
@@ -449,3 +696,7 @@ The following rest on estimates or were not checked:
 * The views check does not compare the GDS or the SPEF with anything, and
   the timing models were not read back into a timing run of the raster
   engine.
+* The 833 ps part's plane port is compared with the 943 ps part's by
+  simulation, cycle by cycle, and not by a proof, because the equivalence
+  checker pairs registers and the two ports keep their state in different
+  registers.

@@ -4,9 +4,15 @@ Triangle setup engine interface
 The engine has three valid/ready streams on the core clock ``clk`` (vertices
 and commands in on the west edge, planes out on the east edge), a register
 ring on its own clock ``ring_clk`` on the south edge, and the scan ports.
-Every output comes straight from a flip-flop, and every input except
-``pln_ready`` goes straight into one. No path runs from an input to an
-output.
+It is built in two parts, at a core clock of 943 ps (releases 1.x) and of
+833 ps (release 2.0). Their ports behave the same at the pins, cycle for
+cycle, and only REVISION reads differently. Every input except
+``pln_ready`` goes straight into a flip-flop, and every output except the
+plane outputs comes straight from one. In the 943 ps part the plane
+outputs come straight from flip-flops as well, and ``pln_ready`` drives the
+enable of a clock gate. In the 833 ps part the plane outputs leave through
+a multiplexer between two registers, and ``pln_ready`` goes straight into
+flip-flops. No path runs from an input to an output in either part.
 
 Ports
 -----
@@ -23,7 +29,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 943 ps
+     - core clock, 943 ps (releases 1.x) or 833 ps (release 2.0)
    * - ``rst_n``
      - in
      - 1
@@ -207,10 +213,12 @@ has the same value on all three. Each edge plane is non-negative inside the
 triangle's visible part, whatever its winding, because the engine takes the
 sign of the determinant out of the edge planes (specification, section Plane
 layout). A pixel is covered where all three edge planes are non-negative. ``pln_external`` is 0 whenever
-``pln_valid`` is 0, and ``pln_data`` is undefined then. The port register that drives
-``pln_valid``, ``pln_data`` and ``pln_external`` loads in every cycle in
-which ``pln_valid`` is 0 or ``pln_ready`` is 1. Each beat is offered until
-it is taken and is transferred exactly once, whatever the pattern of
+``pln_valid`` is 0, and ``pln_data`` is undefined then. Apart from a core
+reset (section Clocks and resets), ``pln_valid``, ``pln_data`` and
+``pln_external`` take new values only at a rising edge of ``clk`` at which
+``pln_valid`` is 0 or ``pln_ready`` is 1, and they keep their values at an
+edge at which ``pln_valid`` is 1 and ``pln_ready`` is 0. Each beat is
+offered until it is taken and is transferred exactly once, whatever the pattern of
 ``pln_ready``, including a change in every cycle. While ``pln_ready`` is
 low, beats wait in the plane buffer, which holds 64 triangles, and further
 commands wait in the queue.
@@ -345,16 +353,17 @@ Registers
    * - 0x0A
      - REVISION
      - read
-     - 0x1201
+     - 0x1201 (943 ps), 0x2000 (833 ps)
      - 7:0 metal revision, 15:8 base revision (0x1201 for release 1.2.1,
-       whose base layers are release 1.2's)
+       whose base layers are release 1.2's, and 0x2000 for release 2.0)
 
 REVISION holds no flip-flop. Each bit is a tie cell, so it reads the same
 value at any time, from power-up and through either reset. The base
 revision changes with the base layers and the metal revision with each
 metal-only change (see the ECO guide), so that software can tell the
 revisions of a die apart. Release 1.2 reads 0x1200 and has no BUSY bit
-(STATUS bit 1 reads 0).
+(STATUS bit 1 reads 0). Release 2.0, the 833 ps part, has base layers of
+its own and reads 0x2000 (base revision 0x20, metal revision 0).
 
 Other addresses read as 0 and ignore writes, and writes to read-only
 registers are ignored. Unused bits read as 0.
@@ -376,7 +385,8 @@ first synchronizer stage goes metastable. With crossing delays below 1 ns,
 the difference in clock latency included, the core answers within three
 core clock periods and that delay, which is less than one ring clock cycle,
 so each half of a round takes 3 ring clock cycles and at most 4. A round
-therefore takes 6 ring clock cycles at 4 ns and 943 ps, and at most 8. The
+therefore takes 6 ring clock cycles at 4 ns and either core period, and at
+most 8. The
 bounds below are counted in ring clock cycles from the rising edge of
 ``ring_clk`` that samples the data word at ``ring_in``.
 
@@ -427,8 +437,8 @@ BUSY is copied with the counters, so it is exactly as old as they are and
 follows the bound of the table above. A read therefore returns 1 whenever
 the engine was busy from 11 ring clock cycles before its data word until
 the cycle that serves it, and 0 whenever it was idle throughout that time.
-Back-pressure keeps BUSY at 1, since a beat held in the port register or
-the plane buffer keeps its command in the engine.
+Back-pressure keeps BUSY at 1, since a beat held at the port or in the
+plane buffer keeps its command in the engine.
 
 Both resets treat BUSY as they treat the counters. A ring reset alone
 clears it with the counter snapshot, so it reads 0 until the first round
@@ -491,8 +501,8 @@ BUSY read 0 until the first round after the reset ends. The ring node drops its 
 after the reset it treats the acknowledge as high until it has seen it low,
 so that an acknowledge which answers the dropped request is never taken for
 the next one. This needs four core clock periods plus both crossing delays
-to stay under two ring clock periods (3.8 ns and the delays against 8 ns in
-operation). The core keeps its copy of the configuration until the ring
+to stay under two ring clock periods (3.8 ns at 943 ps and 3.3 ns at 833 ps,
+and the delays, against 8 ns in operation). The core keeps its copy of the configuration until the ring
 node leaves reset and its first handshake copies the reset values across.
 Core traffic goes on throughout.
 

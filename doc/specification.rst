@@ -9,9 +9,39 @@ the coarse rasterizer. It uses the homogeneous method of Olano and Greer,
 eye plane are sent with a flag, and the rasterizer handles them with the same
 edge functions.
 
-The block is one flat level on ASAP7, closed at 943 ps (1.06 GHz) at the SS
-corner (0.63 V, 100 C). Port-level behaviour is given in the interface
-manual (doc/interface.rst). This document fixes the arithmetic, the
+The block is one flat level on ASAP7. It is built in two parts, which
+differ in the core clock period at the SS corner (0.63 V, 100 C), in the
+registers of the plane port and in the REVISION value. Each part has a
+sign-off level of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Level
+     - Releases
+     - Core clock at SS
+     - REVISION
+   * - 943 ps
+     - ``triangle_setup``
+     - 1.x
+     - 943 ps (1.06 GHz)
+     - 0x1201 (release 1.2.1)
+   * - 833 ps
+     - ``triangle_setup_1200``
+     - 2.0
+     - 833 ps (1.20 GHz)
+     - 0x2000
+
+The function, the ports, the register map apart from REVISION, the cycle
+behaviour, the pipeline, the outline, the memories and their placement, the
+pins, the power grid, scan and the spare cells are the same in both parts.
+Both build from one tree. ``rtl/`` holds the 833 ps part, and
+``grade/rtl.patch`` holds its change against release 1.2.1's RTL (the plane
+port and the REVISION parameters), so the 943 ps part's sources come back by
+reversing that patch. Layout figures in this document are those of the
+943 ps part unless the 833 ps part is named. Port-level behaviour is given
+in the interface manual. This document fixes the arithmetic, the
 classification, the plane layout, the organization of the pipeline and the
 physical plan.
 
@@ -240,7 +270,7 @@ Units
        flags
    * - ``plane_buffer``
      - three 64x256 banks (one per beat), flags and release times in flops,
-       drain, output FIFO and port register
+       drain, output FIFO and port registers
    * - ``ring_node``
      - ring register stage, configuration and counter registers, the
        engine's busy bit beside the counters, and the handshakes to the core
@@ -488,20 +518,19 @@ I apart and holds are below I, so a count of released triangles against a
 count of first beats sent decides whether the first beat at the head of the
 FIFO may leave.
 
-The port register at the east edge drives ``pln_valid``, ``pln_data`` and
-``pln_external``. It is clocked through one clock gate whose enable is
-``pln_ready`` OR-ed with the inverse of ``pln_valid`` and with both core
-resets, and the same gate clocks the FIFO read pointer and the count of
-first beats sent. When the gate is open the register takes the beat at the
-head of the FIFO, or the beat arriving from a memory when the FIFO is
-empty, unless that is a first beat that has not been released. It takes no
-beat otherwise, and ``pln_valid`` is then 0. ``pln_ready`` reaches nothing
-but this enable.
+The port offers in every cycle the beat that a single port register would
+hold if it loaded at every edge at which ``pln_valid`` is 0, ``pln_ready``
+is 1 or a core reset is asserted. A load takes the beat at the head of the
+FIFO, or the beat arriving from a memory when the FIFO is empty, unless
+that is a first beat that has not been released. It takes no beat
+otherwise, and ``pln_valid`` is then 0. A load that takes a beat advances
+the FIFO read pointer, and one that takes a first beat adds one to the
+count of first beats sent. The two parts build this port differently
+(section Plane port).
 
 ``vtx_ready``, ``cmd_ready`` and ``pln_valid`` take the early core reset
 (``ready_rst``), and every other register of the front and back end that
-needs a reset takes the core reset one cycle later. The output clock gate
-is open while either reset is asserted.
+needs a reset takes the core reset one cycle later.
 
 .. list-table:: Timing of an uncontended command transferred in cycle c and frame phase p
    :header-rows: 1
@@ -524,9 +553,140 @@ is open while either reset is asserted.
    * - W + 1 + p
      - release of the first beat
    * - W + 2 + p
-     - first beat loads the port register
+     - first beat loads the port register (in the 833 ps part, the
+       next-beat register's valid bit)
    * - W + 3 + p = c + L
      - first beat offered on ``pln_valid``
+
+Plane port
+~~~~~~~~~~
+
+In the 943 ps part one port register at the east edge drives
+``pln_valid``, ``pln_data`` and ``pln_external`` straight from its
+flip-flops. It is clocked through one clock gate (``u_port_gate``) whose
+enable is ``pln_ready`` OR-ed with the inverse of ``pln_valid`` and with
+both core resets, and the same gate clocks the FIFO read pointer and the
+count of first beats sent. ``pln_ready`` reaches nothing but this enable.
+The gate is clocked ahead of its registers (section Clocks), so the path
+from ``pln_ready`` to the enable has less than the 302 ps that the port
+budget leaves (943 - 613 - 28 ps of setup uncertainty). The gate is open
+while either core reset is asserted.
+
+At 833 ps that path cannot close. In trial period-833 it missed by 82.9 ps
+after the clock tree, and a hold multiplexer at the port registers' D
+inputs missed by 61.8 ps (trial port-833), because ``pln_ready`` then fans
+out to 268 D inputs. The 833 ps part therefore shows one of two registers
+at the port, behind a multiplexer. The next-beat register takes at every
+edge the beat that the 943 ps part's port register would take if its gate
+were open, and the held register keeps the beat shown in the cycle before.
+Select registers record at each edge whether that gate would have been
+open, and choose the next-beat register when it would. The pins therefore
+carry the 943 ps part's values in every cycle, and ``pln_ready`` reaches
+D inputs only and no clock gate.
+
+.. list-table:: Port registers of the 833 ps part
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Clock
+     - Takes
+   * - ``next_shown``, ``next_external_shown``
+     - 2
+     - ``clk``
+     - at every edge, the valid bit and external flag of the beat that a
+       load would take (0 while ``ready_rst`` is asserted)
+   * - ``next_data_shown``
+     - 256
+     - ``u_next_data_gate``
+     - that beat's data, when the FIFO head advances, when a beat arrives
+       in an empty FIFO, and while the core reset is asserted
+   * - ``held_valid``, ``held_external``
+     - 2
+     - ``clk``
+     - at every edge, ``pln_valid`` and ``pln_external``
+   * - ``held_data``
+     - 256
+     - ``u_held_data_gate``
+     - ``pln_data``, when the port shows a beat of the next-beat register
+       (select 16 and ``next_shown`` both 1), and while the core reset is
+       asserted
+   * - ``ready_taken``
+     - 17
+     - ``clk``
+     - at every edge, ``pln_ready`` alone
+   * - ``refill_taken``
+     - 17
+     - ``clk``
+     - at every edge, the rest of the enable: ``pln_valid`` 0, or either
+       core reset asserted
+   * - ``next_taken``, ``next_first_taken``
+     - 2
+     - ``clk``
+     - at every edge, whether a beat was loaded into the next-beat
+       register, and whether it was a first beat
+   * - ``kept_read``, ``kept_read_lap``, ``kept_started``
+     - 10
+     - ``clk``
+     - at every edge, the FIFO read pointer with its lap bit and the count
+       of first beats sent (0 while the core reset is asserted)
+
+Select k is ``ready_taken[k]`` OR-ed with ``refill_taken[k]``. Selects 0
+to 15 each drive the multiplexers of one 16-bit slice of ``pln_data``
+(``pln_data[16k+15:16k]``), and select 16 drives those of ``pln_valid`` and
+``pln_external`` and decides the pointer update. A select of 1 shows the
+next-beat register and a select of 0 the held one. The OR comes after the
+registers, so no gate lies between ``pln_ready`` and a D input. The
+port's first version registered ``pln_ready`` OR-ed with the rest of the
+enable, and that OR gate made it miss by 3.0 ps (trial fix-833).
+
+The FIFO read pointer and the count of first beats sent are kept one
+cycle behind and completed by logic after the registers. When select 16
+and ``next_taken`` show that the port took the next-beat register's beat at
+the last edge, the pointer is advanced, and the count rises by one if that
+beat was a first beat. The drain, the release check, the credit return and
+``beats_busy`` therefore see the 943 ps part's values in every cycle, so the
+credits that the scheduler holds and BUSY in STATUS are the same cycle for
+cycle.
+
+Only the 512 data flip-flops are gated, and both gate enables come from
+registers (the selects, ``next_shown``, ``next_taken``, the FIFO pointers
+and the flag of an arriving beat), never from ``pln_ready``. The next
+beat's data change only when the FIFO head advances or a beat arrives in an
+empty FIFO. The held register needs to load only when the port shows a
+beat of the next-beat register, since otherwise it already holds what the
+port shows, or the port shows no beat. The valid and external bits and the
+registers that record a load stay on the free clock, because a first beat
+can wait at the head of the FIFO for its release. With hold p of 1 or more
+(a command transferred in frame phases 1 to 4 at eight multipliers), beat
+0 arrives in the empty FIFO at W + 2, its data are loaded with
+``next_shown`` at 0, and the release comes p cycles later with the head
+unchanged. A valid bit gated like the data would stay 0, the plane buffer
+would fill and issue would stop (design review, section Review of the
+833 ps part).
+
+The refill selects take either core reset, so the port shows the next-beat
+register during a reset, and ``next_shown`` takes ``ready_rst``, so
+``pln_valid`` falls at the same edge as in the 943 ps part. Both data gates
+are open while the core reset is asserted.
+
+The port adds 294 flip-flops to the 943 ps part's (258 held, 34 select and
+2 load records), and its two data gates take the place of the port gate.
+Placement keeps the registers behind the multiplexers, the selects, the
+data gates and the FIFO in the output stage's region at the east edge
+(section Memories of Floorplan and clocking).
+
+At the pins the port behaves as in the 943 ps part, cycle for cycle, with
+the same 613 ps budgets on the outputs and on ``pln_ready``. The outputs
+leave through the multiplexer rather than straight from a flip-flop, so
+the timing model's clock-to-output runs from a select register through the
+buffers of its select, the multiplexer and the output buffer, and an
+output may change more than once after an edge before it settles, even
+where its value stays. From the mean clock arrival 833 - 613 - 28 = 192 ps
+remain for these outputs, against 302 ps in the 943 ps part, and
+``pln_ready`` has the same 192 ps less the setup time of the select
+registers' D inputs. The integration notes give the figures of the routed
+layout.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -557,12 +717,16 @@ flags, its reciprocal flags and its decision, the ring's control register
 and the handshake flags. The vertex and command input registers
 load in every cycle and stay on the free clock, since their enables would
 be the ``vtx_valid`` and ``cmd_valid`` inputs themselves, which arrive 425
-and 377 ps into the cycle. The plane port's data register stays behind the
-port gate alone, and no gate is clocked by another. A second gate in series
-for the data, opened by a loading beat, deepened that branch of the tree,
-so the port gate was clocked 54 ps earlier and the path from ``pln_ready``
-to its enable missed by 19 ps after the clock tree, for a saving of about
-0.1 mW.
+and 377 ps into the cycle. No gate is clocked by another. In the 943 ps
+part the plane port's data register stays behind the port gate alone. A
+second gate in series for the data, opened by a loading beat, deepened
+that branch of the tree, so the port gate was clocked 54 ps earlier and the
+path from ``pln_ready`` to its enable missed by 19 ps after the clock tree,
+for a saving of about 0.1 mW. The 833 ps part has no port gate, and its
+next-beat and held data each have a gate of their own on the free clock,
+with enables taken from registers (section Plane port). The select
+registers and the port's valid bits load in every cycle and stay on the
+free clock.
 
 Memories
 ^^^^^^^^
@@ -624,11 +788,18 @@ done.
 Gates
 ^^^^^
 
-The table gives every gate at M = 8 and the flip-flops behind it, 67 gates
-in all: ``clk`` clocks the 6 memory gates and 57 others, and ``ring_clk``
-clocks 4. Of the 10,398 flip-flops that synthesis keeps, 9,806 are behind
-a gate. Of the 2,074 that loaded through an enable multiplexer in release
-1.0, 1,880 are now behind a gate and 194 keep the multiplexer.
+The table gives every gate at M = 8 and the flip-flops behind it. The
+943 ps part has 67 gates: ``clk`` clocks the 6 memory gates and 57 others,
+and ``ring_clk`` clocks 4. Of the 10,398 flip-flops that synthesis keeps in
+release 1.2, 9,806 are behind a gate. Of the 2,074 that loaded through an
+enable multiplexer in release 1.0, 1,880 are now behind a gate and 194 keep
+the multiplexer.
+
+The 833 ps part has 68 gates, with 58 besides the memory gates on ``clk``.
+Its RTL holds 10,694 flip-flops, 10,052 of them behind a gate and 642 on
+the free clocks. The port adds 294 flip-flops (section Plane port), and the
+two flip-flops of STATUS bit 1, which are spare cells in release 1.2.1's
+layout, are synthesized behind the counter hold gate and the snapshot gate.
 
 .. list-table::
    :header-rows: 1
@@ -668,11 +839,21 @@ a gate. Of the 2,074 that loaded through an enable multiplexer in release
      - ``clk``
      - ``issue``
      - 18
-   * - ``plane_buffer``
+   * - ``plane_buffer``, 943 ps part
      - ``u_port_gate``
      - ``clk``
      - ``pln_ready``, not ``pln_valid``, or either reset
      - 268
+   * - ``plane_buffer``, 833 ps part
+     - ``u_next_data_gate``
+     - ``clk``
+     - the FIFO head advances, a beat arrives in an empty FIFO, or reset
+     - 256
+   * - ``plane_buffer``, 833 ps part
+     - ``u_held_data_gate``
+     - ``clk``
+     - the port shows a beat of the next-beat register, or reset
+     - 256
    * - ``plane_buffer``
      - ``fifo_entry[e].u_clock_gate_fifo`` (3)
      - ``clk``
@@ -697,7 +878,7 @@ a gate. Of the 2,074 that loaded through an enable multiplexer in release
      - ``u_clock_gate_snapshot``
      - ``ring_clk``
      - completion of a request, or reset
-     - 96
+     - 96 (97 in the 833 ps part)
    * - ``ring_node``
      - ``u_clock_gate_config``
      - ``clk``
@@ -712,7 +893,7 @@ a gate. Of the 2,074 that loaded through an enable multiplexer in release
      - ``u_clock_gate_counter_hold``
      - ``clk``
      - capture of the configuration
-     - 96
+     - 96 (97 in the 833 ps part)
    * - ``operand_store``
      - ``gate[p].u_clock_gate`` (5)
      - ``clk``
@@ -819,6 +1000,54 @@ runs as follows.
 A late command has hold 0 and issues at least I cycles after its nominal
 cycle, so no first beat is ever offered less than L cycles after its
 command's transfer.
+
+Timing of the 833 ps part
+-------------------------
+
+No pipeline stage moves between the parts. The schedule, the three stages
+of each multiplier and adder, the reciprocal's latency, the result offset
+and the latency above hold at 833 ps as at 943 ps, and so do the tables of
+this document.
+
+The arithmetic closes at 833 ps because synthesis counts the derate of
+the constraints. Synthesis times each path on its own estimate of the
+layout, with an ideal clock of no latency (the port budgets count from the
+mean clock arrival) and without on-chip variation. At 833 ps the late
+derate of 5% takes about 40 ps from a path that fills the cycle, and
+registers on different branches of the tree lose more, because the clock
+insertion beyond the branches' common part is derated too. On the worst
+multiplier path of trial period-833 the launch register was clocked 16 ps
+after the capture register. Built for 833 ps with neither counted,
+multiplier stage 1, reciprocal stages 1, 2, 3 and 5 and adder stage 1
+missed by up to 49.8 ps after the tree (period-833). The 833 ps part is
+therefore synthesized with a derate of 0.10 in the path estimate, which
+covers the late cell derate and the clock insertion that the
+estimate leaves out. With 0.05 every datapath class kept +20.8 ps or more
+after the tree (derate-833), and the routed trial fix2-833, synthesized
+with 0.10, passed sign-off's slack check with +1.6 ps. The derate applies
+to the whole estimate, but only the arithmetic's stages (multipliers,
+adders and reciprocal) fill the cycle. The crossbar, the classifier, the
+memory pins, the clock gate enables and the vertex and command ports kept
+33 ps or more in every trial at 833 ps. The 943 ps part is synthesized
+without the derate.
+
+The derate makes synthesis choose larger and faster cells in the
+arithmetic. By the trials' placement estimates it costs about 4 mW at TT
+on the workload: derate-833 draws 63.0 mW against 58.8 mW for period-833
+with the memories at their fixed 18.0 mW (70.8 and 64.2 mW as recorded,
+which scale the memories with the logic). It also took the cell area after
+the tree from 7,779.0 to 8,042.7 um2 and SLVT from 11.2% to 16.3% of the
+cells. Both trials still had the 943 ps part's port, and both repairs
+stopped early on its miss, so these differences are estimates.
+
+The 833 ps part has budgets of its own where the period changes them. Its
+power at TT on the sustained workload is at most 62.2 mW. Sign-off counts
+each memory at a fixed 3 mW (18.0 mW), and the logic keeps the energy per
+cycle that the 943 ps part's budget of 57.0 mW allows:
+(57.0 - 18.0) x 943 / 833 + 18.0 = 62.2 mW. Its
+standard-cell area without spares is at most 8,300 um2, against about
+8,055 um2 in fix2-833 after the tree. Its limits bound ``clk`` and the
+crossings by 833 ps and are otherwise the 943 ps part's.
 
 Floorplan and clocking
 ----------------------
@@ -930,15 +1159,19 @@ the north-east and south-east corners. Bank 2 is centred between them in
 height, one bank width and a 20 um channel west of their pin faces, at
 217.13 - 33.25 - 20 - 33.25 = 130.63 um.
 
-The port register that drives the ``pln_`` outputs, its clock gate and the
+The registers that drive the ``pln_`` outputs, their clock gates and the
 output FIFO are held in a region at the east edge between plane buffer
 banks 0 and 1, 43.2 x 37.4 um (x from 173.88 um, 10 um east of bank 2, to
-the core edge; y from 2 um above bank 1 to 2 um below bank 0). The region
-holds 258 port registers, the port clock gate and 780 FIFO registers, and
-other cells may share it. The region keeps the path from ``pln_ready`` to
-the port clock gate short, since the port budget leaves about 300 ps inside
-the block. The input buffer of ``pln_ready`` is placed at the pin and
-locked there once the clock tree is built (see Clocks).
+the core edge; y from 2 um above bank 1 to 2 um below bank 0). The
+floorplan finds the registers by tracing back from the output pins. In the
+943 ps part the region holds 258 port registers, the port clock gate and
+780 FIFO registers. In the 833 ps part it holds the next-beat and held
+registers, the select registers behind the multiplexers, the two data gates
+and the FIFO. Other cells may share it. The region keeps the paths from
+``pln_ready`` and to the outputs short, since the port budget leaves 302 ps
+inside the block in the 943 ps part and 192 ps in the 833 ps part. The
+input buffer of ``pln_ready`` is placed at the pin and locked there once
+the clock tree is built (see Clocks).
 
 Pins
 ~~~~
@@ -1177,9 +1410,10 @@ Clocks
 flip-flops and 63 clock gates, 6 of which clock the six memories.
 ``ring_clk`` enters on the south edge as well and clocks the 170 flip-flops
 of the ring node and the ring reset synchronizer, 126 of them through 4
-clock gates (section Clock gating). Clock wires are estimated at the
-resistance of M5 (``flow/parasitics.tcl``) rather than at the platform's
-average wire.
+clock gates (section Clock gating). In the 833 ps part ``clk`` clocks
+10,523 flip-flops and 64 gates, and ``ring_clk`` 171 flip-flops, 127 of
+them through its 4 gates. Clock wires are estimated at the resistance of M5
+(``flow/parasitics.tcl``) rather than at the platform's average wire.
 
 Each memory is clocked through its own clock gate (section Clock gating),
 and the tree builder places and balances that gate like any other, so the
@@ -1205,9 +1439,9 @@ reads gain that time and writes lose it, and the hold cells fell from
 Before the tree is built, the clock gates are also taken from the ICGx1 of
 synthesis to the ICGx4 LVT size, whose sharper edge let the gated branches
 be balanced with the free ones: with ICGx1 the port registers behind the
-output clock gate were clocked 77 ps after the mean (run cts-1). The port
-gate itself becomes the SLVT ICGx4, which sets up 8 ps sooner than the LVT
-one (section below). The tree builder's skew is bounded at 30 ps, so that
+output clock gate were clocked 77 ps after the mean (run cts-1). In the
+943 ps part the port gate itself becomes the SLVT ICGx4, which sets up 8 ps
+sooner than the LVT one (section below). The tree builder's skew is bounded at 30 ps, so that
 it spends no skew on timing.
 
 After the tree (``flow/cts_repair.tcl``), the constraints are read again
@@ -1256,8 +1490,8 @@ layout with extracted parasitics, puts the mean arrival at 328.7 ps for
 and the slowest clock edge at a register at 45.5 ps at TT, against the
 limit of 60 ps.
 
-The port clock gate is clocked 137 ps (SS) before the mean, so that the
-port registers behind it are clocked at the mean. Its enable therefore has
+In the 943 ps part the port clock gate is clocked 137 ps (SS) before the
+mean, so that the port registers behind it are clocked at the mean. Its enable therefore has
 less than the 302 ps that the ``pln_`` budget leaves, and the path from
 ``pln_ready`` to it was the block's worst setup path in release 1.1
 (+23.0 ps at SS). How early the gate is clocked follows the depth of the
@@ -1268,6 +1502,14 @@ Placement had put the input buffer of ``pln_ready`` 37 um inside the
 block, where the port's own driver took the wire. The hook puts that
 buffer at the pin and locks it, which took the worst slack after the tree
 from -13.8 ps (run route-1) to +0.7 ps (run route-2).
+
+The 833 ps part has no port clock gate. ``pln_ready`` reaches the D inputs
+of the 17 ready select registers, which hang on leaves of the tree as the
+other port registers do, so no cell on its path is clocked ahead of the
+mean. Its input buffer is placed at the pin and locked as above. The
+enables of the two data gates come from registers, as those of the
+arithmetic do. The clock tree figures of the 833 ps part are those of its
+own layout (integration notes, section Clocks and port budgets).
 
 In the ``shift`` mode both clocks come in phase from the tester, and the
 ring node's flip-flops take data from core flip-flops through the lockup
@@ -1340,7 +1582,8 @@ most 45 loads a net. A register clone made after placement takes its
 register's data, clock and scan enable and joins the chain right behind
 it, and the chains are then cut again to within one flip-flop of each
 other (``flow/clone_registers.tcl``), so every clone is a scan element of
-its own.
+its own. The 833 ps part's 10,694 flip-flops make chains of 668 or 669
+without clones, and chain 15 ends with its 171 ``ring_clk`` flip-flops.
 
 Stitched before the tree existed, 41% of the hops joined flip-flops on two
 leaf nets, and those hops took nearly all the scan hold cells
@@ -1367,7 +1610,9 @@ tested by scan, except the output gate's input from the ring node's copy,
 which scan cannot set. These faults are covered by function instead: the
 top-level testbench's BUSY checks run on the routed netlist in sign-off's
 gate-level simulation, and a production test reads STATUS through the ring
-once with the engine idle and once with it held busy by back-pressure.
+once with the engine idle and once with it held busy by back-pressure. The
+833 ps part is built from the RTL, so its STATUS bit 1 logic and
+flip-flops are ordinary cells and its flip-flops are on the chains.
 
 Register cloning
 ~~~~~~~~~~~~~~~~
