@@ -334,3 +334,97 @@ stage is below 15 ps, the largest loss from placement to sign-off seen on
 such paths (run signoff-8). No register of the delivered design comes
 within it, so the design carries no clones (specification, section
 Register cloning).
+
+Review of the 833 ps part
+-------------------------
+
+The plan of the 833 ps part, now in the specification (sections Plane
+port and Timing of the 833 ps part), was read against the requirements,
+the architecture plan and the record of the trials at 833 ps, for faults
+in operation, at resets and mode changes, and against the budgets. Each
+finding came with a worked failing case, and the plan was fixed as below.
+The rows continue the numbering of the tables above. Run names are the
+testbench's plusargs and the trials' names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - With the next-beat register gated to load only when the beat at
+       the FIFO head changes, an uncontended command transferred in frame
+       phase 1 (hold 1) stops the engine. Beat 0 reaches the empty FIFO
+       at W + 2 and is loaded with valid 0, because its release comes a
+       cycle later. At W + 3 the release rises, but the head is still
+       beat 0, so the gate stays shut and ``pln_valid`` never rises. The plane buffer fills,
+       the credits reach 0 and issue stops. Frame phases 2 to 4 fail
+       alike.
+     - high
+     - The valid and external bits and the registers that record a load
+       stay on the free clock. Only the 256 data bits of the next-beat
+       register are gated, opening when the FIFO head advances or a beat
+       arrives in an empty FIFO, and the 256 of the held register,
+       opening when the port shows a beat of the next-beat register.
+     - runs ``test=alignment`` and ``test=workload`` of the locked
+       testbench at ``+period_ns=0.833`` (latency 56 at every frame
+       phase); ``make port-lockstep`` against the 943 ps part's port;
+       both on the gated port
+   * - 20
+     - Moving the multiplier's stage boundary cannot close on the trials'
+       own figures. Stage 1 is at -49.1 ps and the next stage at
+       +18.1 ps, the worst of its group (trial period-833), so any split
+       leaves both stages near -15 ps. A
+       boundary inside the reduction tree registers the sum and carry
+       rows, about 72 flip-flops per multiplier (576 in all, about
+       210 um2), more than the area allows.
+     - high
+     - The datapath closes with synthesis that counts the derate (0.10
+       in its path estimate), as in the trials: derate-833 kept +20.8 ps
+       or more after the tree in every datapath class, and fix2-833 passed
+       with 0.10. A stage move is the fallback, costed in registers and
+       area. The area budget is 8,300 um2 without spares, set from
+       fix2-833's figure of about 8,055 um2 after the tree.
+     - the placement and routed runs of the 833 ps part, slack by class,
+       in the run records; the area figure at sign-off
+   * - 21
+     - The power budget scaled the memories' fixed allowance. Sign-off
+       adds a fixed 3 mW for each memory (18.0 mW). Scaling all of
+       57.0 mW by 943/833 gives 64.5 mW and lets the logic use 5% more
+       energy per cycle than in the 943 ps part. The trial estimates,
+       scaled the same way from 49.48 mW, read 5 to 8 mW high (fix2-833
+       70.2 mW as recorded, about 62.7 mW with the memories fixed).
+     - medium
+     - The budget is (57.0 - 18.0) x 943 / 833 + 18.0 = 62.2 mW, and
+       estimates scale only the logic.
+     - sign-off's power check of the 833 ps part, on its routed layout
+       with the workload's activity
+   * - 22
+     - Editing the port into ``rtl/`` breaks the rebuild of the 943 ps
+       part. ``make base-source`` reverse-applies the released metal
+       change's RTL patch to ``rtl/``. Its hunk in the plane buffer has the port gate's comment lines as
+       context, which the port change deletes, so the reverse patch fails
+       and the 943 ps part no longer builds. Renaming the port gate would
+       also break the byte-for-byte check of release 1.2's final DEF.
+     - medium
+     - The 833 ps part's change is kept as a patch of its own against
+       release 1.2.1's RTL (``grade/rtl.patch``), which is reversed before
+       the released change's patches, so the 943 ps part's sources are
+       rebuilt. REVISION 0x2000 is set through the revision unit's
+       parameters.
+     - ``make base-check`` (release 1.2's final DEF byte for byte) and
+       release 1.2.1's sign-off, in the release run of the 833 ps part
+   * - 23
+     - The plan counted 17 select registers, each taking ``pln_ready``
+       OR-ed with the rest of the enable. That OR gate sits on the
+       ``pln_ready`` path, as in the port's first version, which missed by
+       3.0 ps on ``pln_ready`` (trial fix-833).
+     - low
+     - 34 select registers: 17 take ``pln_ready`` alone and 17 the rest
+       of the enable, and the OR follows the registers.
+     - the port timing of the 833 ps part at sign-off, with ``pln_ready``
+       reaching D inputs only, read from the netlist
