@@ -68,12 +68,13 @@ Every view is made from the routed and filled database of the layout flow
 parasitics.
 
 Both parts are handed off as the same seven files under the same names,
-since the module is ``triangle_setup`` in both. Release 1.2.1's views are
-made from the metal change on release 1.2's layout
-(``build/eco/status-busy/views``), and release 2.0's from the 833 ps part's
-own layout, under its constraints (``constraints/triangle_setup_1200.sdc``).
-The raster engine tells the two apart by the clock period in the SDC, and
-on the die by REVISION.
+since the module is ``triangle_setup`` in both. ``make views`` builds those
+of the 833 ps part (release 2.0) from ``rtl/`` under its constraints
+(``constraints/triangle_setup_1200.sdc``). ``make 943-views`` builds release
+1.2's base in ``build/base/views``, and ``make signoff-1.2.1`` makes release
+1.2.1's views from the metal change on that layout
+(``build/eco/status-busy/views``). The raster engine tells the two parts
+apart by the clock period in the SDC, and on the die by REVISION.
 
 .. list-table::
    :header-rows: 1
