@@ -320,42 +320,55 @@ proc check_placed {block} {
     note "every port on its interface edge"
   }
 
-  # the port register behind pln_ sits east of plane buffer bank 2, between banks 0 and 1
+  # The port registers behind pln_ sit east of plane buffer bank 2, between
+  # banks 0 and 1. In the 833 ps part they drive the pins through the
+  # port's multiplexer, so up to four levels of logic are traced.
   set registers 0
   set outside 0
+  set seen {}
   foreach bterm [$block getBTerms] {
     if {![string match pln_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
       continue
     }
-    set net [$bterm getNet]
-    set register ""
-    for {set depth 0} {$depth < 6 && $net ne "NULL" && $register eq ""} {incr depth} {
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
+    set behind {}
+    set nets [list [$bterm getNet]]
+    for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+      set inputs {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isOutputSignal]} {
+            continue
+          }
           set driver [$iterm getInst]
+          if {[string match SDF* [[$driver getMaster] getName]]} {
+            lappend behind $driver
+            continue
+          }
+          foreach input [$driver getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+              lappend inputs [$input getNet]
+            }
+          }
         }
       }
-      if {$driver eq ""} {
-        break
-      } elseif {[string match SDF* [[$driver getMaster] getName]]} {
-        set register $driver
-      } elseif {[llength [passes_through $driver]] == 2} {
-        set net [[lindex [passes_through $driver] 0] getNet]
-      } else {
-        break
-      }
+      set nets $inputs
     }
-    if {$register eq ""} {
+    if {[llength $behind] == 0} {
       fail "no port register behind [$bterm getName]"
       continue
     }
-    incr registers
-    lassign [box_of $register] left bottom right top
-    if {$left < $right2 || $bottom < $stage_top_limit || $top > $stage_bottom_limit} {
-      incr outside
-      if {$outside <= 5} {
-        fail "port register [$register getName] lies outside the output stage"
+    foreach register [lsort -unique $behind] {
+      if {[dict exists $seen [$register getName]]} {
+        continue
+      }
+      dict set seen [$register getName] 1
+      incr registers
+      lassign [box_of $register] left bottom right top
+      if {$left < $right2 || $bottom < $stage_top_limit || $top > $stage_bottom_limit} {
+        incr outside
+        if {$outside <= 5} {
+          fail "port register [$register getName] lies outside the output stage"
+        }
       }
     }
   }
