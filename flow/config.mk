@@ -50,6 +50,11 @@ export CONSTRAINTS_SDC = $(SDC_FILE)
 export CTS_ARGS = -sink_clustering_enable -balance_levels -repair_clock_nets $(CTS_SKEW_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 
+# Output budgets are restated after the constraints are read, so that the
+# router times their reference register as sign-off does (port_budgets.tcl).
+# 0 leaves the router's own reading, as release 1.2 was built.
+export RESTATE_OUTPUT_BUDGETS ?= 1
+
 # Hold is repaired at both corners with 10 ps in hand. On the routed
 # design of release 1.0, sign-off read up to 8.6 ps less hold at FF than
 # the global-route estimate of the last repair, on endpoints to which that
@@ -71,5 +76,6 @@ $(hook_results)/2_3_floorplan_tapcell.odb: $(flow_dir)/spare_cells.tcl
 $(hook_results)/3_3_place_gp.odb: $(flow_dir)/global_place_post.tcl $(flow_dir)/scan_stitch.tcl \
     $(flow_dir)/scan_chain.tcl $(flow_dir)/revision_ties.tcl
 $(hook_results)/3_6_place_repair_timing.odb: $(flow_dir)/clone_registers.tcl $(flow_dir)/scan_chain.tcl
-$(hook_results)/4_1_cts.odb: $(flow_dir)/cts_prepare.tcl $(flow_dir)/cts_repair.tcl $(flow_dir)/scan_order.tcl
-$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/base/6_report.log: $(flow_dir)/final_timing.tcl
+$(hook_results)/4_1_cts.odb: $(flow_dir)/cts_prepare.tcl $(flow_dir)/cts_repair.tcl $(flow_dir)/scan_order.tcl \
+    $(flow_dir)/port_budgets.tcl
+$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/base/6_report.log: $(flow_dir)/final_timing.tcl $(flow_dir)/port_budgets.tcl

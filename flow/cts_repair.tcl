@@ -149,6 +149,10 @@ puts [format "clock tree: ring_clk delayed by %d buffers, mean latency %.1f ps a
 # constraints can only find once the tree stands, so they are read again.
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
+if {$::env(RESTATE_OUTPUT_BUDGETS)} {
+  source [file join [file dirname [info script]] port_budgets.tcl]
+  puts "clock tree: [restate_output_budgets $::env(CORNERS)] output budgets restated"
+}
 
 # The case analysis on scan_en is lifted so that the flow also repairs hold
 # on the scan paths, which the shift mode times at every corner. The func
@@ -255,6 +259,9 @@ read_sdc $::env(CONSTRAINTS_SDC)
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en] -to [get_clocks ring_clk]
 estimate_parasitics -placement
+if {$::env(RESTATE_OUTPUT_BUDGETS)} {
+  puts "clock tree: [restate_output_budgets $::env(CORNERS)] output budgets restated"
+}
 
 # the repair moves cells off sagging rails, the locked buffer among them
 lock_at [port_sink $ready_pin] $locked
