@@ -14,13 +14,18 @@ set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Port budgets count from the mean clock arrival at the registers, so the
-# constraints are read as after the tree. The case analysis on scan_en is
-# lifted for hold on the scan paths, as in the clock tree step.
+# constraints are read as after the tree, on the extracted wires, and the
+# output budgets are restated as in the clock tree stage. The case analysis
+# on scan_en is lifted for hold on the scan paths, as in that stage.
+source [file join [file dirname [info script]] port_budgets.tcl]
 proc read_constraints {} {
   set ::clock_tree_built 1
   read_sdc $::env(CONSTRAINTS_SDC)
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en] -to [get_clocks ring_clk]
+  if {$::env(RESTATE_OUTPUT_BUDGETS)} {
+    puts "route eco: [restate_output_budgets $::env(CORNERS)] output budgets restated"
+  }
 }
 
 # parasitics of the routed wires at each corner
@@ -34,17 +39,10 @@ proc extract_corners {} {
   }
 }
 
-# The router's timer reads the output budgets worse than sign-off does,
-# -34.6 ps at pln_data[140] at SS where sign-off read -0.05 ps (run
-# route-eco). An output that setup repair cannot mend stops it on every
-# other path, so the outputs are left out of setup repair and reported apart.
 proc report_corners {label} {
   foreach corner $::env(CORNERS) {
-    set_false_path -setup -to [all_outputs]
-    set setup [worst_slack -max -corner $corner]
-    unset_path_exceptions -setup -to [all_outputs]
-    puts [format "route eco: %s, %s: setup %.1f (%.1f with outputs), hold %.1f" $label $corner \
-      $setup [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+    puts [format "route eco: %s, %s: setup %.1f, hold %.1f" $label $corner \
+      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
   }
 }
 
@@ -79,8 +77,8 @@ proc footprint {master} {
   return $shapes
 }
 
-read_constraints
 extract_corners
+read_constraints
 report_corners before
 
 # cells and connections before the repair
@@ -97,10 +95,8 @@ foreach net [$block getNets] {
 
 # setup repair, with the logic kept in its form
 global_route -start_incremental
-set_false_path -setup -to [all_outputs]
 repair_timing -setup -setup_margin $::env(ROUTE_ECO_SETUP_MARGIN) \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
-unset_path_exceptions -setup -to [all_outputs]
 
 # The router's hold repair also pads ends that meet the margin, which took
 # 312 buffers into the plane port and cost the outputs 10 ps (run
@@ -198,6 +194,7 @@ if {$violations > 0} {
 }
 
 extract_corners
+read_constraints
 report_corners after
 puts [format "route eco: %d cells added, %d resized (%d to another outline), %d moved, %d nets rerouted, %d s" \
   $added $resized $reshaped $moved [dict size $touched] [expr {[clock seconds] - $start}]]
