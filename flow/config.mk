@@ -65,6 +65,13 @@ export HOLD_SLACK_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# timing repair on the extracted wires once the router is done (runs/route-eco.rst);
+# ROUTE_ECO = 0 leaves the route as the router left it
+export ROUTE_ECO ?= 1
+export ROUTE_ECO_SETUP_MARGIN = 5
+export ROUTE_ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export POST_DETAIL_ROUTE_TCL = $(flow_dir)/route_eco.tcl
+
 # final report: timing of each corner with its own reading of the parasitics
 export POST_FINAL_REPORT_TCL = $(flow_dir)/final_timing.tcl
 
@@ -79,3 +86,6 @@ $(hook_results)/3_6_place_repair_timing.odb: $(flow_dir)/clone_registers.tcl $(f
 $(hook_results)/4_1_cts.odb: $(flow_dir)/cts_prepare.tcl $(flow_dir)/cts_repair.tcl $(flow_dir)/scan_order.tcl \
     $(flow_dir)/port_budgets.tcl
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/base/6_report.log: $(flow_dir)/final_timing.tcl $(flow_dir)/port_budgets.tcl
+ifeq ($(ROUTE_ECO),1)
+$(hook_results)/5_2_route.odb: $(flow_dir)/route_eco.tcl $(flow_dir)/port_budgets.tcl
+endif
