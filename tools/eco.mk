@@ -63,7 +63,7 @@ eco-source: $(BASE_STAMP) $(RELEASE_STAMP)
 	        || { echo "eco: the base with $(ECO)'s patches is not release 1.2.1's sources"; exit 1; }; \
 	    echo "eco: the base with $(ECO)'s patches equals release 1.2.1's sources"; \
 	fi
-	$(PYTHON) scripts/part_design.py design.json --source $(ECO_SOURCE) --period-ns $(RELEASE_PERIOD_NS) \
+	$(PYTHON) scripts/part_design.py design.json --source $(ECO_SOURCE) --period-ns $(RELEASE_PERIOD_NS) --sdc $(RELEASE_SDC) \
 	    --revision "$(RELEASE_REVISION)" --output $(ECO_WORK)/design.json
 
 # the changed RTL, synthesized for the equivalence hints and for sign-off's equiv
