@@ -244,6 +244,23 @@ REVISION_FLIP_RTL ?= rtl
 REVISION_FLIP_REGISTERS ?=
 REVISION_FLIP_WORK ?= build/revision-flip
 
+# Where synthesis maps timing-driven, as the grade's does, the inverted RTL
+# comes out as another netlist, whose steps do not guide the proof of this
+# one, and the proof ran 45 minutes without an answer. The netlist's own
+# synthesis (REVISION_FLIP_HINTS) then serves, each step with its ties
+# swapped as in the netlist.
+REVISION_FLIP_HINTS ?= $(SYNTH_DIR)
+define flip_hints
+	mkdir -p $(REVISION_FLIP_WORK)/synth/stages
+	for stage in $(REVISION_FLIP_HINTS)/stages/*; do \
+	    case $$stage in \
+	        *.v) $(PYTHON) scripts/flip_revision.py $$stage --output $(REVISION_FLIP_WORK)/synth/stages/$$(basename $$stage) > /dev/null || exit 1 ;; \
+	        *) cp $$stage $(REVISION_FLIP_WORK)/synth/stages/ ;; \
+	    esac; \
+	done
+	$(PYTHON) scripts/flip_revision.py $(REVISION_FLIP_HINTS)/triangle_setup.v --output $(REVISION_FLIP_WORK)/synth/triangle_setup.v
+endef
+
 .PHONY: revision-flip
 
 revision-flip: $(REVISION_FLIP_NETLIST) scripts/flip_revision.py $(if $(filter build/%,$(REVISION_FLIP_RTL)),$(BASE_STAMP))
@@ -256,6 +273,7 @@ revision-flip: $(REVISION_FLIP_NETLIST) scripts/flip_revision.py $(if $(filter b
 	    --output $(REVISION_FLIP_WORK)/named.v)
 	$(PYTHON) scripts/flip_revision.py $(if $(REVISION_FLIP_REGISTERS),$(REVISION_FLIP_WORK)/named.v,$<) \
 	    --output $(abspath $(REVISION_FLIP_WORK))/flipped.v
+	$(if $(REVISION_FLIP_HINTS),$(flip_hints))
 	$(MAKE) --no-print-directory equivalence SYNTH_RTL="$(patsubst rtl/%,$(REVISION_FLIP_WORK)/rtl/%,$(RTL_FILES))" \
 	    SYNTH_DIR=$(REVISION_FLIP_WORK)/synth EQUIVALENCE_NETLIST=$(abspath $(REVISION_FLIP_WORK))/flipped.v \
 	    EQUIVALENCE_HOME=$(REVISION_FLIP_WORK)

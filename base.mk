@@ -10,6 +10,7 @@
 RELEASED_ECO ?= status-busy
 RELEASE_PERIOD_NS = 0.943
 RELEASE_REVISION = 16'h1201
+RELEASE_SDC = constraints/triangle_setup.sdc
 GRADE_PATCHES = $(sort $(wildcard grade/*.patch))
 RELEASE_SOURCE ?= build/release/source
 RELEASE_STAMP = $(RELEASE_SOURCE)/design.json
@@ -38,7 +39,7 @@ endef
 
 $(RELEASE_STAMP): $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv) $(GRADE_PATCHES) design.json scripts/part_design.py
 	$(call patches_out,.,$(RELEASE_SOURCE),$(GRADE_PATCHES),release)
-	$(PYTHON) scripts/part_design.py design.json --source $(RELEASE_SOURCE) --period-ns $(RELEASE_PERIOD_NS) \
+	$(PYTHON) scripts/part_design.py design.json --source $(RELEASE_SOURCE) --period-ns $(RELEASE_PERIOD_NS) --sdc $(RELEASE_SDC) \
 	    --revision "$(RELEASE_REVISION)" --output $(RELEASE_SOURCE).new/design.json
 	rsync -rc --delete $(RELEASE_SOURCE).new/ $(RELEASE_SOURCE)/
 	rm -rf $(RELEASE_SOURCE).new
@@ -46,7 +47,7 @@ $(RELEASE_STAMP): $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv) $(GRADE_PATCHE
 
 $(BASE_STAMP): $(RELEASE_STAMP) $(BASE_PATCHES)
 	$(call patches_out,$(RELEASE_SOURCE),$(BASE_SOURCE),$(BASE_PATCHES),base)
-	$(PYTHON) scripts/part_design.py design.json --source $(BASE_SOURCE) --period-ns $(RELEASE_PERIOD_NS) \
+	$(PYTHON) scripts/part_design.py design.json --source $(BASE_SOURCE) --period-ns $(RELEASE_PERIOD_NS) --sdc $(RELEASE_SDC) \
 	    --no-defines --output $(BASE_SOURCE).new/design.json
 	rsync -rc --delete $(BASE_SOURCE).new/ $(BASE_SOURCE)/
 	rm -rf $(BASE_SOURCE).new
@@ -62,7 +63,7 @@ BASE_VARS = SYNTH_DIR=build/base/synth SYNTH_RTL="$(patsubst rtl/%,$(BASE_SOURCE
     VIEWS_DIR=build/base/views SIGNOFF_OUT=build/signoff/triangle_setup ECO_BASE=build/base/flow \
     REVISION_FLIP_RTL=$(BASE_SOURCE)/rtl CLONE_RECORD_FILE=runs/clone_registers.csv \
     DFT_WORK=build/base/dft BASE_LAYERS_WORK=build/base/base-layers POWER_LIMITS=signoff/triangle_setup.limits.toml \
-    REVISION_FLIP_WORK=build/base/revision-flip CELL_AREA_MAX_UM2=7850 $(BASE_FLOW_VARS)
+    REVISION_FLIP_WORK=build/base/revision-flip REVISION_FLIP_HINTS= CELL_AREA_MAX_UM2=7850 $(BASE_FLOW_VARS)
 # the 943 ps part keeps release 1.2's layout, built without these later stages
 BASE_FLOW_VARS = RESTATE_OUTPUT_BUDGETS=0 ROUTE_ECO=0
 BASE_MAKE = $(MAKE) --no-print-directory $(BASE_VARS)

@@ -92,7 +92,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/triangle_setup.sdc"
+      "constraints/triangle_setup_1200.sdc"
     ]
   },
   "goal": {

@@ -13,6 +13,7 @@ def main():
     parser.add_argument("--period-ns", type=float, required=True, help="core clock period of the part")
     parser.add_argument("--revision", help="the bench's REVISION_VALUE define, such as 16'h1201")
     parser.add_argument("--no-defines", action="store_true", help="the bench takes no defines")
+    parser.add_argument("--sdc", required=True, help="the part's constraints")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
@@ -32,6 +33,7 @@ def main():
     design["files"] = [f"{arguments.source}/{name}" for name in design["files"]]
     design["bench"]["files"] = [f"{arguments.source}/{name}" for name in design["bench"]["files"]]
     clock["period_ns"] = clock["target_ns"] = arguments.period_ns
+    design["flow"]["sdc"] = [arguments.sdc]
     if arguments.no_defines:
         design["bench"].pop("defines")
     else:
