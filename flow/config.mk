@@ -26,6 +26,10 @@ export LAYER_PARASITICS_FILE = $(flow_dir)/parasitics.tcl
 # floorplan: the outline from the netlist, then macros, output stage and pins
 export PRE_FLOORPLAN_TCL = $(flow_dir)/outline.tcl
 export FOOTPRINT_TCL = $(flow_dir)/floorplan.tcl
+
+# the plane port's registers in a strip at the east edge, filled to this
+# share of its area; 0 leaves them in the output stage, as release 1.2 was built
+export PORT_REGISTER_DENSITY ?= 0.4
 export POST_FLOORPLAN_TCL = $(flow_dir)/scan_replace.tcl
 export PDN_TCL = $(flow_dir)/pdn.tcl
 

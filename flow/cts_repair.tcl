@@ -38,7 +38,8 @@ proc lock_at {inst location} {
   $inst setPlacementStatus LOCKED
 }
 lock_at $input_buffer $locked
-puts "clock tree: [$input_buffer getName] locked at pln_ready"
+set input_name [$input_buffer getName]
+puts "clock tree: $input_name locked at pln_ready"
 
 # In the shift mode both clocks come in phase from the tester, and the ring
 # node's flops then take data from core flops through the lockup latch and
@@ -263,8 +264,14 @@ if {$::env(RESTATE_OUTPUT_BUDGETS)} {
   puts "clock tree: [restate_output_budgets $::env(CORNERS)] output budgets restated"
 }
 
-# the repair moves cells off sagging rails, the locked buffer among them
-lock_at [port_sink $ready_pin] $locked
+# The repair moves cells off sagging rails, the locked buffer among them.
+# Its hold repair can put a buffer between the pin and the locked one, which
+# is then left to the detailed placement.
+set input_buffer [$block findInst $input_name]
+if {$input_buffer eq "NULL"} {
+  set input_buffer [port_sink $ready_pin]
+}
+lock_at $input_buffer $locked
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -132,11 +132,14 @@ foreach bterm [$block getBTerms] {
     lappend output_stage {*}$registers
   }
 }
-set port_registers [llength [lsort -unique $output_stage]]
-foreach register [lsort -unique $output_stage] {
+set port_list [lsort -unique $output_stage]
+set port_registers [llength $port_list]
+set port_gates {}
+foreach register $port_list {
   foreach iterm [[[$register findITerm CLK] getNet] getITerms] {
     if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
       lappend output_stage [$iterm getInst]
+      lappend port_gates [$iterm getInst]
     }
   }
 }
@@ -150,17 +153,63 @@ foreach inst [$block getInsts] {
 if {$fifo_registers == 0} {
   error "floorplan: no output FIFO registers found in the plane buffer"
 }
+
+# The port registers, their clock gates and the copies that choose between
+# them launch the pln_ outputs, which have the least time, so they get a
+# strip of their own next to the pins, sized for their area. Placement keeps
+# other cells out of a region, so a band along the edge is left free for the
+# multiplexers and port buffers between the registers and the pins, twice
+# the area of the cells that drive the pln_ outputs now. The rest of the
+# output stage stays west of the strip.
+set port_strip {}
+set stage_right $core_right
+if {$::env(PORT_REGISTER_DENSITY) > 0} {
+  set port_strip [lsort -unique [concat $port_list $port_gates]]
+  set strip_area 0.0
+  foreach inst $port_strip {
+    set master [$inst getMaster]
+    set strip_area [expr {$strip_area + [$master getWidth] * [$master getHeight] / $units / $units}]
+  }
+  set band_area 0.0
+  foreach bterm [$block getBTerms] {
+    if {[string match pln_* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set master [[$iterm getInst] getMaster]
+          set band_area [expr {$band_area + 2.0 * [$master getWidth] * [$master getHeight] / $units / $units}]
+        }
+      }
+    }
+  }
+  set stage_height [expr {$stage_top - $stage_bottom}]
+  set strip_right [expr {$core_right - $band_area / $stage_height / $::env(PORT_REGISTER_DENSITY)}]
+  set strip_left [expr {$strip_right - $strip_area / $stage_height / $::env(PORT_REGISTER_DENSITY)}]
+  set region [odb::dbRegion_create $block port_registers]
+  odb::dbBox_create $region [expr {round($strip_left * $units)}] [expr {round($stage_bottom * $units)}] \
+    [expr {round($strip_right * $units)}] [expr {round($stage_top * $units)}]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region port_registers]
+  foreach inst $port_strip {
+    $group addInst $inst
+  }
+  puts [format "floorplan: %d port registers and clock gates of %.1f um2 in a strip %.1f um wide, %.1f um from the east edge" \
+    [llength $port_strip] $strip_area [expr {$strip_right - $strip_left}] [expr {$core_right - $strip_right}]]
+  set stage_right $strip_left
+}
+
 set region [odb::dbRegion_create $block output_stage]
 odb::dbBox_create $region [expr {round($stage_left * $units)}] [expr {round($stage_bottom * $units)}] \
-  [expr {round($core_right * $units)}] [expr {round($stage_top * $units)}]
+  [expr {round($stage_right * $units)}] [expr {round($stage_top * $units)}]
 $region setRegionType INCLUSIVE
 set group [odb::dbGroup_create $region output_stage]
 foreach inst [lsort -unique $output_stage] {
-  $group addInst $inst
+  if {$inst ni $port_strip} {
+    $group addInst $inst
+  }
 }
 puts [format "floorplan: output stage of %d port registers, %d FIFO registers, %d cells in %.1f x %.1f um" \
   $port_registers $fifo_registers [llength [lsort -unique $output_stage]] \
-  [expr {$core_right - $stage_left}] [expr {$stage_top - $stage_bottom}]]
+  [expr {$stage_right - $stage_left}] [expr {$stage_top - $stage_bottom}]]
 
 # Pins by interface: vertices and commands west above the command queue,
 # planes east between the plane buffer corner banks, ring, scan, clocks and
