@@ -139,31 +139,68 @@ bench-multipliers:
 	    $(call sim_verdict,$$log,BENCH) || exit 1; \
 	done
 
-# A trial's plane port against the delivered one, cycle by cycle, under
-# random traffic, pln_ready patterns and resets
-PORT_LOCKSTEP_PATCH ?= runs/trial-833/port_two_registers.patch
-PORT_LOCKSTEP_WORK ?= build/trial/port-lockstep
+# The grade's plane port against release 1.2.1's, cycle by cycle, on random
+# traffic, pln_ready patterns and resets of each domain. PORT_LOCKSTEP_RTL
+# names the port under test, so that faults and mutants run the same bench.
+PORT_WORK ?= build/port
+PORT_LOCKSTEP_RTL ?= rtl/plane_buffer.sv
+PORT_LOCKSTEP_WORK ?= $(PORT_WORK)/lockstep
 PORT_LOCKSTEP_SEEDS ?= 1 2 3
-PORT_LOCKSTEP_CYCLES ?= 200000
+PORT_LOCKSTEP_CYCLES ?= 2000000
+PORT_LOCKSTEP_FILES = rtl/schedule_pkg.sv rtl/clock_gate.sv rtl/sram_64x256.sv tb/models/ICGx1_ASAP7_75t_R.sv \
+    tb/models/fakeram7_64x256.sv
 
-.PHONY: port-lockstep
+.PHONY: port-lockstep port-faults port-mutants
 
 port-lockstep:
 	rm -rf $(PORT_LOCKSTEP_WORK)
-	mkdir -p $(PORT_LOCKSTEP_WORK)/rtl
-	cp rtl/plane_buffer.sv $(PORT_LOCKSTEP_WORK)/rtl/
-	patch -p1 -d $(PORT_LOCKSTEP_WORK) --no-backup-if-mismatch < $(PORT_LOCKSTEP_PATCH) > /dev/null
-	sed 's/^module plane_buffer$$/module plane_buffer_two/' $(PORT_LOCKSTEP_WORK)/rtl/plane_buffer.sv \
-	    > $(PORT_LOCKSTEP_WORK)/plane_buffer_two.sv
-	grep -q '^module plane_buffer_two$$' $(PORT_LOCKSTEP_WORK)/plane_buffer_two.sv
-	@for seed in $(PORT_LOCKSTEP_SEEDS); do \
+	tests/port/release_port.sh $(PORT_LOCKSTEP_WORK)
+	@failed=0; \
+	for seed in $(PORT_LOCKSTEP_SEEDS); do \
 	    log=$(PORT_LOCKSTEP_WORK)/seed$$seed.log; \
 	    timeout $(SIM_TIME_LIMIT_S) $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $$seed \
-	        --timescale 1ns/1ps --top port_lockstep_tb rtl/schedule_pkg.sv rtl/clock_gate.sv rtl/sram_64x256.sv \
-	        tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram7_64x256.sv rtl/plane_buffer.sv \
-	        $(PORT_LOCKSTEP_WORK)/plane_buffer_two.sv runs/trial-833/port_lockstep_tb.sv \
+	        --timescale 1ns/1ps --top port_lockstep_tb $(PORT_LOCKSTEP_FILES) $(PORT_LOCKSTEP_RTL) \
+	        $(PORT_LOCKSTEP_WORK)/plane_buffer_release.sv tests/port/port_lockstep_tb.sv \
 	        +seed=$$seed +cycles=$(PORT_LOCKSTEP_CYCLES) > $$log 2>&1; \
 	    status=$$?; \
 	    grep "^lockstep\|^mismatch" $$log; \
-	    $(call sim_verdict,$$log,LOCKSTEP) || exit 1; \
-	done
+	    { $(call sim_verdict,$$log,LOCKSTEP); } || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# Each planted fault must fail the lockstep by a mismatch or an unknown
+# output, not by a build error or a time-out.
+PORT_FAULTS = $(sort $(wildcard tests/port/faults/*.patch))
+
+port-faults:
+	rm -rf $(PORT_WORK)/faults
+	@test -n "$(PORT_FAULTS)" || { echo "port-faults: no fault patches"; exit 1; }
+	@missed=0; \
+	for fault in $(PORT_FAULTS); do \
+	    name=$$(basename $$fault .patch); \
+	    work=$(PORT_WORK)/faults/$$name; \
+	    mkdir -p $$work/rtl; \
+	    cp rtl/plane_buffer.sv $$work/rtl/; \
+	    patch -p1 -d $$work --no-backup-if-mismatch < $$fault > /dev/null || { echo "$$name: does not apply"; exit 1; }; \
+	    ! cmp -s rtl/plane_buffer.sv $$work/rtl/plane_buffer.sv || { echo "$$name: changes nothing"; exit 1; }; \
+	    $(MAKE) --no-print-directory port-lockstep PORT_LOCKSTEP_RTL=$$work/rtl/plane_buffer.sv \
+	        PORT_LOCKSTEP_WORK=$$work/lockstep > $$work/lockstep.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -ne 0 ] && grep -q "[1-9][0-9]* mismatches\|[1-9][0-9]* unknown" $$work/lockstep/seed*.log; then \
+	        echo "$$name: caught, $$(grep -h '^lockstep: seed' $$work/lockstep/seed*.log | sed 's/^lockstep: //' | head -1)"; \
+	    else \
+	        echo "$$name: MISSED (see $$work/lockstep.log)"; \
+	        missed=$$((missed + 1)); \
+	    fi; \
+	done; \
+	echo "port faults: $$missed of $(words $(PORT_FAULTS)) missed"; \
+	test $$missed -eq 0
+
+# One mutant for each operator, condition, constant and register of the new
+# port. A mutant that the lockstep misses passes only if the port proof
+# (PORT_PROOF_TARGET, from port.mk) shows it equal at the pins.
+port-mutants:
+	rm -rf $(PORT_WORK)/mutants
+	$(PYTHON) tests/port/port_mutants.py --out $(PORT_WORK)/mutants --csv $(PORT_WORK)/mutants.csv \
+	    --lockstep "$(MAKE) --no-print-directory port-lockstep" \
+	    --proof "$(if $(PORT_PROOF_TARGET),$(MAKE) --no-print-directory $(PORT_PROOF_TARGET))"
