@@ -59,3 +59,8 @@ fix2-800,2026-12-21,route,8,-55.0,-,5.8,-,-,52195,8223,as fix2-833 at 800 ps; ro
 fix3-833,2026-12-21,route,8,-16.3,-,-2.8,-,-,-,-,as fix2-833 with the repair asked for 15 ps of setup margin: the router's port estimate (-37.2) stopped its repair early; sign-off slack: setup -16.3 (multiplier stage 1) hold -2.8 (pln_ready at FF)
 function,2026-12-21,function,8,-,-,-,-,-,-,-,the testbench made ready to lock (runs/bench-lock.rst) on release 1.2.1's RTL and changed netlist: signoff --only design bench coverage mutants gatesim: bench 16/16; coverage 100/100; mutants 28/30 and 20/20 (survivors 2 and 14); gatesim 24/24
 release-1.2.1b,2026-12-21,signoff,8,24.1,0.0,9.9,0,0,48655,7781,make signoff in a clean clone of 4eccae3 (68 min): base DEF equals release-1.2; change applied (45 nets touched 44 rerouted 0 violations); eco-source equals rtl/ and tb/ with the regenerated bench patch; SIGNOFF PASS --release 29 passed record 20 of 20; power 49.482 mW; mutants 28/30 and 20/20; coverage 100/100; gatesim 24/24; own checks pass; cloning record rewritten (sign-off slack of listed registers within 1.2 ps of release-1.2.1)
+flow-1,2026-12-21,route,8,-12.9,-160.3,3.4,-,0,53702,8389,trial at 833 ps from grade-1's synthesis with the output budgets restated as sign-off times them (runs/flow-port.rst); sign-off slack: setup -12.9 (pln_ready after two hold buffers) outputs -1.3 datapath +10.2 hold +3.4; flow's port reading within 2.2 ps of sign-off; global route 671 tracks over the adjusted capacity with no edge short
+flow-2,2026-12-21,cts,8,-1.2,-,-,-,-,-,-,as flow-1 with the port registers in a strip up to the east edge: placement -1.2 ps at the outputs; the tree stage failed the placement check (a hold buffer locked at pln_ready over the locked input buffer)
+flow-3,2026-12-21,route,8,17.8,0.0,5.7,-,0,52158,8231,as flow-1 with the port registers in a strip and a free band for their multiplexers at the east edge; sign-off slack and clocks PASS: setup +17.8 (pln_data[164]) pln_ready +23.8 hold +5.7 (pln_ready at FF) port registers within 12.2 ps of the mean; flow's port reading within 2.1 ps; 2577 hold cells; global route 228 tracks over the adjusted capacity with no edge short
+flow-4,2026-12-21,route,8,18.7,0.0,6.5,-,0,52214,8235,as flow-3 on the flow with the routed timing repair (commits d7ede37 and 6f68742); sign-off slack PASS: setup +18.7 (pln_data[164]) pln_ready +22.9 datapath +27.8 hold +6.5 (pln_ready at FF); flow's port reading within 3.1 ps; 2633 hold cells
+flow-5,2026-12-21,route,8,11.4,-,-,-,0,52572,8245,as flow-4 with a step that moved the port registers' clock branches up the tree before the repair (not kept): flow's final report +11.4 outputs +14.8 pln_ready against +16.0 and +23.3 in flow-4; not signed off
