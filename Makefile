@@ -88,7 +88,7 @@ signoff: views
 	$(MAKE) --no-print-directory clone-record || status=1; \
 	$(MAKE) --no-print-directory revision-flip REVISION_FLIP_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory cell-report || status=1; \
-	$(MAKE) --no-print-directory -k port-lockstep port-faults || status=1; \
+	$(MAKE) --no-print-directory -k port-lockstep port-faults port-proof || status=1; \
 	exit $$status
 
 # The figures that sign-off compares with, rewritten only after a change
@@ -231,6 +231,7 @@ scan-shift: $(SCAN_SHIFT_INPUTS)
 reset-xcheck: $(RESET_XCHECK_INPUTS)
 	$(RESET_XCHECK)
 include ci.mk
+include port.mk
 include tools/eco.mk
 include eco_reports.mk
 include base_layers.mk

@@ -37,7 +37,7 @@ gating-bench:
 	@echo "gating_tb: BENCH PASS"
 
 ci-port:
-	$(MAKE) --no-print-directory port-lockstep port-faults
+	$(MAKE) --no-print-directory port-lockstep port-faults port-proof
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG_1200) --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function-1200
