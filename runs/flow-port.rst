@@ -28,6 +28,10 @@ were committed::
      - commit d7ede37 (with the routed timing repair) and the changes of commit 6f68742
    * - flow-5
      - as flow-4, with the clock branch step described below
+   * - flow-6
+     - commit eb739ce, from the checkout itself
+   * - flow-7
+     - commit eb739ce with ``RESTATE_OUTPUT_BUDGETS=0 PORT_REGISTER_DENSITY=0 ROUTE_ECO=0``
 
 The flow's own reading of the port paths comes from
 ``scripts/port_timing.tcl``, run in a session of the router on the routed
@@ -259,6 +263,11 @@ Results
      - 8,136.7 um2, 2,897
      - 216 s
 
+flow-6 wrote the same placed, clocked and final DEF files as flow-4, byte
+for byte, in 207 s. flow-7 wrote the same as grade-1, byte for byte at
+the floorplan, placement, tree and final stages, in 247 s, so the three
+switches set to 0 build as before.
+
 On flow-1, where the port registers stood 20 ps later by the global route
 estimate than after routing, the global route repair read every plane
 output at -47 ps and gave up on them. The hold repairs of the tree and
@@ -275,9 +284,11 @@ Not run or not checked
   and clocks checks (no DRC, power, IR drop or equivalence).
 - ``make base-check`` was not run here: the 943 ps part needs
   ``RESTATE_OUTPUT_BUDGETS=0`` and ``PORT_REGISTER_DENSITY=0``, and the
-  lock of the ``pln_ready`` buffer is unchanged where the pin's sink is the
-  buffer locked first, as in release 1.2's final DEF (``remap3636``).
+  lock of the ``pln_ready`` buffer has no switch. It is unchanged where the
+  pin's sink is the buffer locked first, as in release 1.2's final DEF
+  (``remap3636``) and in flow-7.
 - The floorplan check failed on flow-4 on the starting utilization alone
   (53.0% against 52%), as it does on grade-1's floorplan.
 - The hold at FF on ``pln_ready`` stays near 6 ps, under the flow's 10 ps
-  margin, which neither repair reached.
+  margin; the repairs of the tree, global route and routed stages each
+  reported hold checks left within the margin.

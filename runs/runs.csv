@@ -64,3 +64,5 @@ flow-2,2026-12-21,cts,8,-1.2,-,-,-,-,-,-,as flow-1 with the port registers in a 
 flow-3,2026-12-21,route,8,17.8,0.0,5.7,-,0,52158,8231,as flow-1 with the port registers in a strip and a free band for their multiplexers at the east edge; sign-off slack and clocks PASS: setup +17.8 (pln_data[164]) pln_ready +23.8 hold +5.7 (pln_ready at FF) port registers within 12.2 ps of the mean; flow's port reading within 2.1 ps; 2577 hold cells; global route 228 tracks over the adjusted capacity with no edge short
 flow-4,2026-12-21,route,8,18.7,0.0,6.5,-,0,52214,8235,as flow-3 on the flow with the routed timing repair (commits d7ede37 and 6f68742); sign-off slack PASS: setup +18.7 (pln_data[164]) pln_ready +22.9 datapath +27.8 hold +6.5 (pln_ready at FF); flow's port reading within 3.1 ps; 2633 hold cells
 flow-5,2026-12-21,route,8,11.4,-,-,-,0,52572,8245,as flow-4 with a step that moved the port registers' clock branches up the tree before the repair (not kept): flow's final report +11.4 outputs +14.8 pln_ready against +16.0 and +23.3 in flow-4; not signed off
+flow-6,2026-12-21,route,8,-,-,-,-,0,52214,8235,flow-4 again from the committed checkout (eb739ce): placed clocked and final DEF equal to flow-4's byte for byte; 207 s
+flow-7,2026-12-21,route,8,-,-,-,-,-,52745,8307,commit eb739ce with RESTATE_OUTPUT_BUDGETS=0 PORT_REGISTER_DENSITY=0 ROUTE_ECO=0: floorplan placed clocked and final DEF equal to grade-1's byte for byte; 247 s
