@@ -24,7 +24,7 @@ moves them.
 
 The unused spares nearest to an instance are listed by::
 
-    python3 scripts/spare_report.py --def build/flow/results/asap7/triangle_setup/base/6_final.def \
+    python3 scripts/spare_report.py --def build/base/flow/results/asap7/triangle_setup/base/6_final.def \
         --lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef \
         --nearest INSTANCE --kind nand
 
@@ -99,10 +99,11 @@ Running the stage
 
 ::
 
-    make eco ECO=NAME
+    make 943-eco ECO=NAME
 
-starts from the layout in ``build/flow`` (``ECO_BASE`` names another) and
-works in ``build/eco/NAME``:
+starts from the 943 ps part's base layout in ``build/base/flow``
+(``ECO_BASE`` names another), builds with that part's sources and
+constraints, and works in ``build/eco/NAME``:
 
 1. It copies the released ``6_final`` database, DEF and GDS to ``base/``.
 2. It applies the change file in the router's database. Every other
@@ -250,3 +251,52 @@ must have had a connection in the base: sign-off's frozen figures count a
 cell with no connection at all as absent, so taking an unconnected spare
 tie counts as an added cell (run release-1.2.1). The trial change
 ``eco/revision-1`` took no spare.
+
+Spares of release 2.0
+---------------------
+
+Release 2.0, the 833 ps part, is a new base layout with all 48 spare
+groups whole: 864 cells, 17 in each group besides its tie-off cell. The
+spares are placed before global placement on the same floorplan as release
+1.2's, so each group stands at the same place as in release 1.2.
+
+.. list-table:: Spare groups of release 2.0, from ``scripts/spare_report.py --left`` on its final DEF
+   :header-rows: 1
+
+   * - Groups
+     - Places (um)
+   * - 0 to 3
+     - 5.1, 52.1; 5.1, 103.1; 13.7, 108.8; 15.7, 98.8
+   * - 4 to 7
+     - 16.1, 78.0; 16.1, 129.1; 22.1, 27.3; 22.7, 4.6
+   * - 8 to 11
+     - 31.1, 5.1; 31.1, 49.1; 45.1, 27.3; 60.1, 5.1
+   * - 12 to 15
+     - 60.1, 49.1; 62.6, 48.6; 75.1, 27.3; 75.1, 78.0
+   * - 16 to 19
+     - 75.1, 129.1; 76.7, 100.7; 76.7, 106.7; 89.1, 5.1
+   * - 20 to 23
+     - 89.1, 52.1; 89.2, 103.1; 104.1, 27.3; 104.1, 78.0
+   * - 24 to 27
+     - 104.1, 129.1; 117.7, 72.6; 117.7, 88.8; 118.1, 52.1
+   * - 28 to 31
+     - 119.1, 5.1; 119.1, 103.1; 134.3, 27.3; 134.1, 129.1
+   * - 32 to 35
+     - 139.6, 39.7; 148.1, 5.1; 148.1, 103.1; 163.0, 27.3
+   * - 36 to 39
+     - 163.1, 129.1; 166.6, 96.7; 168.8, 78.0; 168.6, 4.6
+   * - 40 to 43
+     - 168.6, 32.7; 169.7, 127.7; 170.6, 14.8; 171.7, 105.8
+   * - 44 to 47
+     - 178.1, 52.1; 191.9, 78.0; 205.7, 77.8; 207.1, 52.1
+
+REVISION reads 0x2000 from the same tie pairs, so a first metal fix
+of the part raises it to 0x2001.
+
+The change stage builds its sources from the 943 ps part's base, so a fix
+of release 2.0 needs a base description of its own: a design description
+and sign-off configuration that take ``rtl/`` and ``tb/`` as the base and
+``build/flow`` as ``ECO_BASE``, and a frozen check started from release
+2.0's final DEF. That has not been written, since no change to release 2.0
+has been asked for.
+
