@@ -428,3 +428,114 @@ testbench's plusargs and the trials' names.
        of the enable, and the OR follows the registers.
      - the port timing of the 833 ps part at sign-off, with ``pln_ready``
        reaching D inputs only, read from the netlist
+
+Reading of the changed specification
+------------------------------------
+
+The specification as changed for the 833 ps part, with the interface
+manual, the integration notes and the plane buffer's RTL, was then read
+against the requirements by a reviewer who had no part in the change and
+who worked concrete cases through it. The following were worked through
+and found consistent:
+
+* the ``pln_`` handshake with ``pln_ready`` high, low, toggling in every
+  cycle, in a long stall, and in the first cycle after a reset;
+* first beats held at the FIFO head for holds 0 to 4;
+* the output FIFO full, empty and bypassed by an arriving beat;
+* a core reset alone and a ring reset alone;
+* the clock gates in scan shift;
+* the credits and BUSY;
+* the hold of ``pln_ready`` at the select registers' D inputs at FF;
+* the counts of 10,694 flip-flops, 10,052 of them gated, 68 clock gates,
+  and scan chains of 669 flip-flops (six) and 668 (ten);
+* the arithmetic.
+
+The four findings below continue the numbering.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 24
+     - The port budgets left out the 5% derate and the offsets of the port
+       registers, and the specification said that no cell on the
+       ``pln_ready`` path was clocked ahead of the mean. With the 943 ps
+       part's clock (mean 328.7 ps at SS by release 1.1's sign-off, port
+       registers -5.2 to +9.2 ps from it at SS and -9.6 ps at the
+       earliest at FF by the clock report of signoff-12), an output
+       launched at +9.2 ps is clocked at (328.7 + 9.2) x 1.05 = mean +
+       26.1 ps and has 165.9 ps, not 192 ps, from its clock pin. A ready
+       select register at -5.2 ps captures at (328.7 - 5.2) x 0.95 =
+       mean - 21.4 ps, which leaves 170.6 ps for ``pln_ready`` less the
+       setup time.
+     - medium
+     - The specification (sections Plane port, Timing of the 833 ps part
+       and Clocks) and the integration notes (section Plane port at
+       833 ps) give what sign-off leaves: 192 - (L - R) for an output
+       and 192 - (R - E) - t_setup for ``pln_ready``, with R the late
+       clock arrival of the reference register at the mean, L a
+       launching register's late arrival and E a capturing register's
+       early one. This differs from the finding's form, because
+       sign-off's reports of trials flow-1 and flow-4 show the reference
+       clocked late for both directions. The derate of the shared
+       insertion therefore cancels on the outputs (about 192 - 1.05 s,
+       182.3 ps at +9.2 ps) and counts twice on ``pln_ready`` (about
+       192 + s - 0.05 (M + s) - 0.05 M - t_setup, 154.2 ps less the setup
+       at -5.2 ps), and flow-1's report took 39.6 ps for R - E. The claim
+       about the ``pln_ready`` path is removed. The integration notes
+       hold the routed part's worst register in each direction.
+     - sign-off's port timing of run release-2.0 (``pln_`` outputs and
+       ``pln_ready``, SS and FF, both modes); the worst registers'
+       figures from that run in the integration notes, section Plane
+       port at 833 ps
+   * - 25
+     - The 833 ps part is synthesized with a derate of 0.10, for which
+       no power figure was given. The only estimate, derate-833 with
+       0.05, is 63.0 mW with the memories at their fixed 18.0 mW, above
+       the target of 62.2 mW. The held data gate opens in three cycles
+       of five under the sustained workload, once for each beat.
+     - medium
+     - The specification (section Timing of the 833 ps part) states that
+       no trial estimated the part as built, and that its power is
+       measured by sign-off's power check on the routed layout with the
+       workload's activity (run release-2.0). No estimate is given.
+     - sign-off's power check of run release-2.0
+   * - 26
+     - The specification gave the 833 ps part a power of at most
+       62.2 mW and then said that its limits bound ``clk`` and the
+       crossings by 833 ps and are otherwise the 943 ps part's, whose
+       power target is 57.0 mW, so the text did not say which holds.
+     - low to medium
+     - The specification (section Timing of the 833 ps part) lists the
+       targets of ``triangle_setup_1200`` and what checks each: ``clk``
+       833 ps, crossings bounded by 833 ps, port budgets unchanged,
+       power at most 62.2 mW at TT on the sustained workload (the
+       project's target, since sign-off's limits carry no power bar),
+       standard-cell area without spares at most 8,300 um2, hold cells
+       at most 3,000, SLVT at most 35% and IR drop within 3% per rail.
+       The integration notes (section Sign-off status) refer to that
+       list.
+     - sign-off of ``triangle_setup_1200`` (period, crossings, port
+       budgets, IR drop), its power check, and ``make cell-report``
+       (area, hold cells, SLVT), in run release-2.0
+   * - 27
+     - The area target of 8,300 um2 rests on fix2-833's figure of about
+       8,055 um2 without saying what that layout held. The two-register
+       port adds about 141 um2 (trial record at 833 ps). Had it not been
+       in the figure, it would take more than half of the 245 um2 left
+       below the target for the router's hold cells.
+     - low
+     - The specification (section Timing of the 833 ps part) states
+       that fix2-833 held the two-register port with its data not gated,
+       synthesis with a derate of 0.10 and the spare cells:
+       8,163.1 um2 after the tree with the 107.8 um2 of spares, about
+       8,055 um2 without them. The area at sign-off of release 2.0 is
+       the measure.
+     - ``make cell-report`` on the routed netlist, which fails above
+       8,300 um2 without spares or above 3,000 hold cells, and
+       sign-off's goals, in run release-2.0

@@ -328,12 +328,15 @@ D inputs of its 17 registers, through buffers and no other logic, and no
 clock gate.
 
 The budgets are absolute, so the shorter period leaves less inside the
-block:
+block. Sign-off times the port budgets against a reference register at
+the mean clock arrival, whose clock it takes at its late arrival R for the
+outputs and for the inputs alike. It clocks a launching register at its
+late arrival L and a capturing one at its early arrival E.
 
 .. list-table::
    :header-rows: 1
 
-   * - Time inside the block, from the mean clock arrival (ps)
+   * - Time inside the block (ps)
      - 943 ps part
      - 833 ps part
    * - period
@@ -345,15 +348,67 @@ block:
    * - setup uncertainty
      - 28
      - 28
-   * - left for ``pln_data``, ``pln_valid`` and ``pln_external``, from the
-       clock to the pins
-     - 302, from the port register's clock pin
-     - 192, from the select register's clock pin through the select
-       buffers, the multiplexer and the output buffer
+   * - left at the mean clock arrival
+     - 302
+     - 192
+   * - left for ``pln_data``, ``pln_valid`` and ``pln_external``, from
+       the clock pin of the launching register to the pins
+     - 302 - (L - R), from the port register
+     - 192 - (L - R), from a select, next-beat or held register through
+       the select buffers, the multiplexer and the output buffer
    * - left for ``pln_ready``, from the pin
-     - 302, less the setup of the port gate's enable and the gate's lead
-       over the mean
-     - 192, less the setup of the select register's D input
+     - 302 - (R - E) - t_setup, to the port gate's enable, with E well
+       before the mean (section Clocks and port budgets)
+     - 192 - (R - E) - t_setup, to the D input of a ready select register
+
+Both ends of an output path are clocked late, so the derate of the
+insertion that every register shares cancels, and an output loses only
+its register's offset from the reference. ``pln_ready`` is launched from
+the late reference and captured early, so it loses the derate of both
+clock paths and any lead of the select register over the mean. With the
+5% derate alone and a register clocked s after the mean clock arrival M,
+L - R is about 1.05 s and R - E about 0.10 M - 0.95 s, but sign-off's
+late and early arrivals lie further apart than that. Two sign-off reports
+of the trials in the run record "Runs flow-port: the plane port in the
+layout flow at 833 ps" show the size (func, SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path, trial
+     - Clock arrivals (ps)
+     - Left (ps)
+     - Path (ps)
+     - Slack (ps)
+   * - ``ready_taken[10]`` to ``pln_data[164]``, flow-4
+     - L 359.7, R 351.0
+     - 192 - 8.7 = 183.3
+     - 164.6
+     - +18.7
+   * - ``pln_ready`` to ``ready_taken[4]``, flow-1
+     - R 357.3, E 317.7
+     - 192 - 39.6 - 31.0 (setup) = 121.4
+     - 134.2
+     - -12.9
+
+In flow-1 sign-off's list of clock arrivals put their mean at 331.3 ps
+and ``ready_taken[4]`` 14.8 ps after it, so the derate alone would have
+taken 19.1 ps where the report took 39.6 ps. The routed layout of the
+833 ps part gives the following figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, 833 ps part, func at SS
+     - Value
+   * - R, the reference register's late clock arrival (ps)
+     - figure from run release-2.0
+   * - plane outputs: the launching register with the least time left,
+       its L and 192 - (L - R) (ps)
+     - figure from run release-2.0
+   * - ``pln_ready``: the ready select register with the least time left,
+       its E, its t_setup and 192 - (R - E) - t_setup (ps)
+     - figure from run release-2.0
 
 The timing model's clock-to-output arc of the plane outputs therefore
 includes the multiplexer and the select's buffers. An output can change
@@ -647,10 +702,9 @@ self-test. Its worst setup slack was +24.1 ps (``func``, SS), its worst
 hold slack +9.9 ps (FF), +38.2 ps between the clocks in ``shift`` (FF),
 the IR drop 1.11%, and the power 49.48 mW (TT, the bench's workload).
 
-Release 2.0 is signed off at the level ``triangle_setup_1200``, with the
-limits of the 943 ps part apart from the core period and the bound on the
-crossings, and the budgets of the specification (section Timing of the
-833 ps part).
+Release 2.0 is signed off at the level ``triangle_setup_1200``, against
+the targets listed in the specification (section Timing of the 833 ps
+part).
 
 .. list-table::
    :header-rows: 1
@@ -697,7 +751,13 @@ The following rest on estimates or were not checked:
 * The views check does not compare the GDS or the SPEF with anything, and
   the timing models were not read back into a timing run of the raster
   engine.
-* The 833 ps part's plane port is compared with the 943 ps part's by
-  simulation, cycle by cycle, and not by a proof, because the equivalence
-  checker pairs registers and the two ports keep their state in different
-  registers.
+* The 833 ps part's plane port was compared with the 943 ps part's at the
+  pins by lockstep simulation (``make port-lockstep``), planted faults
+  (``make port-faults``), mutants of the new port (``make port-mutants``,
+  30 of 38 caught, the 8 others proved equal at the pins) and a sequential
+  proof by k-induction (``make port-proof``, PASS), as the run record "Run
+  port-check: the grade's plane port against release 1.2.1's" gives. These
+  checks run at eight multipliers with ``scan_en`` at 0, on the RTL, and
+  the proof starts from a reset. The equivalence checker cannot compare
+  the two ports, because it pairs registers and they keep their state in
+  different registers.

@@ -6,13 +6,15 @@ and commands in on the west edge, planes out on the east edge), a register
 ring on its own clock ``ring_clk`` on the south edge, and the scan ports.
 It is built in two parts, at a core clock of 943 ps (releases 1.x) and of
 833 ps (release 2.0). Their ports behave the same at the pins, cycle for
-cycle, and only REVISION reads differently. Every input except
-``pln_ready`` goes straight into a flip-flop, and every output except the
-plane outputs comes straight from one. In the 943 ps part the plane
-outputs come straight from flip-flops as well, and ``pln_ready`` drives the
-enable of a clock gate. In the 833 ps part the plane outputs leave through
-a multiplexer between two registers, and ``pln_ready`` goes straight into
-flip-flops. No path runs from an input to an output in either part.
+cycle, and only REVISION reads differently. Every input goes straight into
+a flip-flop and every output comes straight from one, except at the plane
+port. There, in the 943 ps part, ``pln_valid``, ``pln_data`` and
+``pln_external`` come straight from flip-flops and ``pln_ready`` drives the
+enable of a clock gate. In the 833 ps part ``pln_ready`` goes straight
+into flip-flops, and each plane output leaves through a multiplexer whose
+data inputs are flip-flops and whose select is the OR of two flip-flops,
+so it can change more than once after a rising edge of ``clk`` before it
+settles. No path runs from an input to an output in either part.
 
 Ports
 -----

@@ -576,12 +576,14 @@ At 833 ps that path cannot close. In trial period-833 it missed by 82.9 ps
 after the clock tree, and a hold multiplexer at the port registers' D
 inputs missed by 61.8 ps (trial port-833), because ``pln_ready`` then fans
 out to 268 D inputs. The 833 ps part therefore shows one of two registers
-at the port, behind a multiplexer. The next-beat register takes at every
+at the port, behind a multiplexer. The next-beat register holds after every
 edge the beat that the 943 ps part's port register would take if its gate
 were open, and the held register keeps the beat shown in the cycle before.
 Select registers record at each edge whether that gate would have been
 open, and choose the next-beat register when it would. The pins therefore
-carry the 943 ps part's values in every cycle, and ``pln_ready`` reaches
+carry the 943 ps part's values in every cycle, apart from ``pln_data``
+while ``pln_valid`` is 0, which the interface manual leaves undefined and
+which differs because the data registers are gated. ``pln_ready`` reaches
 D inputs only and no clock gate.
 
 .. list-table:: Port registers of the 833 ps part
@@ -595,7 +597,7 @@ D inputs only and no clock gate.
      - 2
      - ``clk``
      - at every edge, the valid bit and external flag of the beat that a
-       load would take (0 while ``ready_rst`` is asserted)
+       load would take (0 while either core reset is asserted)
    * - ``next_data_shown``
      - 256
      - ``u_next_data_gate``
@@ -650,20 +652,20 @@ credits that the scheduler holds and BUSY in STATUS are the same cycle for
 cycle.
 
 Only the 512 data flip-flops are gated, and both gate enables come from
-registers (the selects, ``next_shown``, ``next_taken``, the FIFO pointers
-and the flag of an arriving beat), never from ``pln_ready``. The next
-beat's data change only when the FIFO head advances or a beat arrives in an
-empty FIFO. The held register needs to load only when the port shows a
-beat of the next-beat register, since otherwise it already holds what the
-port shows, or the port shows no beat. The valid and external bits and the
-registers that record a load stay on the free clock, because a first beat
-can wait at the head of the FIFO for its release. With hold p of 1 or more
-(a command transferred in frame phases 1 to 4 at eight multipliers), beat
-0 arrives in the empty FIFO at W + 2, its data are loaded with
-``next_shown`` at 0, and the release comes p cycles later with the head
-unchanged. A valid bit gated like the data would stay 0, the plane buffer
-would fill and issue would stop (design review, section Review of the
-833 ps part).
+registers (the selects, ``next_shown``, ``next_taken``, the FIFO pointers,
+the flag of an arriving beat and the core reset), never from ``pln_ready``.
+The next beat's data change only when the FIFO head advances or a beat
+arrives in an empty FIFO. The held register needs to load only when the
+port shows a beat of the next-beat register, since otherwise it already
+holds what the port shows, or the port shows no beat. The valid and
+external bits and the registers that record a load stay on the free clock,
+because a first beat can wait at the head of the FIFO for its release. With
+hold p of 1 or more (a command transferred in frame phases 1 to 4 at eight
+multipliers), beat 0 arrives in the empty FIFO at W + 2, its data are
+loaded with ``next_shown`` at 0, and the release comes p cycles later with
+the head unchanged. A valid bit gated like the data would stay 0, the plane
+buffer would fill and issue would stop (design review, section Review of
+the 833 ps part).
 
 The refill selects take either core reset, so the port shows the next-beat
 register during a reset, and ``next_shown`` takes ``ready_rst``, so
@@ -672,9 +674,9 @@ are open while the core reset is asserted.
 
 The port adds 294 flip-flops to the 943 ps part's (258 held, 34 select and
 2 load records), and its two data gates take the place of the port gate.
-Placement keeps the registers behind the multiplexers, the selects, the
-data gates and the FIFO in the output stage's region at the east edge
-(section Memories of Floorplan and clocking).
+Placement keeps the registers behind the multiplexers, the selects and the
+data gates in a strip of their own at the east edge, with the FIFO west of
+it (section Memories of Floorplan and clocking).
 
 At the pins the port behaves as in the 943 ps part, cycle for cycle, with
 the same 613 ps budgets on the outputs and on ``pln_ready``. The outputs
@@ -682,11 +684,35 @@ leave through the multiplexer rather than straight from a flip-flop, so
 the timing model's clock-to-output runs from a select register through the
 buffers of its select, the multiplexer and the output buffer, and an
 output may change more than once after an edge before it settles, even
-where its value stays. From the mean clock arrival 833 - 613 - 28 = 192 ps
-remain for these outputs, against 302 ps in the 943 ps part, and
-``pln_ready`` has the same 192 ps less the setup time of the select
-registers' D inputs. The integration notes give the figures of the routed
-layout.
+where its value stays.
+
+The budgets count from the mean clock arrival of ``clk`` at the registers,
+where 833 - 613 - 28 = 192 ps remain, against 302 ps in the 943 ps part.
+Sign-off times them against a reference register at the mean, whose clock
+it takes at its late arrival R in both directions. It clocks a launching
+register at its late arrival L and a capturing register at its early
+arrival E. A plane output therefore has
+
+.. code-block:: text
+
+   192 - (L - R)
+
+from the clock pin of the register that launches it, and ``pln_ready`` has
+
+.. code-block:: text
+
+   192 - (R - E) - t_setup
+
+from the pin to the D input of a ready select register with setup time
+t_setup. Take a register whose clock arrives s after the mean M (s is
+negative when it is early) and the 5% derate alone. An output launched by
+it has about 192 - 1.05 s, because the derate of the insertion that every
+register shares cancels between two late arrivals. ``pln_ready`` captured
+by it has about 192 + s - 0.05 (M + s) - 0.05 M - t_setup, because the
+reference is late and the capture early, so the derate of both clock paths
+counts. Sign-off's late and early arrivals lie further apart than the
+derate alone gives. The integration notes (section Plane port at 833 ps)
+give an example and the figures of the routed layout.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -1031,6 +1057,12 @@ memory pins, the clock gate enables and the vertex and command ports kept
 33 ps or more in every trial at 833 ps. The 943 ps part is synthesized
 without the derate.
 
+The derate also counts on the clock of the port registers. Sign-off takes
+the reference register of the port budgets late and a capturing register
+early, so the plane outputs keep the 192 ps less their register's late
+offset from the reference, and ``pln_ready`` loses the derate of both
+clock paths as well (section Plane port).
+
 The derate makes synthesis choose larger and faster cells in the
 arithmetic. By the trials' placement estimates it costs about 4 mW at TT
 on the workload: derate-833 draws 63.0 mW against 58.8 mW for period-833
@@ -1038,16 +1070,65 @@ with the memories at their fixed 18.0 mW (70.8 and 64.2 mW as recorded,
 which scale the memories with the logic). It also took the cell area after
 the tree from 7,779.0 to 8,042.7 um2 and SLVT from 11.2% to 16.3% of the
 cells. Both trials still had the 943 ps part's port, and both repairs
-stopped early on its miss, so these differences are estimates.
+stopped early on its miss, so these differences are estimates. No trial
+estimated the power of the part as built, with the derate of 0.10 and the
+gated port, and derate-833's estimate is already above the part's power
+target. The part's power is measured by sign-off's power check on its
+routed layout with the workload's activity (run release-2.0).
 
-The 833 ps part has budgets of its own where the period changes them. Its
-power at TT on the sustained workload is at most 62.2 mW. Sign-off counts
-each memory at a fixed 3 mW (18.0 mW), and the logic keeps the energy per
-cycle that the 943 ps part's budget of 57.0 mW allows:
-(57.0 - 18.0) x 943 / 833 + 18.0 = 62.2 mW. Its
-standard-cell area without spares is at most 8,300 um2, against about
-8,055 um2 in fix2-833 after the tree. Its limits bound ``clk`` and the
-crossings by 833 ps and are otherwise the 943 ps part's.
+The sign-off level ``triangle_setup_1200`` holds the 833 ps part to the
+targets below. Its limits file carries the period, the crossings, the port
+budgets and the IR drop. It has no power bar, so the power target is the
+project's own, as are the area, hold cell and SLVT targets, which
+``make cell-report`` holds the routed netlist to.
+
+.. list-table:: Targets of ``triangle_setup_1200``
+   :header-rows: 1
+
+   * - Target
+     - Value
+     - Checked by
+   * - ``clk`` period at SS
+     - 833 ps
+     - sign-off's timing, at SS and FF in both modes
+   * - crossings and asynchronous inputs
+     - bounded by 833 ps
+     - sign-off's timing
+   * - port budgets
+     - unchanged: vertex 425 ps, command 377 ps, ``pln_`` 613 ps on the
+       outputs and on ``pln_ready``, ring 2 ns, scan 30% of the 10 ns
+       shift period, all against the mean clock arrival (section Plane
+       port gives what they leave at the plane port)
+     - sign-off's timing
+   * - power at TT on the sustained workload
+     - at most 62.2 mW
+     - sign-off's power check measures it
+   * - standard-cell area without spares
+     - at most 8,300 um2
+     - ``make cell-report``
+   * - hold cells (``hold*``)
+     - at most 3,000
+     - ``make cell-report``
+   * - SLVT cells
+     - at most 35% of the standard cells
+     - ``make cell-report``
+   * - static IR drop
+     - within 3% per rail
+     - sign-off's static IR drop check
+
+The power target keeps the energy per cycle of the logic. Sign-off counts
+each memory at a fixed 3 mW (18.0 mW in all), and the logic may draw what
+the 943 ps part's target allows it, scaled to the shorter period:
+(57.0 - 18.0) x 943 / 833 + 18.0 = 62.2 mW.
+
+The area target comes from the routed trial fix2-833, which held the
+two-register port with its data registers not yet gated, synthesis with a
+derate of 0.10 and the 864 spare cells. Its standard cells took
+8,163.1 um2 after the tree, 107.8 um2 of them spares, so about 8,055 um2
+without them, before the router's hold repair. The port is therefore inside
+that figure, and the 245 um2 left below 8,300 um2 are for the hold cells of
+routing and for what the gated data add. The area at sign-off of release
+2.0 is the measure.
 
 Floorplan and clocking
 ----------------------
@@ -1165,13 +1246,18 @@ banks 0 and 1, 43.2 x 37.4 um (x from 173.88 um, 10 um east of bank 2, to
 the core edge; y from 2 um above bank 1 to 2 um below bank 0). The
 floorplan finds the registers by tracing back from the output pins. In the
 943 ps part the region holds 258 port registers, the port clock gate and
-780 FIFO registers. In the 833 ps part it holds the next-beat and held
-registers, the select registers behind the multiplexers, the two data gates
-and the FIFO. Other cells may share it. The region keeps the paths from
-``pln_ready`` and to the outputs short, since the port budget leaves 302 ps
-inside the block in the 943 ps part and 192 ps in the 833 ps part. The
-input buffer of ``pln_ready`` is placed at the pin and locked there once
-the clock tree is built (see Clocks).
+780 FIFO registers. In the 833 ps part the 550 registers behind the
+multiplexers (next-beat and held registers with their valid and external
+bits, and the 34 selects) and the two data gates have a strip of their own
+at the east end of the region, sized for their area at a density of 0.4
+(``PORT_REGISTER_DENSITY``). A band along the edge, twice the area of the
+cells that drive the ``pln_`` outputs, is left free for the multiplexers
+and output buffers, and the FIFO and the rest of the output stage stay west
+of the strip. Other cells may share the region. The region keeps the paths
+from ``pln_ready`` and to the outputs short, since the port budget leaves
+302 ps inside the block in the 943 ps part and 192 ps in the 833 ps part.
+The input buffer of ``pln_ready`` is placed at the pin and locked there
+once the clock tree is built (see Clocks).
 
 Pins
 ~~~~
@@ -1505,8 +1591,11 @@ from -13.8 ps (run route-1) to +0.7 ps (run route-2).
 
 The 833 ps part has no port clock gate. ``pln_ready`` reaches the D inputs
 of the 17 ready select registers, which hang on leaves of the tree as the
-other port registers do, so no cell on its path is clocked ahead of the
-mean. Its input buffer is placed at the pin and locked as above. The
+other port registers do. Like any leaf they can be clocked before the mean
+(the 943 ps part's port registers lay from -5.2 to +9.2 ps at SS and from
+-9.6 to +8.7 ps at FF in the table above), and an early select register
+shortens the path of ``pln_ready`` (section Plane port). The input buffer
+of ``pln_ready`` is placed at the pin and locked as above. The
 enables of the two data gates come from registers, as those of the
 arithmetic do. The clock tree figures of the 833 ps part are those of its
 own layout (integration notes, section Clocks and port budgets).
