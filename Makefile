@@ -87,7 +87,7 @@ signoff: views
 	$(MAKE) --no-print-directory reset-xcheck NETLIST="$(SYNTH_NETLIST) $(FLOW_RESULTS)/6_final.v" || status=1; \
 	$(MAKE) --no-print-directory clone-record || status=1; \
 	$(MAKE) --no-print-directory revision-flip REVISION_FLIP_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
-	$(MAKE) --no-print-directory cell-report || status=1; \
+	$(MAKE) --no-print-directory -k cell-report power-budget || status=1; \
 	$(MAKE) --no-print-directory -k port-lockstep port-faults port-proof || status=1; \
 	exit $$status
 

@@ -11,7 +11,14 @@ POWER_LIBS = $(sort $(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_2*)
 POWER_CLOCK_SLEW_PS ?= 24
 POWER_CSV ?= $(POWER_WORK)/breakdown.csv
 
-.PHONY: power-breakdown idle-power
+.PHONY: power-breakdown idle-power power-budget
+
+# the budget of the grade: the 943 ps part's 57.0 mW at the same energy per
+# cycle in the logic, with the memories' fixed 18.0 mW unscaled
+POWER_BUDGET_MW ?= 62.2
+
+power-budget:
+	$(PYTHON) scripts/power_budget.py $(SIGNOFF_OUT)/report.json --max-mw $(POWER_BUDGET_MW)
 
 power-breakdown:
 	mkdir -p $(dir $(POWER_CSV))
