@@ -34,7 +34,22 @@ SLVT_MAX_PERCENT ?= 35
 
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/summary.txt
 
-$(SYNTH_NETLIST): $(SYNTH_RTL) $(SYNTH_SDC) tools/synthesis.tcl
+# The settings are kept in a file that is rewritten only when they change,
+# so that another constraint file, figure or source list synthesizes anew
+# even where its files are older than the netlist.
+SYNTH_SETTINGS = $(SYNTH_DIR)/settings.txt
+
+.PHONY: synth-settings-current
+
+synth-settings-current:
+
+$(SYNTH_SETTINGS): synth-settings-current
+	@mkdir -p $(@D)
+	@printf '%s\n' "top $(SYNTH_TOP)" "sdc $(SYNTH_SDC)" "figures $(SYNTH_ESTIMATE_FIGURES)" \
+	    "multipliers $(MULTIPLIERS)" "rtl $(SYNTH_RTL)" > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+
+$(SYNTH_NETLIST): $(SYNTH_RTL) $(SYNTH_SDC) tools/synthesis.tcl $(SYNTH_SETTINGS)
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/equivalence
 	mkdir -p $(SYNTH_DIR)
 	@echo "synthesis of $(SYNTH_TOP) at MULTIPLIERS=$(MULTIPLIERS) into $(SYNTH_DIR)"
