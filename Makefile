@@ -253,6 +253,8 @@ REVISION_FLIP_WORK ?= build/revision-flip
 REVISION_FLIP_HINTS ?= $(SYNTH_DIR)
 define flip_hints
 	mkdir -p $(REVISION_FLIP_WORK)/synth/stages
+	$(MAKE) --no-print-directory $(REVISION_FLIP_WORK)/synth/settings.txt SYNTH_DIR=$(REVISION_FLIP_WORK)/synth \
+	    SYNTH_RTL="$(patsubst rtl/%,$(REVISION_FLIP_WORK)/rtl/%,$(RTL_FILES))"
 	for stage in $(REVISION_FLIP_HINTS)/stages/*; do \
 	    case $$stage in \
 	        *.v) $(PYTHON) scripts/flip_revision.py $$stage --output $(REVISION_FLIP_WORK)/synth/stages/$$(basename $$stage) > /dev/null || exit 1 ;; \
