@@ -116,8 +116,10 @@ equivalence: $(EQUIVALENCE_NETLIST) $(SYNTH_NETLIST)
 # cloned netlist as golden against the folded one. The second shows that
 # the two agree when each clone powers up like its original, which holds
 # from the first clock edge on, since a clone loads its original's D.
-CLONED_NETLIST ?= $(FLOW_WORK)/clone-trial/cloned.v
-CLONE_EQUIVALENCE_HOME ?= $(FLOW_WORK)/clone-equivalence
+# flow.mk, which sets FLOW_WORK, is read later, and a prerequisite is expanded at once
+CLONE_FLOW_WORK = $(or $(FLOW_WORK),build/flow)
+CLONED_NETLIST ?= $(CLONE_FLOW_WORK)/clone-trial/cloned.v
+CLONE_EQUIVALENCE_HOME ?= $(CLONE_FLOW_WORK)/clone-equivalence
 
 .PHONY: equivalence-clones
 
