@@ -124,7 +124,11 @@ The outline is fixed: the die is 218.214 x 137.160 um, and the core
 216.054 x 135.000 um, from (1.080, 1.080) to (217.134, 136.080), with
 1.08 um of margin on every side. Signal pins are placed by port group as below, and
 ``make check-views`` checks the LEF against this table. No signal is routed
-above M7.
+above M7. Each span is the region that the floorplan gives the group, and
+the router's pin placer orders the pins inside it from the placed logic,
+so the two parts, which are separate layouts, share the sides, the spans
+and the order of the groups along each edge, but not each pin's place
+inside its span. The LEF of each part gives its pins.
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +153,7 @@ above M7.
        ``scan_``
      - south
      - M5
-     - 19.6 to 173.9, ``clk`` at 109.12
+     - 19.44 to 173.88, ``clk`` at 109.12
 
 Clocks and port budgets
 -----------------------
