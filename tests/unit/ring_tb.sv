@@ -7,7 +7,16 @@ module ring_tb;
   localparam int REPORT_LIMIT = 20;
   localparam int HISTORY = 1024;
   localparam logic [8:0] LIMIT_RESET = 9'd169;
-  localparam logic [15:0] REVISION_VALUE = 16'h1201;
+`ifdef REVISION_VALUE
+  localparam logic [15:0] REVISION_VALUE = `REVISION_VALUE;
+`else
+  localparam logic [15:0] REVISION_VALUE = 16'h0000;
+
+  initial begin
+    $display("BENCH FAIL: no expected REVISION value: build the bench with the define REVISION_VALUE");
+    $fatal(1);
+  end
+`endif
 
   // bounds stated in the interface document, in ring clock cycles: from the
   // edge that samples a write's data word to the core using the value, from
