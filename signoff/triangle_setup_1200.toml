@@ -22,3 +22,13 @@ sdc = ["constraints/triangle_setup_1200.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/triangle_setup_1200.sdc"]
+
+# STATUS bit 1 (BUSY) crosses with the counter words: release 1.2.1 built it
+# in metal, and the grade's RTL has it as busy_hold, loaded with counter_hold
+# on the same gated core clock under the captured request, and copied into
+# snapshot_busy on the snapshot's gated ring clock under the synchronized
+# acknowledge
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.busy_hold"]
+reason = "the engine's busy bit, held stable with the counter words while the handshake runs and captured under its synchronized acknowledge"
