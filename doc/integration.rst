@@ -179,13 +179,13 @@ Clocks and port budgets
    * - ``clk``, 833 ps part
      - 833 ps
      - 10 ns
-     - figure from run release-2.0
-     - figure from run release-2.0
+     - 324
+     - 181
    * - ``ring_clk``, 833 ps part
      - 4 ns, asynchronous to ``clk``
      - 10 ns, in phase with ``clk``
-     - figure from run release-2.0
-     - figure from run release-2.0
+     - 338
+     - 190
 
 The insertion delays are sign-off's mean clock arrival at the registers,
 from the routed layout with extracted parasitics. The clock report on the
@@ -398,7 +398,10 @@ layout flow at 833 ps" show the size (func, SS):
 In flow-1 sign-off's list of clock arrivals put their mean at 331.3 ps
 and ``ready_taken[4]`` 14.8 ps after it, so the derate alone would have
 taken 19.1 ps where the report took 39.6 ps. The routed layout of the
-833 ps part gives the following figures.
+833 ps part gives the following figures (run release-2.0, sign-off's
+reports of ``func`` at SS; the ``pln_ready`` path is the same report
+made again on sign-off's database, parasitics and the delivered
+constraints).
 
 .. list-table::
    :header-rows: 1
@@ -406,13 +409,18 @@ taken 19.1 ps where the report took 39.6 ps. The routed layout of the
    * - Figure, 833 ps part, func at SS
      - Value
    * - R, the reference register's late clock arrival (ps)
-     - figure from run release-2.0
+     - 351.0 (``u_operand_store.copy[103].value[10]``, behind an operand
+       clock gate)
    * - plane outputs: the launching register with the least time left,
        its L and 192 - (L - R) (ps)
-     - figure from run release-2.0
+     - ``ready_taken[10]`` to ``pln_data[164]``: L 359.7, 183.3 left, a
+       path of 164.6 with a hold buffer of 35.4 on the select's net,
+       slack +18.7
    * - ``pln_ready``: the ready select register with the least time left,
        its E, its t_setup and 192 - (R - E) - t_setup (ps)
-     - figure from run release-2.0
+     - ``ready_taken[15]``: E 306.6, t_setup 23.5, 124.1 left, a path of
+       101.2 (a hold buffer of 54.4 and the input buffer of 40.4), slack
+       +22.9
 
 The timing model's clock-to-output arc of the plane outputs therefore
 includes the multiplexer and the select's buffers. An output can change
@@ -421,10 +429,16 @@ stays, because the select and the registers behind the multiplexer switch
 at the same edge. The raster engine must sample the plane outputs only
 with ``clk``. The select registers take ``pln_ready`` with a minimum input
 delay of 0, so its hold at FF rests on the buffers between the pin and
-their D inputs. In the routed trial fix2-833 the worst output path, from a
-select register to ``pln_data[130]``, kept +1.6 ps at sign-off.
+their D inputs: in run release-2.0 a hold buffer and the input buffer,
+which leave +6.6 ps at FF and +7.4 ps at SS, the block's thinnest hold.
+In the routed trial fix2-833 the worst output path, from a select register
+to ``pln_data[130]``, kept +1.6 ps at sign-off; in release 2.0 the worst
+keeps +18.7 ps.
 
-The worst slack of each port group of the 833 ps part, over both modes:
+The worst slack of each port group of the 833 ps part in run release-2.0,
+over both modes (``scripts/port_slack.py`` on sign-off's path tables):
+
+.. table written by scripts/port_slack.py from the timing of run release-2.0
 
 .. list-table::
    :header-rows: 1
@@ -435,65 +449,72 @@ The worst slack of each port group of the 833 ps part, over both modes:
      - Hold at SS (ps)
      - Hold at FF (ps)
    * - vertex inputs
-     - figure from run release-2.0
-     - figure from run release-2.0
-     - figure from run release-2.0
-     - figure from run release-2.0
+     - +78.2 (``vtx_data[96]``)
+     - +241.0 (``vtx_data[96]``)
+     - +63.6 (``vtx_data[28]``)
+     - +25.8 (``vtx_data[67]``)
    * - vertex ready
-     - figure from run release-2.0
-     - figure from run release-2.0
-     - figure from run release-2.0
-     - figure from run release-2.0
+     - +174.2 (``vtx_ready``)
+     - +281.8 (``vtx_ready``)
+     - +160.4 (``vtx_ready``)
+     - +73.3 (``vtx_ready``)
    * - command inputs
-     - figure from run release-2.0
-     - figure from run release-2.0
-     - figure from run release-2.0
-     - figure from run release-2.0
+     - +110.5 (``cmd_data[1]``)
+     - +284.3 (``cmd_data[1]``)
+     - +102.8 (``cmd_valid``)
+     - +39.8 (``cmd_valid``)
    * - command ready
-     - figure from run release-2.0
-     - figure from run release-2.0
-     - figure from run release-2.0
-     - figure from run release-2.0
+     - +278.1 (``cmd_ready``)
+     - +346.1 (``cmd_ready``)
+     - +118.0 (``cmd_ready``)
+     - +62.3 (``cmd_ready``)
    * - plane ready
-     - figure from run release-2.0
-     - figure from run release-2.0
-     - figure from run release-2.0
-     - figure from run release-2.0
+     - +22.9 (``pln_ready``)
+     - +95.1 (``pln_ready``)
+     - +7.4 (``pln_ready``)
+     - +6.6 (``pln_ready``)
    * - plane outputs
-     - figure from run release-2.0
-     - figure from run release-2.0
-     - figure from run release-2.0
-     - figure from run release-2.0
+     - +18.7 (``pln_data[164]``)
+     - +97.4 (``pln_data[186]``)
+     - +79.0 (``pln_data[219]``)
+     - +38.8 (``pln_external``)
    * - ring inputs
-     - figure from run release-2.0
-     - figure from run release-2.0
-     - figure from run release-2.0
-     - figure from run release-2.0
+     - +1754.3 (``ring_in[14]``)
+     - +1862.6 (``ring_in[14]``)
+     - +67.0 (``ring_in[2]``)
+     - +25.9 (``ring_in[1]``)
    * - ring outputs
-     - figure from run release-2.0
-     - figure from run release-2.0
-     - figure from run release-2.0
-     - figure from run release-2.0
+     - +1830.5 (``ring_out[9]``)
+     - +1906.6 (``ring_out[9]``)
+     - +102.3 (``ring_out[10]``)
+     - +42.9 (``ring_out[10]``)
    * - scan inputs and enable
-     - figure from run release-2.0
-     - figure from run release-2.0
-     - figure from run release-2.0
-     - figure from run release-2.0
+     - +211.1 (``scan_in[5]``)
+     - +389.9 (``scan_in[6]``)
+     - +49.2 (``scan_en``, shift)
+     - +22.4 (``scan_in[14]``)
    * - scan outputs
-     - figure from run release-2.0
-     - figure from run release-2.0
-     - figure from run release-2.0
-     - figure from run release-2.0
+     - +189.5 (``scan_out[3]``)
+     - +385.8 (``scan_out[3]``)
+     - +120.9 (``scan_out[15]``)
+     - +56.5 (``scan_out[13]``)
    * - core reset
-     - figure from run release-2.0
-     - figure from run release-2.0
+     - +741.9 (``rst_n``)
+     - +790.1 (``rst_n``)
      - not timed
      - not timed
    * - ring reset
-     - figure from run release-2.0
-     - figure from run release-2.0
+     - +764.7 (``ring_rst_n``)
+     - +799.3 (``ring_rst_n``)
      - not timed
      - not timed
+
+Between the clocks in the ``shift`` mode the 833 ps part keeps +34.8 ps
+(``clk`` to ``ring_clk``) and +51.0 ps (``ring_clk`` to ``clk``) of hold
+at FF, and +102.2 and +138.1 ps at SS (the same script, run release-2.0),
+so the raster engine must bring the two clock pins within 34 ps of each
+other in the ``shift`` mode.
+
 
 Clock gates and memory clocks
 -----------------------------
@@ -545,7 +566,8 @@ status gives its power.
    * - Figure, 833 ps part
      - Value
    * - memory clock pins against the registers' mean arrival, SS and FF (ps)
-     - figure from run release-2.0
+     - -33.8 to -17.7 at SS, -20.2 to -0.2 at FF (``make clock-report``
+       on the tree's placement, run release-2.0)
 
 
 Supply and IR drop
@@ -639,12 +661,14 @@ below.
      - Value
    * - flip-flops of each chain, and the place of the lockup latch in
        chain 15
-     - figure from run release-2.0
+     - chains 0 to 5 hold 669 flip-flops and chains 6 to 15 hold 668;
+       chain 15's lockup latch follows its 497th flip-flop, before its
+       171 ``ring_clk`` flip-flops (``make scan-shift``, run release-2.0)
    * - hold in shift at FF, ``clk`` to ``ring_clk`` and back (ps)
-     - figure from run release-2.0
+     - +34.8 and +51.0 (``scripts/port_slack.py``, run release-2.0)
    * - phase error allowed between the clock pins in the ``shift`` mode
        (ps)
-     - figure from run release-2.0
+     - 34, against 37 for the 943 ps part
 
 
 Reset sequencing
@@ -718,19 +742,19 @@ part).
      - Release 2.0 (release-2.0)
    * - worst setup slack, ``func``, SS (ps)
      - +24.1
-     - figure from run release-2.0
+     - +18.7
    * - worst hold slack, FF (ps)
      - +9.9
-     - figure from run release-2.0
+     - +6.6 (+6.5 at TT)
    * - static IR drop, worst rail
      - 1.11%
-     - figure from run release-2.0
+     - 1.20%
    * - power at TT, the bench's workload (mW)
      - 49.48
-     - figure from run release-2.0
+     - 55.01
    * - standard-cell area without spares (um2)
      - 7,672.9
-     - figure from run release-2.0
+     - 8,127.6
 
 The following rest on estimates or were not checked:
 
