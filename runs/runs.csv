@@ -66,3 +66,11 @@ flow-4,2026-12-21,route,8,18.7,0.0,6.5,-,0,52214,8235,as flow-3 on the flow with
 flow-5,2026-12-21,route,8,11.4,-,-,-,0,52572,8245,as flow-4 with a step that moved the port registers' clock branches up the tree before the repair (not kept): flow's final report +11.4 outputs +14.8 pln_ready against +16.0 and +23.3 in flow-4; not signed off
 flow-6,2026-12-21,route,8,-,-,-,-,0,52214,8235,flow-4 again from the committed checkout (eb739ce): placed clocked and final DEF equal to flow-4's byte for byte; 207 s
 flow-7,2026-12-21,route,8,-,-,-,-,-,52745,8307,commit eb739ce with RESTATE_OUTPUT_BUDGETS=0 PORT_REGISTER_DENSITY=0 ROUTE_ECO=0: floorplan placed clocked and final DEF equal to grade-1's byte for byte; 247 s
+grade-1,2026-12-21,route,8,-27.6,-,7.2,-,-,-,8200,the grade from rtl/ (two-register port with gated wide data) on the flow as released for 943 ps; routed; sign-off slack: setup -27.6 (reciprocal) pln_ outputs -0.05 pln_ready +6.8 hold +7.2; the router read the outputs at -34.7 and stopped repairing the datapath (runs/flow-port.rst); 3089 hold cells
+grade-synth943,2026-12-21,route,8,11.3,-,-,-,-,-,7926,a build of the grade's layout at 833 ps from a synthesis made by mistake under the 943 ps constraints without the derate; sign-off's slack check passed at +11.3 ps; not kept (synthesis for the grade counts the derate); shows the datapath closes at 833 ps with less area than the derate's synthesis gives
+signoff-14,2026-12-21,signoff,8,18.7,0.0,6.5,-,-,-,8235,record run of sign-off on the grade's layout (flow-4 settings; the committed defaults) that wrote the triangle_setup_1200 rows of runs/signoff.csv: setup +18.7 SS +66.3 TT +95.1 FF; hold +6.5 (pln_ready at FF); power 55.0 mW at TT; bench 16/16 gatesim 24/24
+release-noeco,2026-12-21,route,8,17.8,-,5.7,-,-,-,-,the grade's committed flow with ROUTE_ECO=0: the routed layout before the routed timing repair (equal to the release layout up to global route); sign-off slack: setup +17.8 (pln_data[164]) hold +5.7 (pln_ready at FF)
+release-2.0a,2026-12-21,signoff,8,18.7,0.0,6.5,0,0,52214,8235,make signoff in a clean clone of 86eda47 (4693 s beside release-1.2.1c and a CI rehearsal): SIGNOFF FAIL on crossings alone (busy_hold to snapshot_busy had no [[crossing]] entry); 27 other checks passed record 20 of 20; power 55.01 mW IR 1.20%; own checks passed (scan 16 chains, reset xcheck, clone record 67 considered 0 cloned, revision flip, cell report 8127.6 um2 2633 hold cells SLVT 17.9%, power budget, port lockstep/faults/proof)
+release-1.2.1c,2026-12-21,signoff,8,24.1,0.0,9.9,0,0,48655,7781,make signoff-1.2.1 in a clean clone of 86eda47 (5963 s): base final DEF equal to release-1.2's; status-busy applied (45 nets touched 44 rerouted 0 violations) and proved; SIGNOFF PASS --release 29 passed record 20 of 20; own checks passed; runs/clone_registers.csv unchanged
+ci-2.0a,2026-12-21,ci,-,-,-,-,-,-,-,-,.ci/run on a clean clone of 86eda47 with an empty HOME: exit 0 in 2706 s beside two release runs
+release-2.0,2026-12-21,signoff,8,18.7,0.0,6.5,0,0,52214,8235,make signoff in a clean clone of fec02e2 (4514 s): layout equal to release-2.0a's (synthesized netlist final DEF routed netlist byte for byte); SIGNOFF PASS --release 28 passed record 20 of 20; setup +18.7 SS hold +6.5 (pln_ready TT) +6.6 FF; power 55.01 mW; IR 1.20%; bench 16/16 gatesim 24/24 coverage 100/100 mutants 28/30 and 20/20; own checks passed (views floorplan clock report clone trial and equivalence spares scan shift reset xcheck clone record revision flip cell report power budget port lockstep faults proof)

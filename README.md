@@ -10,139 +10,145 @@ per-vertex divide. Triangles that cross the eye plane are sent with a flag,
 and degenerate, back-facing, non-finite and wholly hidden triangles are
 culled.
 
-The block is one flat level on ASAP7 with six SRAM macros, closed at 943 ps
-at the SS corner (0.63 V, 100 C). Eight binary32 multipliers and six adders
-behind an operand crossbar run a fixed modulo schedule, so a triangle issues
-every five cycles and the arithmetic never stalls.
+The block is one flat level on ASAP7 with six SRAM macros. Eight binary32
+multipliers and six adders behind an operand crossbar run a fixed modulo
+schedule, so a triangle issues every five cycles and the arithmetic never
+stalls. It is built in two parts of the same function, ports and outline:
 
-![Routed layout](doc/layout.png)
+| Part | Sign-off level | Core clock at SS (0.63 V, 100 C) | Releases | REVISION |
+| --- | --- | --- | --- | --- |
+| 1.20 GHz speed grade | `triangle_setup_1200` | 833 ps | 2.0 | 0x2000 |
+| 1.06 GHz part | `triangle_setup` | 943 ps | 1.0 to 1.2.1 | 0x1201 |
 
-The picture is the routed design of run release-1.2, drawn by
-`make doc-picture` from the final DEF, with a white box around each of the
-48 spare cell groups.
+`rtl/`, `tb/` and the flow's defaults build the speed grade. The 943 ps
+part's sources come back from committed patches: `grade/rtl.patch` reversed
+gives release 1.2.1's RTL, and the released metal change's patches reversed
+after it give release 1.2's base (`make base-source`).
+
+![Routed layout of release 2.0](doc/layout.png)
+
+The picture is the routed design of release 2.0, drawn by `make doc-picture`
+from the final DEF, with a white box around each of the 48 spare cell
+groups. The plane port's registers stand in a strip along the east edge,
+beside the `pln_` pins.
 
 ## Targets and results
 
-The table gives release 1.2's figures, whose base layers release 1.2.1
-keeps. Release 1.2.1's own figures, which differ only where its section
-below says, come from run release-1.2.1.
+Release 2.0's figures come from run release-2.0, `make signoff` in a clean
+clone of commit fec02e2, whose sign-off run matched the record of run
+signoff-14 (section Release 2.0, `runs/release-2.0.rst`). The 943 ps
+part's figures are release 1.2's and release 1.2.1's, whose sections below
+give their runs.
 
-| Target | Specification | Result | Run |
+| Target | Specification | Release 2.0, 833 ps | 943 ps part (release 1.2 / 1.2.1) |
 | --- | --- | --- | --- |
-| Core clock at SS (0.63 V, 100 C), 28 ps setup uncertainty, 5% OCV | 943 ps | setup slack +24.1 ps at SS, +122.1 at TT, +165.4 at FF (func) | release-1.2 |
-| Hold, 8 ps uncertainty, at SS and FF | met | hold slack +9.9 ps worst (FF), +25.1 ps at SS; between the two clocks in the shift mode +38.2 and +48.7 ps at FF | release-1.2 |
-| Throughput | at most 42 multiplier slots per triangle | 5 cycles x 8 multipliers = 40 | bench run `test=workload`, release-1.2 |
-| Latency, command to first beat, uncontended | at most 68 cycles | 56, on every uncontended triangle | bench runs `test=workload` and `test=alignment`, release-1.2 |
-| Power, TT, the bench's workload | at most 57.0 mW | 49.48 mW; an estimate, since the memories' power rests on their typical view and the stated 3 mW | release-1.2 |
-| Cell area without spares | at most 7,850 um2 | 7,672.9 um2 (7,780.7 with the 107.8 um2 of spares) | release-1.2 |
-| Spare cells | 1.0 to 1.5% of the other cells' area; every standard cell within 20 um of a group | 48 groups, 864 cells, 107.8 um2 (1.40%); farthest cell 15.8 um from a group | `make spare-report`, release-1.2 |
-| Hold cells in the routed netlist | at most 3,000 | 2,562 | release-1.2, routed DEF |
-| Size | about 50,000 cells | 42,026 cells synthesized; 48,655 standard cells placed (without taps and fill, with 864 spares) | release-1.2 |
-| Outline | 1.6:1, 52% starting utilization; die at most 29,940 um2, width over height 1.58 to 1.62 | fixed: die 218.214 x 137.160 um (29,930 um2, 1.591), core 216.054 x 135.000 um | release-1.2, `make check-floorplan` |
-| Static IR drop, 3 mW per memory, bumps 50 um apart | at most 3% per rail | 1.11% (7.8 mV); an estimate, as power | release-1.2 |
-| Vt mix | SLVT at most 35% of cells | 8.4% SLVT, 21.1% LVT, 70.5% RVT | `scripts/netlist_summary.py` on the routed netlist of release-1.2 |
-| Scan | 16 chains balanced within one flip-flop | 14 chains of 650 and 2 of 649, shifted clean; the 96 spare flip-flops on no chain | `make scan-shift`, release-1.2 |
-| Register cloning | a record of each cloned register, equivalence after cloning | none cloned: 23 registers considered, none within the 15 ps guard band (`runs/clone_registers.csv`) | release-1.2 |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | built and compared by `make check-views` | release-1.2 |
-| Layers | signals on M1 to M7 | no signal above M7 | release-1.2, routing |
-| Coverage | 90% of lines and branches | 100% and 100% | release-1.2 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 19 of 20; the three survivors are caught by the gating and ring unit testbenches (`runs/function-2.rst`) | release-1.2 |
+| Core clock at SS, 28 ps setup uncertainty, 5% OCV | 833 ps (943 ps for the 943 ps part) | setup +18.7 ps at SS, +66.3 at TT, +95.1 at FF (func); +17.8 ps before the routed timing repair | +24.1 ps at SS |
+| Hold, 8 ps uncertainty, at SS and FF, func and shift | met | +6.5 ps worst (TT), +6.6 at FF (`pln_ready`), +7.4 at SS; between the clocks in shift at FF +34.8 and +51.0 ps | +9.9 ps (FF), +25.1 (SS); +37.9 and +48.6 |
+| Port budgets | vertex 425 ps, command 377 ps, plane 613 ps, ring 2 ns | met: plane outputs +18.7 ps, `pln_ready` +22.9 ps at SS (sign-off's `sdc` and `slack`) | met |
+| Throughput | at most 42 multiplier slots per triangle | 5 cycles x 8 multipliers = 40 | 40 |
+| Latency, command to first beat, uncontended | at most 68 cycles | 56, on every uncontended triangle | 56 |
+| REVISION | 0x2000 (0x1201) | 0x2000, from the RTL (bench) | 0x1201 |
+| Power, TT, the bench's workload | at most 62.2 mW (57.0 mW) | 55.01 mW (memories 25.46 mW of it, the plane port's registers, gates and multiplexer 0.94 mW); an estimate, as for the 943 ps part | 49.48 mW |
+| Standard-cell area without spares | at most 8,300 um2 (7,850 um2) | 8,127.6 um2 (`make cell-report`) | 7,672.9 um2 |
+| Hold cells in the routed netlist | at most 3,000 | 2,633 | 2,562 |
+| Vt mix | SLVT at most 35% of cells | 17.9% SLVT, 19.7% LVT, 62.3% RVT | 8.4% SLVT |
+| Spare cells | 1.0 to 1.5% of the other cells' area, every cell within 20 um of a group | 48 groups, 864 cells, 107.8 um2 (1.33%); farthest cell 15.8 um from a group | 1.40%, 15.8 um; 843 left after release 1.2.1 |
+| Static IR drop, 3 mW per memory, bumps 50 um apart | at most 3% per rail | 1.20% (8.4 mV, VSS), 1.15% (VDD); an estimate, as power | 1.11% |
+| Outline | die 218.214 x 137.160 um, the six macros in place, the same pin sides and order, the same power grid | as the 943 ps part (`make check-floorplan`, `make check-views`) | fixed at release 1.0 |
+| Design for test | 16 balanced chains with every new flip-flop, clock gates, shift simulated | 6 chains of 669 and 10 of 668 (10,694 flip-flops, the new port's among them), shifted clean (`make scan-shift`); the 96 spare flip-flops on none | 16 chains of 649 and 650 |
+| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% of 619 lines and 239 branches; 28 of 30 and 20 of 20, survivors 2 and 14 caught by the gating testbench (as in release 1.2.1); measured at 833 ps | 100/100; 28 of 30 and 20 of 20 |
+| The new plane port against release 1.2.1's | equal at the pins | lockstep 3 x 2,000,000 cycles, 0 mismatches; 6 of 6 planted faults and 30 of 38 mutants caught, the 8 others proved equal at the pins; k-induction proof PASS (`runs/port-check.rst`) | - |
+| Register cloning | a record, and equivalence after cloning | none cloned: 67 registers considered, none within the guard band (`runs/clone_registers_1200.csv`); the cloning trial's 53 clones proved equal to the RTL | none cloned |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | built and compared by `make check-views` | as release 1.2.1 |
 
-## Toward a faster speed grade
+## Release 2.0
 
-The next grade keeps the engine and closes it at a shorter core period.
-Two pieces of work prepare it. The top-level testbench is made ready to
-be locked as it stands, and placement trials at 833 ps (1.20 GHz at SS)
-measure how far the current RTL is from that period. Neither cuts a
-release: `make signoff` still builds and signs off release 1.2.1.
+Release 2.0 is the engine at 1.20 GHz (833 ps at SS), a new base layout in
+release 1.2's outline with the same ports, pins by group, power grid and
+cycle behaviour. What changed:
 
-### The testbench
+- The plane port. At 833 ps the port clock gate's enable could not take
+  `pln_ready` after its 613 ps input delay (trial period-833, -82.9 ps).
+  The port now shows one of two registers, the next beat or the beat shown
+  in the cycle before, behind a multiplexer. 17 select registers take
+  `pln_ready` alone and 17 the rest of the enable, so `pln_ready` reaches
+  D inputs only. The next-beat and held data load through two clock gates
+  whose enables come from registers; the valid and external bits and the
+  registers that record a load stay on the free clock (specification,
+  section Plane port; design review rows 19 to 27).
+- Synthesis counts the constraints' derate on its estimate (0.10), which
+  closes the datapath without moving a stage: latency 56 and interval 5
+  stay (specification, section Timing of the 833 ps part).
+- The flow times the output budgets as sign-off does. The router counted
+  an output delay's reference register as a capturing register, which read
+  the plane outputs 33.5 ps worse than sign-off and stopped its repair of
+  the datapath (`runs/flow-port.rst`). The port registers stand in a strip
+  at the east edge beside the pins, and a routed timing repair on
+  extracted wires ends the route stage (`runs/route-eco.rst`).
+- REVISION is 0x2000, set through the revision unit's parameters.
 
-The testbench can now be locked as it stands (design review rows 17 and
-18, `runs/bench-lock.rst`):
+The runs are recorded in `runs/release-2.0.rst`, with the trials in
+`runs/trial-833.rst`, `runs/flow-port.rst`, `runs/route-eco.rst` and
+`runs/port-check.rst`.
 
-- The expected REVISION value is the bench define `REVISION_VALUE` in
-  `design.json` (16'h1201), which the register table of the interface
-  manual governs. The top-level testbench and `revision_tb` fail without it, and
-  with 16'h1202 every run of the testbench failed on release 1.2.1's RTL.
-- The bench takes every time inside a core cycle as a share of
-  `+period_ns`, which has no default. All twelve runs passed on the RTL at
-  `+period_ns=0.833` and at `0.943`.
-- Run `test=backpressure` sweeps one command's transfer across the
-  snapshot of a STATUS read, one core cycle at a time, with the engine
-  otherwise idle: 58 busy reads of 63 offsets for a command that lived 58
-  cycles. A BUSY without its command term, which passed every bench
-  before, fails it.
-- The checks are added to the bench, and only the source of the REVISION
-  value changed. On release 1.2.1's RTL and bench, run release-1.2.1b
-  (`make signoff` in a clean clone of 4eccae3) gave SIGNOFF PASS with the
-  release bars, 29 checks passed and the record 20 of 20: coverage 100% of
-  598 lines and 232 branches, mutants 28 of 30 and 20 of 20 (survivors 2
-  and 14, as before), gate-level simulation 24 of 24 on the changed
-  netlist, and the base's final DEF equal to release 1.2's.
-- The base's bench is release 1.2's. The released change's bench patch
-  (`eco/status-busy/tb.patch`) carries the new checks, and `make
-  eco-source` still finds the base with the change's patches equal to
-  `rtl/` and `tb/`.
+Release 2.0 is commit fec02e2, on which run release-2.0 was made: `make
+signoff` in a clean clone with an empty build folder, in 4,514 s (75 minutes, the first 45 beside the 943 ps part's release run). It
+synthesized the grade, laid it out to GDS, wrote and checked the views
+(`make check-views` PASS) and ran `signoff run
+signoff/triangle_setup_1200.toml --release`, which ended in
+**SIGNOFF PASS** with the release bars: 28 checks passed, among them crossings (8 of 8), bench (16 of 16 at 0.833 ns), gatesim (24 of 24), coverage, mutants, power and the record (20 of 20); lock, frozen, antenna, rebuilt, levels and faults had nothing to judge. The project's own checks in the same run passed:
+the floorplan check, the clock report, the cloning trial and its
+equivalence, the spare report, the scan shift through all 16 chains, the
+four-state reset check on the synthesized and routed netlists, the cloning
+record, the revision flip proof, the cell report, the power budget, and the
+plane port's lockstep (3 x 2,000,000 cycles, 0 mismatches), planted faults
+(6 of 6) and k-induction proof (PASS). The run before it, release-2.0a on
+commit 86eda47, built the same layout and failed sign-off's crossings check
+alone: the grade's configuration did not list STATUS bit 1's crossing
+(`busy_hold` to `snapshot_busy`), which release 1.2.1's change lists. Commit
+fec02e2 lists it, and the design did not change. In a clean clone of
+86eda47, `make signoff-1.2.1` (run release-1.2.1c, 5,963 s) rebuilt release
+1.2's final DEF byte for byte, applied the released change and signed it off
+again as release 1.2.1 with SIGNOFF PASS and the release bars, with its own
+checks passing; the CI command passed on a clean clone of 86eda47 in
+2,706 s beside both release runs.
 
-### Trials at 833 ps
+Open items:
 
-`make trial-cts`, `make trial-final`, `make trial-signoff` and
-`make trial-report` build the current RTL, with a trial's patches, under
-the delivered constraints with the core clock at `TRIAL_PERIOD_PS`, in
-`build/trial/NAME/` (`runs/trial-833.rst` has the runs, each class's
-slack, the port structures and the figures below).
-
-| Trial | Change | Setup at SS after the tree | Routed, sign-off slack |
-| --- | --- | --- | --- |
-| period-833 | none | -82.9 ps (pln_ready to the port gate; multiplier stage 1 -49.1, 174 endpoints) | not routed |
-| derate-833 | synthesis counts the 5% derate | -98.6 ps, the port gate alone; datapath +20.8 ps or more | not routed |
-| fix2-833 | synthesis derate 0.10 and a two-register plane port | -1.9 ps | setup +1.6 ps, hold +6.5 ps |
-| fix-833, fix3-833 | derate 0.05 and the port's first version; fix2-833 with a repair margin of 15 ps | -3.0 ps; not timed | setup -3.0 ps; -16.3 ps |
-| fix-800, fix2-800 | as fix-833 and fix2-833 at 800 ps | -1.6 ps; -53.1 ps | setup -35.8 ps; -55.0 ps |
-
-- 833 ps is met with latency 56 and one triangle every 5 cycles, but
-  without margin: one routed trial passed sign-off's slack check by
-  1.6 ps, and two with the same fixes missed by 3.0 and 16.3 ps. No
-  shorter period was met: at 800 ps the multipliers missed by up to
-  35.8 ps and the plane port by 25.1 ps (pln_ready) and 16.2 ps (outputs).
-  The port's 613 ps budget is absolute, so more pipeline cycles would not
-  help the port; the multipliers would need stage 1 shortened.
-- Plane port: the port shows one of two registers, the beat shown in the
-  cycle before or the next beat, chosen by registers that take pln_ready,
-  so pln_ready reaches 17 D inputs and no clock gate
-  (`runs/trial-833/port_two_registers.patch`). `make port-lockstep` found
-  no mismatch against the delivered port in 600,000 cycles. It costs 294
-  flip-flops, about 141 um2 and 2.3 mW.
-- The datapath classes (multiplier stage 1, reciprocal stages 1 to 5,
-  adder stage 1) close once synthesis counts the constraints' derate.
-  The crossbar, classifier, memory pins, clock-gate enables and the
-  vertex and command ports kept 33 ps or more in every trial at 833 ps.
-- Cell area after the tree 8,163.1 um2 with spares, SLVT 12.2%, LVT
-  23.7%, RVT 64.0%, and power at TT about 70.2 mW by a placement estimate
-  scaled to sign-off's 49.48 mW (fix2-833).
-
-Open:
-
-- 833 ps has no margin yet. The router's own estimate read the port
-  outputs 20 to 40 ps worse than sign-off, and with a margin asked of it
-  its repair stopped early on that estimate and left the datapath
-  failing (fix3-833). A flow for the grade should time the ports as
-  sign-off does.
-- The trials are single layouts, timed by sign-off's slack check alone:
-  no DRC, power, IR drop, equivalence or gate-level simulation of a trial.
-- The two-register port was checked by simulation only; the equivalence
-  checker pairs registers and cannot compare the two ports.
-- Power and area grow: about 70 mW at TT against 49.48 mW, by an estimate.
-- The testbench catches mutant 9 only because of where the vertex bank's
-  reads fall (a copy passes the hazard run at 0.9 ns), the BUSY sweep
-  places only part of its offsets at periods whose handshake rounds lock
-  to the frame (0.6, 0.8, 0.9, 0.96 and 1.2 ns), and `revision_tb` keeps
-  its own 943 ps period. Mutants and coverage were measured at 0.943 ns.
-
-The trial figures come from the runs in `runs/trial-833.rst`, made with
-the flow and scripts of commit 23f3f2c. The testbench figures come from
-run release-1.2.1b and the CI rehearsal, both of commit 4eccae3.
+- The clock tree gives the port registers no branch of their own. A
+  step that moved their branches up the tree before the repair (trial
+  flow-5) read the outputs 4.6 ps and `pln_ready` 8.5 ps worse in the
+  flow's own timing, and was not kept; the port registers hang on the
+  stock tree, within 12.5 ps of the mean clock arrival at SS (sign-off's
+  port skew).
+- The setup margin, +18.7 ps at SS (+17.8 ps before the routed timing
+  repair), is set by the plane outputs from the select registers; the
+  worst one carries a hold buffer of 35.4 ps on its select net.
+- Hold: +6.5 ps worst (TT) and +6.6 ps at FF, on `pln_ready` through a hold
+  buffer and its input buffer. The 8 ps uncertainty is met; the flow's own
+  10 ps margin is not.
+- Sign-off's mutation check counts mutants 2 and 14 as survivors (28 of 30,
+  above the bar of 26), as in release 1.2.1. Both change only clock edges
+  that the gates let through, and the gating testbench (`make
+  gating-bench`, in CI) catches both, outside sign-off's count. They stand
+  in no pending list: the check passes, and sign-off wants no row under
+  which nothing fails.
+- The testbench's known weaknesses stay: it catches mutant 9 only through
+  where the vertex bank's reads fall (caught at 833 ps by run
+  `test=hazard,seed=6`), and the BUSY sweep places only part of its offsets
+  at periods whose handshake rounds lock to the frame. `revision_tb`, a
+  unit testbench, keeps its own 943 ps period.
+- The plane port's share of the power was summed by hand from sign-off's
+  instance table (`runs/release-2.0.rst`), not by a committed script.
+- Power and IR drop are estimates: the memories have a typical view only
+  and the limits' 3 mW each, and the activity has no glitches. DRC ran on
+  62 of the die's 308 windows.
+- The pins keep each group's edge, layers, order and span, but their
+  places inside a span differ from the 943 ps part's; each part's LEF
+  gives them. In the `shift` mode the two clock pins must be within 34 ps
+  of each other, against 37 ps for the 943 ps part (integration notes).
+- lock is not applicable in a clean clone, which has no locked folder
+  beside it; `signoff lock` in the working checkout passed.
 
 ## Release 1.2.1
 
@@ -157,12 +163,13 @@ so it is as old as they are (at most 11 ring clock cycles before a read's
 data word), and reads as they do after either reset. REVISION reads
 0x1201 (interface manual, sections Registers and Engine busy).
 
-`rtl/`, the testbenches, the specification and the interface manual
-describe release 1.2.1. The base layout is release 1.2's, built from the
-RTL and bench of the base, which `make base-source` writes to
-`build/base/source` by taking `eco/status-busy/rtl.patch` and `tb.patch`
-back out of `rtl/` and `tb/` (`runs/rtl_freeze.rst`). `make signoff` now
-synthesizes and lays out that base to GDS and views, checks that its final
+Release 1.2.1's RTL and bench are `rtl/` and `tb/` with
+`grade/rtl.patch` taken back out (`make release-source`). The base layout
+is release 1.2's, built from the RTL and bench of the base, which `make
+base-source` writes to `build/base/source` by taking the grade's patch and
+then `eco/status-busy/rtl.patch` and `tb.patch` back out of `rtl/` and
+`tb/` (`runs/rtl_freeze.rst`). `make signoff-1.2.1` (`make signoff` before
+release 2.0) synthesizes and lays out that base to GDS and views, checks that its final
 DEF is byte for byte run release-1.2's (`make base-check`), applies
 `eco/status-busy/changes.txt` to the routed database (`make eco`), proves
 and checks the change, signs it off with `signoff run
@@ -180,8 +187,11 @@ M6 brown, M7 pink), drawn by `make eco-picture`:
 
 ![Release 1.2.1 change](doc/eco_status_busy.png)
 
-Release 1.2.1 is commit 13e0a9e, on which run release-1.2.1 was made;
-the commits after it change documents and run records only. Run
+Release 1.2.1 is commit 13e0a9e, on which run release-1.2.1 was made.
+Later commits readied the bench for its lock and added the 833 ps grade;
+release 1.2.1 was signed off again from them in runs release-1.2.1b (on
+4eccae3) and release-1.2.1c (`make signoff-1.2.1` on 86eda47, section
+Release 2.0). Run
 release-1.2.1 (`make signoff` in a clean clone with an empty build folder)
 rebuilt the base, found its final DEF byte for byte release-1.2's, applied
 the change (45 nets touched, 44 rerouted, no router violation, no other net
@@ -503,41 +513,37 @@ Open items:
 The project needs the installed sign-off command `signoff`, which is the
 project's sign-off and judges every result, and the synthesis, layout,
 simulation and equivalence tools listed in [tools/README.rst](tools/README.rst),
-together with OpenROAD-flow-scripts, OpenROAD, Yosys, Verilator, KLayout and
-Python 3.
+together with OpenROAD-flow-scripts, OpenROAD, Yosys, SymbiYosys with Yices,
+Verilator, KLayout and Python 3.
 
 | Command | Result |
 | --- | --- |
-| `make ci` | the test command: model tests, the unit testbenches and the gating testbench, `signoff run --only lock,design,bench,coverage,mutants` on release 1.2.1's RTL and bench, the flow of the base through placement, the floorplan check and the cloning trial, equivalence of the placed netlist, the revision flip proof on it and `signoff run --early` on it |
-| `make base-source` | release 1.2's RTL and bench in `build/base/source/` (the released change's patches taken back out of `rtl/` and `tb/`), from which synthesis and layout start |
-| `make synth` | netlist of the base in `build/synth/` |
-| `make place`, `make final` | layout through placement, or to the GDS, in `build/flow/` |
-| `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/views/`, then `make check-views` |
-| `make signoff` | release 1.2.1: the base from its RTL to the GDS and the views, `make base-check`, the change `eco/status-busy` with its proofs, the release sign-off run of the changed layout (compared with `runs/signoff.csv`) and the project's own checks |
-| `make record` | the same build and change, and a sign-off run that rewrites `runs/signoff.csv`, after a change that moves the figures |
-| `make clone-record` | the cloning record `runs/clone_registers.csv`, after a sign-off run |
-| `make scan-shift`, `make reset-xcheck` | shift through every scan chain, and the four-state reset check, on a netlist |
-| `make clone-trial` | the cloning stage on the placed design with a 60 ps guard band, then a trace of every scan chain of its netlist |
-| `make equivalence-clones` | equivalence of the cloning trial's netlist with the RTL, in two jobs |
-| `make power-breakdown`, `make idle-power` | power of a sign-off run by unit, by kind and clock against data; an estimate of the idle power from a simulation of the routed netlist |
-| `make gating-bench` | the clock gating testbench: bursts and idle gaps at the top level, with the memory and arithmetic clocks watched |
+| `make ci` | the test command: model tests, the unit and gating testbenches, the plane port's lockstep, planted faults and proof, `signoff run --only lock,design,bench,coverage,mutants` on the grade, its flow through placement with the floorplan check, the cloning trial, equivalence, the revision flip proof and `signoff run --early`; then release 1.2.1's function checks and its base through placement with the same checks |
+| `make synth`, `make place`, `make final` | the grade's netlist in `build/synth/`, its layout through placement or to the GDS in `build/flow/` |
+| `make views` | the grade's GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/views/`, then `make check-views` |
+| `make signoff` | release 2.0 from a clean checkout: the grade to the views, `signoff run signoff/triangle_setup_1200.toml --release` (compared with `runs/signoff.csv`) and the project's own checks |
+| `make record` | the same build and a sign-off run that rewrites the grade's rows of `runs/signoff.csv` |
+| `make signoff-1.2.1`, `make record-1.2.1` | release 1.2.1 as before: the 943 ps part's base from release 1.2's RTL, `make base-check`, the metal change `eco/status-busy`, its sign-off with the release bars and the own checks |
+| `make 943-TARGET` | any target with the 943 ps part's sources, constraints, settings and folders (`build/base/`), such as `make 943-views` |
+| `make base-source`, `make release-source` | release 1.2's and release 1.2.1's RTL and bench in `build/base/source/` and `build/release/source/` |
+| `make base-check` | the 943 ps part's base rebuilt and its final DEF compared with release 1.2's, byte for byte |
+| `make port-lockstep`, `make port-faults`, `make port-mutants`, `make port-proof` | the grade's plane buffer against release 1.2.1's: cycle by cycle, with planted faults, with mutants of the new logic, and by k-induction |
+| `make cell-report`, `make power-budget`, `make spare-report` | cell area without spares, hold cells and Vt mix of the final netlist; the power that sign-off measured against the budget; the spare groups |
+| `make clone-record`, `make clone-trial`, `make equivalence-clones` | the cloning record after a sign-off run; the cloning stage with a 60 ps guard band; equivalence of its netlist |
+| `make scan-shift`, `make reset-xcheck`, `make revision-flip` | shift through every scan chain; the four-state reset check; the proof that metal can flip every REVISION bit |
+| `make power-breakdown`, `make idle-power` | power of a sign-off run by unit, kind and clock; an estimate of the idle power |
+| `make gating-bench`, `make bench-multipliers` | the clock gating testbench; the testbench's alignment and workload runs at six multipliers |
 | `make drc-draws` | sign-off's DRC alone on other draws of the die's windows (`DRC_SEEDS`) |
-| `make bench-multipliers` | the testbench's alignment and workload runs at six multipliers (`BENCH_MULTIPLIERS`) |
-| `make spare-report`, `make revision-flip` | the spare groups of the final layout (count, mix, area, reach); the proof that metal can flip every REVISION bit |
-| `make eco ECO=NAME` | the metal-only change `eco/NAME` on the layout in `build/flow` (`ECO_BASE=`), in `build/eco/NAME`: layout, views, equivalence with the patched RTL, base-layer check, spare report and sign-off (ECO guide) |
-| `make eco-drc-draws ECO=NAME` | sign-off's DRC on further draws (`ECO_DRC_SEEDS`), and which of the change's windows each checked |
-| `make base-layers-selftest` | the base-layer check against the released GDS and planted faults |
-| `make trial-cts TRIAL=NAME`, `make trial-final`, `make trial-signoff`, `make trial-report`, `make trial-picture` | a placement trial of the current RTL and `TRIAL_PATCHES` at `TRIAL_PERIOD_PS` in `build/trial/NAME/`, through the clock tree or routing; sign-off's slack check of a routed trial; slack by class, cells, Vt mix and power (`runs/trial-833.rst`) |
-| `make port-lockstep` | the delivered plane buffer against a patched copy (`PORT_LOCKSTEP_PATCH`), every output in every cycle |
-| `make eco-paths`, `make leaf-latency`, `make eco-picture` | a change's new paths timed from its sign-off run; the change of clock arrival at the other sinks of each clock net that gained one; the picture of its region |
+| `make 943-eco ECO=NAME`, `make eco-drc-draws`, `make eco-paths`, `make leaf-latency`, `make eco-picture` | a metal-only change on the 943 ps part's base (ECO guide), and its reports |
+| `make trial-cts TRIAL=NAME`, `make trial-final`, `make trial-signoff`, `make trial-report`, `make trial-picture` | a trial of the current RTL and `TRIAL_PATCHES` at `TRIAL_PERIOD_PS` in `build/trial/NAME/` (`runs/trial-833.rst`) |
 
 `build/` holds every generated result and is never committed.
 
 ## Documents
 
-- [doc/specification.rst](doc/specification.rst): arithmetic, classification, plane layout, schedule, latency, floorplan and clocking
+- [doc/specification.rst](doc/specification.rst): arithmetic, classification, plane layout, schedule, latency, the plane port of each part, floorplan and clocking
 - [doc/interface.rst](doc/interface.rst): ports, handshakes, the register ring and the order of colliding requests
-- [doc/design_review.rst](doc/design_review.rst): findings of the design review and the runs that cover them
-- [doc/integration.rst](doc/integration.rst): notes for the raster-engine integrator
+- [doc/design_review.rst](doc/design_review.rst): findings of the design reviews and the runs that cover them
+- [doc/integration.rst](doc/integration.rst): notes for the raster-engine integrator, for both parts
 - [doc/eco_guide.rst](doc/eco_guide.rst): how a metal-only fix is written, run and checked
 - [runs/](runs/): the table of runs (`runs/runs.csv`) and a record of each run that decided something
