@@ -1074,7 +1074,10 @@ stopped early on its miss, so these differences are estimates. No trial
 estimated the power of the part as built, with the derate of 0.10 and the
 gated port, and derate-833's estimate is already above the part's power
 target. The part's power is measured by sign-off's power check on its
-routed layout with the workload's activity (run release-2.0).
+routed layout with the workload's activity: 55.01 mW at TT in run
+release-2.0, of which the memories draw 25.46 mW and the plane port's
+registers, clock gates and multiplexer about 0.94 mW (run record of
+release 2.0).
 
 The sign-off level ``triangle_setup_1200`` holds the 833 ps part to the
 targets below. Its limits file carries the period, the crossings, the port
