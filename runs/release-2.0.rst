@@ -212,6 +212,27 @@ The sums were made with ``awk`` on the instance table and a trace of the
 routed netlist from each ``pln_`` output to its buffer and the cell
 behind it; neither is a committed script.
 
+Survivors 2 and 14 on the grade's RTL
+-------------------------------------
+
+Sign-off's mutation check of release-2.0 drew the same two survivors as
+release 1.2.1's (``rtl/multiply_add_array.sv:61``, ``active_count[1]``
+inverted in ``active_count != '0``; and the test enable inverted at the
+crossbar gate of unit port 4), and caught mutant 9 by run
+``test=hazard,seed=6``. Each survivor was written by hand into a copy of
+the grade's ``rtl/`` (``build/mutants-gating/m2`` and ``m14``) and run with
+the gating testbench (``RTL=build/mutants-gating/mN OUT=build/gating-mN
+tests/gating/run.sh``), in the working checkout at commit 7186456:
+
+.. code-block:: text
+
+   m2:  BENCH FAIL: 6481 errors, first: pipeline_active is high 66 cycles after the last beat left, with no command pending
+   m14: BENCH FAIL: 40 errors, first: burst 0: the arithmetic's gated clocks rose 120 times while idle, first at gating_tb.dut.u_multiply_add_array.u_operand_crossbar.unit_port[4].u_clock_gate_operand.u_cell.
+
+The unchanged copy passed. Sign-off counts only testbenches of the top
+level without probes inside it, so both stay survivors in its count, above
+its bars.
+
 Release 1.2.1 rebuilt
 ---------------------
 

@@ -130,7 +130,8 @@ Open items:
 - Sign-off's mutation check counts mutants 2 and 14 as survivors (28 of 30,
   above the bar of 26), as in release 1.2.1. Both change only clock edges
   that the gates let through, and the gating testbench (`make
-  gating-bench`, in CI) catches both, outside sign-off's count. They stand
+  gating-bench`, in CI) catches both on the grade's RTL
+  (`runs/release-2.0.rst`), outside sign-off's count. They stand
   in no pending list: the check passes, and sign-off wants no row under
   which nothing fails.
 - The testbench's known weaknesses stay: it catches mutant 9 only through
