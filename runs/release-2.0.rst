@@ -43,6 +43,11 @@ clean clone with an empty build folder, with the flow at 8 threads.
      - ``.ci/run`` with an empty HOME
      - exit 0
      - 2,706 s, beside the two release runs
+   * - ci-2.0b
+     - db93fbf
+     - ``.ci/run`` with an empty HOME
+     - exit 0
+     - 2,733 s, alone
 
 The crossing of STATUS bit 1
 ----------------------------

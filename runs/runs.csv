@@ -74,3 +74,4 @@ release-2.0a,2026-12-21,signoff,8,18.7,0.0,6.5,0,0,52214,8235,make signoff in a 
 release-1.2.1c,2026-12-21,signoff,8,24.1,0.0,9.9,0,0,48655,7781,make signoff-1.2.1 in a clean clone of 86eda47 (5963 s): base final DEF equal to release-1.2's; status-busy applied (45 nets touched 44 rerouted 0 violations) and proved; SIGNOFF PASS --release 29 passed record 20 of 20; own checks passed; runs/clone_registers.csv unchanged
 ci-2.0a,2026-12-21,ci,-,-,-,-,-,-,-,-,.ci/run on a clean clone of 86eda47 with an empty HOME: exit 0 in 2706 s beside two release runs
 release-2.0,2026-12-21,signoff,8,18.7,0.0,6.5,0,0,52214,8235,make signoff in a clean clone of fec02e2 (4514 s): layout equal to release-2.0a's (synthesized netlist final DEF routed netlist byte for byte); SIGNOFF PASS --release 28 passed record 20 of 20; setup +18.7 SS hold +6.5 (pln_ready TT) +6.6 FF; power 55.01 mW; IR 1.20%; bench 16/16 gatesim 24/24 coverage 100/100 mutants 28/30 and 20/20; own checks passed (views floorplan clock report clone trial and equivalence spares scan shift reset xcheck clone record revision flip cell report power budget port lockstep faults proof)
+ci-2.0b,2026-12-21,ci,-,-,-,-,-,-,-,-,.ci/run on a clean clone of db93fbf with an empty HOME: exit 0 in 2733 s alone (the commits after it change documents and run records only)

@@ -110,8 +110,9 @@ fec02e2 lists it, and the design did not change. In a clean clone of
 86eda47, `make signoff-1.2.1` (run release-1.2.1c, 5,963 s) rebuilt release
 1.2's final DEF byte for byte, applied the released change and signed it off
 again as release 1.2.1 with SIGNOFF PASS and the release bars, with its own
-checks passing; the CI command passed on a clean clone of 86eda47 in
-2,706 s beside both release runs.
+checks passing. The CI command passed on clean clones of 86eda47 (2,706 s,
+beside both release runs) and db93fbf (2,733 s); the commits after db93fbf
+change documents and run records only.
 
 Open items:
 
