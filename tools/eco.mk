@@ -1,6 +1,8 @@
 # metal-only ECO: a change file applied to a routed layout, in a folder of its own
 ECO ?= $(RELEASED_ECO)
-ECO_BASE ?= build/base/flow
+# a change is made on release 1.2's base or on the layout of the change before it
+ECO_ON = $(ECO_ON_$(ECO))
+ECO_BASE ?= $(if $(ECO_ON),build/eco/$(ECO_ON),build/base/flow)
 ECO_WORK ?= build/eco/$(ECO)
 ECO_CHANGES ?= eco/$(ECO)/changes.txt
 ECO_THREADS ?= 8
@@ -40,11 +42,12 @@ eco-layout:
 	    --allowed $(ECO_REPORTS)/touched_nets.txt > $(ECO_REPORTS)/wiring.txt || { cat $(ECO_REPORTS)/wiring.txt; exit 1; }
 	@tail -2 $(ECO_REPORTS)/wiring.txt
 
-# The change's RTL and bench: copies of the base's with the ECO's patches
-# applied, and a design description that names them. For the released change
-# they must come out equal to rtl/ and tb/.
+# The change's RTL and bench: copies of the base's with the patches of the
+# change that it is made on and its own applied, and a design description
+# that names them. For the last released change they must come out equal to
+# the 943 ps part's sources.
 ECO_SOURCE = $(ECO_WORK)/source
-ECO_PATCHES = $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_PATCHES = $(foreach eco,$(ECO_ON) $(ECO),$(sort $(wildcard eco/$(eco)/*.patch)))
 ECO_RTL = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL_FILES))
 ECO_SIGNOFF_ARGS ?=
 
@@ -60,8 +63,8 @@ eco-source: $(BASE_STAMP) $(RELEASE_STAMP)
 	done
 	@if [ "$(ECO)" = "$(RELEASED_ECO)" ]; then \
 	    diff -r $(ECO_SOURCE)/rtl $(RELEASE_SOURCE)/rtl && diff -r $(ECO_SOURCE)/tb $(RELEASE_SOURCE)/tb \
-	        || { echo "eco: the base with $(ECO)'s patches is not release 1.2.1's sources"; exit 1; }; \
-	    echo "eco: the base with $(ECO)'s patches equals release 1.2.1's sources"; \
+	        || { echo "eco: the base with the patches of $(ECO_ON) $(ECO) is not the 943 ps part's sources"; exit 1; }; \
+	    echo "eco: the base with the patches of $(ECO_ON) $(ECO) equals the 943 ps part's sources"; \
 	fi
 	$(PYTHON) scripts/part_design.py design.json --source $(ECO_SOURCE) --period-ns $(RELEASE_PERIOD_NS) --sdc $(RELEASE_SDC) \
 	    --revision "$(RELEASE_REVISION)" --output $(ECO_WORK)/design.json
@@ -74,7 +77,7 @@ eco-synth: eco-source
 # A spare flip-flop keeps its place name, so where eco/NAME/registers.txt
 # maps spares to the registers that they implement, the proof reads a copy
 # of the netlist with those names (scripts/rename_instances.py).
-ECO_REGISTERS = $(wildcard eco/$(ECO)/registers.txt)
+ECO_REGISTERS = $(wildcard $(foreach eco,$(ECO_ON) $(ECO),eco/$(eco)/registers.txt))
 ECO_PROVED_NETLIST = $(if $(ECO_REGISTERS),$(abspath $(ECO_WORK))/renamed.v,$(ECO_RESULTS)/6_final.v)
 
 eco-equivalence: eco-synth
