@@ -181,15 +181,8 @@ clone-record: $(CLONE_RECORD_DEF) scripts/clone_slack.tcl scripts/clone_record.p
 	$(PYTHON) scripts/clone_record.py join $(FLOW_REPORTS)/clone_candidates.csv $(FLOW_REPORTS)/clone_registers.csv \
 	    $(CLONE_RECORD_WORK)/signoff_slack.csv --output $(CLONE_RECORD_FILE)
 
-# The outline was derived from the 943 ps part's frozen netlist at 52%
-# starting utilization and is kept for the grade, whose larger netlist
-# (derate-aware synthesis, the two-register port) may start up to two
-# points higher in it.
-START_UTILIZATION_RANGE ?= 52 54
-
 check-floorplan: $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/3_place.def
 	CHECK_FLOORPLAN=$(FLOW_RESULTS)/2_floorplan.def CHECK_PLACED=$(FLOW_RESULTS)/3_place.def \
-	CHECK_START_UTILIZATION="$(START_UTILIZATION_RANGE)" \
 	CHECK_CONFIG=flow/config.mk $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
 # clock tree figures at each corner, from the tree's DEF

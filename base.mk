@@ -63,7 +63,7 @@ BASE_VARS = SYNTH_DIR=build/base/synth SYNTH_RTL="$(patsubst rtl/%,$(BASE_SOURCE
     VIEWS_DIR=build/base/views SIGNOFF_OUT=build/signoff/triangle_setup ECO_BASE=build/base/flow \
     REVISION_FLIP_RTL=$(BASE_SOURCE)/rtl CLONE_RECORD_FILE=runs/clone_registers.csv \
     DFT_WORK=build/base/dft BASE_LAYERS_WORK=build/base/base-layers POWER_LIMITS=signoff/triangle_setup.limits.toml \
-    REVISION_FLIP_WORK=build/base/revision-flip REVISION_FLIP_HINTS= CELL_AREA_MAX_UM2=7850 POWER_BUDGET_MW=57.0 START_UTILIZATION_RANGE="51 53" $(BASE_FLOW_VARS)
+    REVISION_FLIP_WORK=build/base/revision-flip REVISION_FLIP_HINTS= CELL_AREA_MAX_UM2=7850 POWER_BUDGET_MW=57.0 $(BASE_FLOW_VARS)
 # the 943 ps part keeps release 1.2's layout, built without these later stages
 BASE_FLOW_VARS = RESTATE_OUTPUT_BUDGETS=0 ROUTE_ECO=0 PORT_REGISTER_DENSITY=0
 BASE_MAKE = $(MAKE) --no-print-directory $(BASE_VARS)

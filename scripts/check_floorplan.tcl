@@ -109,9 +109,8 @@ proc check_all {} {
   set start [expr {100.0 * ($cells + $macros) / ($width * $height)}]
   note [format "floorplan: core %.2f x %.2f um, %d cells of %.0f um2, macros %.0f um2, utilization %.1f%%" \
     $width $height $count $cells $macros $start]
-  lassign $::env(CHECK_START_UTILIZATION) start_low start_high
-  if {$start < $start_low || $start > $start_high} {
-    fail [format "starting utilization %.1f%% is not within %g%% to %g%%" $start $start_low $start_high]
+  if {abs($start - 52.0) > 1.0} {
+    fail [format "starting utilization %.1f%% is not 52%%" $start]
   }
   if {abs($width / $height - 1.6) > 0.01} {
     fail [format "core aspect %.3f is not 1.6 with the long side east to west" [expr {$width / $height}]]
