@@ -70,7 +70,7 @@ check-views: $(VIEWS_DEF)
 	echo "$$log" | grep -q "^sdc:" || status=1; \
 	exit $$status
 
-# Sign-off of the 833 ps grade (release 2.0) from a clean checkout:
+# Sign-off of the 833 ps grade (release 2.1) from a clean checkout:
 # synthesis, the layout to GDS and views, sign-off of level
 # triangle_setup_1200 with the release bars, and the project's own checks.
 # Each step runs even if one before failed, and the target fails if any did.
@@ -93,7 +93,7 @@ signoff: views
 
 # The figures that sign-off compares with, rewritten only after a change
 # that moves them. The file is then committed.
-.PHONY: record signoff-1.2.1 record-1.2.1 release-1.2.1-steps
+.PHONY: record signoff-1.2.2 record-1.2.2 release-1.2.2-steps release-ecos
 
 record: views
 	signoff run $(SIGNOFF_CONFIG_1200) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)
@@ -103,20 +103,26 @@ record: views
 943-%:
 	$(BASE_MAKE) $*
 
-# Sign-off of release 1.2.1 from a clean checkout: release 1.2's base layout
+# Sign-off of release 1.2.2 from a clean checkout: release 1.2's base layout
 # from its own RTL (synthesis, layout to GDS and views, checked against the
-# release's final DEF), the released metal change on it, sign-off of the
-# changed layout with the release bars, and the project's own checks.
+# release's final DEF), the released metal changes on it in their order,
+# sign-off of the last changed layout with the release bars, and the
+# project's own checks.
 RELEASE_WORK = build/eco/$(RELEASED_ECO)
 RELEASE_RESULTS = $(RELEASE_WORK)/results/asap7/triangle_setup/base
 
-signoff-1.2.1:
-	$(BASE_MAKE) release-1.2.1-steps
+signoff-1.2.2:
+	$(BASE_MAKE) release-1.2.2-steps
 
-release-1.2.1-steps: views
+release-ecos:
+	@for eco in $(RELEASED_ECOS); do \
+	    $(MAKE) --no-print-directory eco-layout ECO=$$eco || exit 1; \
+	done
+
+release-1.2.2-steps: views
 	status=0; \
 	$(MAKE) --no-print-directory base-check || status=1; \
-	$(MAKE) --no-print-directory eco-layout ECO=$(RELEASED_ECO) || status=1; \
+	$(MAKE) --no-print-directory release-ecos || status=1; \
 	$(MAKE) --no-print-directory -k eco-views eco-equivalence eco-base-layers eco-spares ECO=$(RELEASED_ECO) || status=1; \
 	$(MAKE) --no-print-directory eco-signoff ECO=$(RELEASED_ECO) ECO_SIGNOFF_ARGS=--release || status=1; \
 	$(MAKE) --no-print-directory -k check-floorplan clock-report clone-trial equivalence-clones base-layers-selftest || status=1; \
@@ -124,14 +130,15 @@ release-1.2.1-steps: views
 	$(MAKE) --no-print-directory reset-xcheck NETLIST="$(RELEASE_WORK)/synth/triangle_setup.v $(RELEASE_RESULTS)/6_final.v" || status=1; \
 	$(MAKE) --no-print-directory clone-record SIGNOFF_OUT=$(RELEASE_WORK)/signoff CLONE_RECORD_DEF=$(RELEASE_RESULTS)/6_final.def || status=1; \
 	$(MAKE) --no-print-directory revision-flip REVISION_FLIP_NETLIST=$(RELEASE_RESULTS)/6_final.v REVISION_FLIP_RTL=$(RELEASE_SOURCE)/rtl \
-	    REVISION_FLIP_REGISTERS=$(wildcard eco/$(RELEASED_ECO)/registers.txt) || status=1; \
-	$(MAKE) --no-print-directory -k eco-paths leaf-latency ECO=$(RELEASED_ECO) || status=1; \
+	    REVISION_FLIP_REGISTERS="$(ECO_REGISTERS)" || status=1; \
+	$(MAKE) --no-print-directory -k eco-paths $(if $(ECO_CLOCK_NETS),leaf-latency) ECO=$(RELEASED_ECO) || status=1; \
 	exit $$status
 
-record-1.2.1:
+record-1.2.2:
 	$(BASE_MAKE) views
 	$(MAKE) --no-print-directory base-check
-	$(BASE_MAKE) eco-layout eco-source eco-synth ECO=$(RELEASED_ECO)
+	$(BASE_MAKE) release-ecos
+	$(BASE_MAKE) eco-source eco-synth ECO=$(RELEASED_ECO)
 	$(BASE_MAKE) eco-signoff ECO=$(RELEASED_ECO) ECO_SIGNOFF_ARGS=--record
 
 # the base's final DEF must equal the one that run release-1.2 wrote

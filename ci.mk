@@ -2,7 +2,7 @@
 # release 1.2.1's, the function checks and the layout through placement of
 # the 833 ps grade, then the same of release 1.2.1
 CI_OUT ?= build/ci
-UNIT_BENCHES = arith_tb array_tb ring_tb reset_control_tb memory_tb memory_gating_tb ring_snapshot_tb revision_tb
+UNIT_BENCHES = arith_tb array_tb ring_tb reset_control_tb memory_tb memory_gating_tb ring_snapshot_tb revision_tb vertex_ready_tb
 RELEASE_CONFIG = signoff/triangle_setup_eco.toml
 BASE_CONFIG = signoff/triangle_setup.toml
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants

@@ -57,7 +57,7 @@
     ],
     "inc": [],
     "defines": {
-      "REVISION_VALUE": "16'h2000"
+      "REVISION_VALUE": "16'h2100"
     },
     "data": [
       "tests/cases/triangles_workload.hex",

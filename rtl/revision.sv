@@ -1,5 +1,5 @@
 module revision #(
-  parameter logic [7:0] BASE = 8'h20,
+  parameter logic [7:0] BASE = 8'h21,
   parameter logic [7:0] METAL = 8'h00
 ) (
   output logic [15:0] value

@@ -123,11 +123,13 @@ module vertex_store (
     assign room[bank] = buffered_next[bank] - 2'(sure_drain) + 2'(vtx_ready) <= 2'd1;
   end
 
+  // The edge that ends rst empties the write buffers, but room still counts
+  // their old entries, so the port opens at that edge regardless.
   always_ff @(posedge clk) begin
     if (ready_rst) begin
       vtx_ready <= 1'b0;
     end else begin
-      vtx_ready <= &room;
+      vtx_ready <= rst || &room;
     end
   end
 

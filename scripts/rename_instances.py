@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Copy of a flat netlist with some instances renamed.
 
-Each line of the map names an instance and its new name. A spare flip-flop
+Each line of a map names an instance and its new name. A spare flip-flop
 that a metal change takes keeps its place name in the layout, while the
 synthesized RTL names the register that it implements; the equivalence
 proof reads a copy that carries the register's name, so the two pair.
@@ -20,19 +20,21 @@ def escaped(name):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("netlist")
-    parser.add_argument("map")
+    parser.add_argument("maps", nargs="+", help="one map for each metal change, in their order")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
     pairs = []
-    for line in open(args.map):
-        words = line.split("#")[0].split()
-        if not words:
-            continue
-        if len(words) != 2:
-            raise SystemExit(f"rename: cannot read '{line.strip()}' in {args.map}")
-        pairs.append(words)
-    if not pairs:
-        raise SystemExit(f"rename: {args.map} names no instance")
+    for path in args.maps:
+        count = len(pairs)
+        for line in open(path):
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            if len(words) != 2:
+                raise SystemExit(f"rename: cannot read '{line.strip()}' in {path}")
+            pairs.append(words)
+        if len(pairs) == count:
+            raise SystemExit(f"rename: {path} names no instance")
     text = open(args.netlist).read()
     for old, new in pairs:
         pattern = re.compile(r"^(\s*\w+\s+)" + re.escape(escaped(old).rstrip()) + r"(\s*\()", re.M)

@@ -1,13 +1,14 @@
 include = ["signoff/triangle_setup.limits.toml", "signoff/triangle_setup.common.toml"]
 name = "triangle_setup"
 
-# A metal-only change to release 1.2's layout, judged with the RTL and bench
-# as its patches leave them. make eco writes the folder named by eco; the
-# released change (release 1.2.1) is status-busy.
+# A metal-only change to release 1.2's layout or to the change before it,
+# judged with the RTL and bench as the patches leave them. make eco writes
+# the folder named by eco. The released changes are status-busy (release
+# 1.2.1) and vertex-ready on it (release 1.2.2).
 design = "$eco/design.json"
 
 [vars]
-eco = "build/eco/status-busy"
+eco = "build/eco/vertex-ready"
 
 [files]
 synth = "$eco/synth/triangle_setup.v"
@@ -27,7 +28,7 @@ sdc = ["constraints/triangle_setup.sdc"]
 start = "$eco/base/6_final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 except = ["spare_g06_dff0", "spare_g06_dff1"]
-reason = "a change in metal alone: every cell, the clock tree, the pins and the outline stay as released; the two spare flip-flops of STATUS bit 1 join leaves of the counter gates' clocks, and no clock cell changes"
+reason = "a change in metal alone: every cell, the clock tree, the pins and the outline stay as released; in status-busy the two spare flip-flops of STATUS bit 1 join leaves of the counter gates' clocks, and no clock cell changes"
 
 # nothing is added, removed, resized or moved, not even a filler
 [[goal]]
