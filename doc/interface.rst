@@ -5,7 +5,7 @@ The engine has three valid/ready streams on the core clock ``clk`` (vertices
 and commands in on the west edge, planes out on the east edge), a register
 ring on its own clock ``ring_clk`` on the south edge, and the scan ports.
 It is built in two parts, at a core clock of 943 ps (releases 1.x) and of
-833 ps (release 2.0). Their ports behave the same at the pins, cycle for
+833 ps (releases 2.x). Their ports behave the same at the pins, cycle for
 cycle, and only REVISION reads differently. Every input goes straight into
 a flip-flop and every output comes straight from one, except at the plane
 port. There, in the 943 ps part, ``pln_valid``, ``pln_data`` and
@@ -31,7 +31,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 943 ps (releases 1.x) or 833 ps (release 2.0)
+     - core clock, 943 ps (releases 1.x) or 833 ps (releases 2.x)
    * - ``rst_n``
      - in
      - 1
@@ -259,7 +259,8 @@ is 0.
 
 A packet is a header word followed by a data word. A word with bit 15 set is
 a header unless it directly follows a header, in which case it is that
-header's data word, whatever its bit 15.
+header's data word, whatever its bit 15. A ring reset restarts the parse, so
+the first word taken after it is a header when its bit 15 is set.
 
 .. list-table::
    :header-rows: 1
@@ -355,17 +356,21 @@ Registers
    * - 0x0A
      - REVISION
      - read
-     - 0x1201 (943 ps), 0x2000 (833 ps)
-     - 7:0 metal revision, 15:8 base revision (0x1201 for release 1.2.1,
-       whose base layers are release 1.2's, and 0x2000 for release 2.0)
+     - 0x1202 (943 ps), 0x2100 (833 ps)
+     - 7:0 metal revision, 15:8 base revision (0x1202 for release 1.2.2,
+       whose base layers are release 1.2's, and 0x2100 for release 2.1)
+
+SENT and EXTERNAL count a triangle in the cycle after its classification,
+as the culled counters do, and not when its beats are transferred.
 
 REVISION holds no flip-flop. Each bit is a tie cell, so it reads the same
 value at any time, from power-up and through either reset. The base
 revision changes with the base layers and the metal revision with each
 metal-only change (see the ECO guide), so that software can tell the
 revisions of a die apart. Release 1.2 reads 0x1200 and has no BUSY bit
-(STATUS bit 1 reads 0). Release 2.0, the 833 ps part, has base layers of
-its own and reads 0x2000 (base revision 0x20, metal revision 0).
+(STATUS bit 1 reads 0), and release 1.2.1 reads 0x1201. Release 2.1, the
+833 ps part, has base layers of its own and reads 0x2100 (base revision
+0x21, metal revision 0).
 
 Other addresses read as 0 and ignore writes, and writes to read-only
 registers are ignored. Unused bits read as 0.
@@ -390,7 +395,9 @@ so each half of a round takes 3 ring clock cycles and at most 4. A round
 therefore takes 6 ring clock cycles at 4 ns and either core period, and at
 most 8. The
 bounds below are counted in ring clock cycles from the rising edge of
-``ring_clk`` that samples the data word at ``ring_in``.
+``ring_clk`` that samples the data word at ``ring_in``, unless a row names
+another event. They hold while ``clk`` runs and the core is out of reset,
+except where a row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -399,6 +406,13 @@ bounds below are counted in ring clock cycles from the rising edge of
      - Bound
    * - the core uses a written CONTROL or LIMIT value
      - at most 10 cycles after the write's data word
+   * - the core uses a CONTROL or LIMIT value whose data word came during a
+       core reset or while ``clk`` was stopped
+     - at most 11 cycles after ``rst_n`` rises or ``clk`` restarts,
+       whichever is later
+   * - the core uses the reset values of CONTROL and LIMIT after a ring
+       reset
+     - at most 7 cycles after ``ring_rst_n`` rises
    * - STATUS bit 0 reads 1
      - in every read whose data word comes 3 or fewer cycles after the
        write's data word, since a round ends at least 3 cycles after it
@@ -419,6 +433,24 @@ when that round ends, at most 4 cycles after it starts. A read is served
 one cycle after its data word and returns the counts of the last round that
 ended before it. That round ended at most 8 cycles earlier, and the core
 had copied the counts less than 4 cycles before it ended.
+
+During a core reset, or while ``clk`` is stopped, the handshake waits for
+the core, and the first copy afterwards can still carry the values from
+before a write made in the meantime. A waiting request is copied at the
+fourth rising edge of ``clk`` after ``rst_n`` rises (section Clocks and
+resets) or the third after ``clk`` restarts. Four core periods and the
+crossing delay fit in 2 cycles at either core period, so the acknowledge
+reaches the ring node less than 2 cycles after the rise or restart. The
+written value comes with the next round, which starts at most 8 cycles after
+the acknowledge arrives, and STATUS bit 0 stays 1 until that round ends, at
+most 14 cycles after ``rst_n`` rises or ``clk`` restarts.
+
+After a ring reset the acknowledge synchronizer reads high until it has
+sampled the acknowledge low, and it first samples it at the third rising
+edge of ``ring_clk`` after ``ring_rst_n`` rises. The first round therefore
+starts at the fifth edge, or the sixth when a request cut short by the reset
+still holds the acknowledge high at the third, and it carries the reset
+values.
 
 Engine busy
 ~~~~~~~~~~~
@@ -494,8 +526,11 @@ reset until the configuration has been copied from the ring node, which
 takes at most 10 ring clock cycles after ``rst_n`` rises while the ring
 runs and is not in reset. The core reset does not touch the handshake's
 request synchronizer or the acknowledge, so a handshake in progress is never
-cut short, and the core copies nothing while it is in reset. Ring accesses
-are served throughout with the last counter snapshot.
+cut short, and the core copies nothing while it is in reset. A CONTROL or
+LIMIT write made during the reset can miss the first copy, so the first
+commands after the reset can be taken under the old LIMIT (section
+Registers). Ring accesses are served throughout with the last counter
+snapshot.
 
 A ring reset alone returns CONTROL and LIMIT to their reset values, sets
 STATUS bit 0 and clears the counter snapshot with BUSY, so counters and

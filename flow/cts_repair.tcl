@@ -182,7 +182,7 @@ if {$ring_inputs != 16} {
 }
 
 # The scan inputs kept 2.3 ps of hold at FF after routing, at scan_in[9]
-# (run signoff-8), against the flow's margin of 5 ps. Each
+# (run signoff-8), against the flow's hold margin of 10 ps. Each
 # gets one more buffer at its port as well, well inside its budget.
 set scan_inputs 0
 foreach port [get_ports scan_in*] {
