@@ -104,7 +104,11 @@ repair_timing -setup -setup_margin $::env(ROUTE_ECO_SETUP_MARGIN) \
 # 8 ps instead, and the repair aims just under zero, so that it works only
 # on the ends that miss the margin.
 set_clock_uncertainty -hold [expr {8 + $::env(ROUTE_ECO_HOLD_MARGIN)}] [all_clocks]
-repair_timing -hold -hold_margin -0.01 -verbose
+
+# The hold buffers must leave the setup margin standing. pln_ready has a few
+# ps of setup room at SS, and a repair that kept its setup at zero took it to
+# -0.3 ps at sign-off.
+repair_timing -hold -hold_margin -0.01 -setup_margin $::env(ROUTE_ECO_SETUP_MARGIN) -verbose
 read_constraints
 
 # new cells and cells of another size or place
