@@ -44,7 +44,7 @@ eco-layout:
 
 # The change's RTL and bench: copies of the base's with the patches of the
 # change that it is made on and its own applied, and a design description
-# that names them. For the last released change they must come out equal to
+# that names them, with the REVISION of the change's own RTL for the bench. For the last released change they must come out equal to
 # the 943 ps part's sources.
 ECO_SOURCE = $(ECO_WORK)/source
 ECO_PATCHES = $(foreach eco,$(ECO_ON) $(ECO),$(sort $(wildcard eco/$(eco)/*.patch)))
@@ -66,8 +66,12 @@ eco-source: $(BASE_STAMP) $(RELEASE_STAMP)
 	        || { echo "eco: the base with the patches of $(ECO_ON) $(ECO) is not the 943 ps part's sources"; exit 1; }; \
 	    echo "eco: the base with the patches of $(ECO_ON) $(ECO) equals the 943 ps part's sources"; \
 	fi
+	@revision=$$(sed -n "s/^ *parameter logic \[7:0\] \(BASE\|METAL\) = 8'h\([0-9A-Fa-f][0-9A-Fa-f]\),\{0,1\}$$/\2/p" \
+	    $(ECO_SOURCE)/rtl/revision.sv | tr -d '\n'); \
+	test $${#revision} -eq 4 || { echo "eco: no BASE and METAL in $(ECO_SOURCE)/rtl/revision.sv"; exit 1; }; \
+	echo "eco: the bench expects REVISION 0x$$revision"; \
 	$(PYTHON) scripts/part_design.py design.json --source $(ECO_SOURCE) --period-ns $(RELEASE_PERIOD_NS) --sdc $(RELEASE_SDC) \
-	    --revision "$(RELEASE_REVISION)" --output $(ECO_WORK)/design.json
+	    --revision "16'h$$revision" --output $(ECO_WORK)/design.json
 
 # the changed RTL, synthesized for the equivalence hints and for sign-off's equiv
 eco-synth: eco-source
