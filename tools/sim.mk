@@ -139,7 +139,7 @@ bench-multipliers:
 	    $(call sim_verdict,$$log,BENCH) || exit 1; \
 	done
 
-# The grade's plane port against release 1.2.1's, cycle by cycle, on random
+# The grade's plane port against the 943 ps part's, cycle by cycle, on random
 # traffic, pln_ready patterns and resets of each domain. PORT_LOCKSTEP_RTL
 # names the port under test, so that faults and mutants run the same bench.
 PORT_WORK ?= build/port
