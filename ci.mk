@@ -1,6 +1,6 @@
 # The README's test command: model and unit tests, the plane port against
-# release 1.2.1's, the function checks and the layout through placement of
-# the 833 ps grade, then the same of release 1.2.1
+# the 943 ps part's, the function checks and the layout through placement of
+# the 833 ps grade, then the same of release 1.2.2
 CI_OUT ?= build/ci
 UNIT_BENCHES = arith_tb array_tb ring_tb reset_control_tb memory_tb memory_gating_tb ring_snapshot_tb revision_tb vertex_ready_tb
 RELEASE_CONFIG = signoff/triangle_setup_eco.toml
@@ -48,8 +48,8 @@ ci-layout:
 	$(MAKE) --no-print-directory revision-flip REVISION_FLIP_NETLIST=$(FLOW_RESULTS)/3_place.v
 	signoff run $(SIGNOFF_CONFIG_1200) --early $(FLOW_RESULTS)/3_place.def --out $(CI_OUT)/early-1200
 
-# Release 1.2.1: its function checks judge its RTL and bench, which the base
-# with the released change's patches must reproduce, and its base through
+# Release 1.2.2: its function checks judge its RTL and bench, which the base
+# with the released changes' patches must reproduce, and its base through
 # placement is checked as before.
 ci-release:
 	$(BASE_MAKE) eco-source ECO=$(RELEASED_ECO)

@@ -1,4 +1,4 @@
-# Sequential proof that the grade's plane port equals release 1.2.1's at the
+# Sequential proof that the grade's plane port equals the 943 ps part's at the
 # pins: k-induction on a miter of the two plane buffers, whose memories give
 # one free read value to both sides. PORT_PROOF_RTL names the port under
 # proof, so that faults and mutants take the same proof.

@@ -50,11 +50,13 @@ A change lives in ``eco/NAME/``: ``changes.txt`` for the layout, and a
 patch for ``patch -p1`` of each RTL or bench file that the fix changes
 (``rtl.patch``, ``tb.patch``). The RTL patch must describe the same logic
 as the change file, since the stage proves the two equal. Every change
-must raise ``METAL`` in ``rtl/revision.sv``, and the bench define
-``REVISION_VALUE`` in ``design.json`` to match, which the bench reads
-instead of a value of its own. The base's bench is release 1.2's, with
-0x1200 in its text, so ``tb.patch`` of the released change carries every
-check added to the bench since.
+must raise ``METAL`` in ``rtl/revision.sv``. The change's design
+description passes the value of its own RTL to the bench as the define
+``REVISION_VALUE``, in place of a value of its own, and ``RELEASE_REVISION``
+in ``base.mk`` gives the last released change's value to the 943 ps part's
+sources. The
+base's bench is release 1.2's, with 0x1200 in its text, so the released
+changes' ``tb.patch`` files carry every check added to the bench since.
 
 ``changes.txt`` holds one edit a line, applied in order:
 
@@ -101,11 +103,15 @@ Running the stage
 
     make 943-eco ECO=NAME
 
-starts from the 943 ps part's base layout in ``build/base/flow``
-(``ECO_BASE`` names another), builds with that part's sources and
-constraints, and works in ``build/eco/NAME``:
+starts from the 943 ps part's base layout in ``build/base/flow``, builds
+with that part's sources and constraints, and works in ``build/eco/NAME``.
+A change can also be made on the routed layout of an earlier change, set as
+``ECO_ON_NAME = EARLIER`` in ``base.mk``. It then starts from
+``build/eco/EARLIER``, its sources are the base's with EARLIER's patches
+and then its own applied, and the equivalence proof reads the register maps
+of both. ``ECO_BASE`` names any other starting layout.
 
-1. It copies the released ``6_final`` database, DEF and GDS to ``base/``.
+1. It copies the starting ``6_final`` database, DEF and GDS to ``base/``.
 2. It applies the change file in the router's database. Every other
    routed net is held as fixed wiring while the detailed router routes the
    touched nets on M2 to M7, and its own wiring is restored afterwards. No
@@ -116,18 +122,57 @@ constraints, and works in ``build/eco/NAME``:
    with the base. Any net outside the change that differs fails the stage.
 4. The hand-off views are written and checked as for a release.
 5. The patched RTL is synthesized, and the changed netlist is proved equal
-   to it, through a copy in which the spare flip-flops that
-   ``eco/NAME/registers.txt`` lists carry the names of the RTL registers
-   that they implement.
-6. The base-layer check compares the changed GDS with the released one:
+   to it, through a copy in which the spare flip-flops that the
+   ``registers.txt`` maps of the change and of the one that it is made on
+   list carry the names of the RTL registers that they implement.
+6. The base-layer check compares the changed GDS with the starting one:
    every placed cell with its master, place and orientation, and every
    shape on every layer below M1, must be the same. Only metal and via
    layers may differ.
-7. The spare report lists the spares that the change took.
+7. The spare report lists the spares taken, by the change and by any
+   change that it is made on.
 8. Sign-off runs on the change with ``signoff/triangle_setup_eco.toml``,
-   which holds the released DEF as the start of its frozen check (ports,
+   which holds the starting DEF as the start of its frozen check (ports,
    clock tree, placement, base layers, pins and outline), in its own
    folder.
+
+Released changes
+----------------
+
+The 943 ps part keeps release 1.2's base layers, and its metal changes are
+released in a chain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Change
+     - Made on
+     - REVISION
+   * - 1.2.1
+     - ``status-busy``
+     - release 1.2's base
+     - 0x1201
+   * - 1.2.2
+     - ``vertex-ready``
+     - release 1.2.1's layout (``ECO_ON_vertex-ready = status-busy``)
+     - 0x1202
+
+``RELEASED_ECOS`` in ``base.mk`` lists the changes in order, and
+``RELEASED_ECO`` is the last. The 943 ps part's sources are release
+1.2.2's, which come back from ``rtl/`` by reversing ``grade/rtl.patch``.
+The base's sources come back from those by reversing the changes' patches,
+last change first, and the last change's sources must equal the part's.
+
+``make signoff-1.2.2`` rebuilds release 1.2's base and checks its final
+DEF byte for byte against the released one (``make base-check``). It then
+applies the changes in order (``make release-ecos``), runs the views,
+equivalence, base-layer and spare checks on the last, signs it off with
+``signoff run signoff/triangle_setup_eco.toml --release`` and runs the
+project's own checks. ``make eco-paths`` reads the last change's
+``paths.txt``, and ``make leaf-latency`` runs only where its change file
+connects a clock pin. ``make record-1.2.2`` rewrites the figures that
+sign-off compares with.
 
 Timing and hold
 ---------------
@@ -208,13 +253,56 @@ data input while the ring reset holds the snapshot gate open, and the
 core's copy is loaded at every capture of the handshake, before the ring
 node can load it, so BUSY never reads an unknown value.
 
+Worked example: vtx_ready out of reset
+--------------------------------------
+
+Release 1.2.2 (``eco/vertex-ready``) makes ``vtx_ready`` load 1 at an edge
+at which the core reset is asserted (specification, section Release 1.2.2
+change), and raises the metal revision to 2. It is made on release
+1.2.1's layout and takes no spare cell. The next value of ``vtx_ready``
+comes from one OA331 (``_77128_``), which combines the room of the two
+banks with the complement of ``ready_rst``. In release 1.2's netlist the
+third input of each OR group repeats the second, so those two pins are
+free to take the core reset. The branch ``net3603`` of the core reset ends
+at a vertex store gate beside the OA331.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Release 1.2.1
+     - Release 1.2.2
+   * - ``_77128_/A3``
+     - ``_45595_``, as A2
+     - ``net3603`` (core reset)
+   * - ``_77128_/B3``
+     - ``_45597_``, as B2
+     - ``net3603`` (core reset)
+   * - REVISION bit 0
+     - high tie cell
+     - low tie cell
+   * - REVISION bit 1
+     - low tie cell
+     - high tie cell
+
+In the working-tree build of release 1.2.2 the change touched 7 nets and
+rerouted 5 of them (the two REVISION nets, the two nets that A3 and B3
+left and ``net3603``) with no router violation, and no other net's wiring
+changed. The two nets that the unused tie cells now drive carry no load
+and no wiring. The changed netlist is equal to release 1.2.2's RTL, and
+the views, base-layer and spare checks pass. The spare report still lists
+the 21 cells that ``status-busy`` took. The change file connects no clock
+pin, so ``make leaf-latency`` does not run for it. ``make eco-paths``
+reports the slack of the new path from the core reset flip-flop to
+``vtx_ready`` from the change's sign-off run.
+
 Spares left
 -----------
 
-After release 1.2.1, 843 spare cells are left. Groups 0, 6, 7, 9, 20 and
-44 gave up cells, and the other 42 groups are whole (17 cells each besides
-the tie-off cell: 2 SDFH, ICG, 2 NAND2, 2 NOR2, 2 INV, AOI21, OAI21,
-XOR2, AO22, 2 BUF, TIEHI and TIELO).
+After release 1.2.1, 843 spare cells are left, and release 1.2.2 takes
+none. Groups 0, 6, 7, 9, 20 and 44 gave up cells, and the other 42 groups
+are whole (17 cells each besides the tie-off cell: 2 SDFH, ICG, 2 NAND2,
+2 NOR2, 2 INV, AOI21, OAI21, XOR2, AO22, 2 BUF, TIEHI and TIELO).
 
 .. list-table::
    :header-rows: 1
@@ -252,15 +340,15 @@ cell with no connection at all as absent, so taking an unconnected spare
 tie counts as an added cell (run release-1.2.1). The trial change
 ``eco/revision-1`` took no spare.
 
-Spares of release 2.0
+Spares of release 2.1
 ---------------------
 
-Release 2.0, the 833 ps part, is a new base layout with all 48 spare
+Release 2.1, the 833 ps part, is a new base layout with all 48 spare
 groups whole: 864 cells, 17 in each group besides its tie-off cell. The
 spares are placed before global placement on the same floorplan as release
 1.2's, so each group stands at the same place as in release 1.2.
 
-.. list-table:: Spare groups of release 2.0, from ``scripts/spare_report.py --left`` on its final DEF
+.. list-table:: Spare groups of release 2.1, from ``scripts/spare_report.py --left`` on the working-tree build of release 2.1's layout
    :header-rows: 1
 
    * - Groups
@@ -290,13 +378,13 @@ spares are placed before global placement on the same floorplan as release
    * - 44 to 47
      - 178.1, 52.1; 191.9, 78.0; 205.7, 77.8; 207.1, 52.1
 
-REVISION reads 0x2000 from the same tie pairs, so a first metal fix
-of the part raises it to 0x2001.
+REVISION reads 0x2100 from the same tie pairs, so a first metal fix
+of the part raises it to 0x2101.
 
 The change stage builds its sources from the 943 ps part's base, so a fix
-of release 2.0 needs a base description of its own: a design description
+of release 2.1 needs a base description of its own: a design description
 and sign-off configuration that take ``rtl/`` and ``tb/`` as the base and
 ``build/flow`` as ``ECO_BASE``, and a frozen check started from release
-2.0's final DEF. That has not been written, since no change to release 2.0
+2.1's final DEF. That has not been written, since no change to release 2.1
 has been asked for.
 

@@ -26,18 +26,18 @@ sign-off level of its own.
      - ``triangle_setup``
      - 1.x
      - 943 ps (1.06 GHz)
-     - 0x1201 (release 1.2.1)
+     - 0x1202 (release 1.2.2)
    * - 833 ps
      - ``triangle_setup_1200``
-     - 2.0
+     - 2.x
      - 833 ps (1.20 GHz)
-     - 0x2000
+     - 0x2100 (release 2.1)
 
 The function, the ports, the register map apart from REVISION, the cycle
 behaviour, the pipeline, the outline, the memories and their placement, the
 pins, the power grid, scan and the spare cells are the same in both parts.
 Both build from one tree. ``rtl/`` holds the 833 ps part, and
-``grade/rtl.patch`` holds its change against release 1.2.1's RTL (the plane
+``grade/rtl.patch`` holds its change against release 1.2.2's RTL (the plane
 port and the REVISION parameters), so the 943 ps part's sources come back by
 reversing that patch. Layout figures in this document are those of the
 943 ps part unless the 833 ps part is named. Port-level behaviour is given
@@ -530,7 +530,10 @@ count of first beats sent. The two parts build this port differently
 
 ``vtx_ready``, ``cmd_ready`` and ``pln_valid`` take the early core reset
 (``ready_rst``), and every other register of the front and back end that
-needs a reset takes the core reset one cycle later.
+needs a reset takes the core reset one cycle later. ``vtx_ready`` loads 1
+at an edge at which the core reset is asserted and ``ready_rst`` is not,
+because that edge empties the write buffers. It is therefore 1 in the first
+cycle out of a core reset, whatever the buffers held.
 
 .. list-table:: Timing of an uncontended command transferred in cycle c and frame phase p
    :header-rows: 1
@@ -824,7 +827,7 @@ the multiplexer.
 The 833 ps part has 68 gates, with 58 besides the memory gates on ``clk``.
 Its RTL holds 10,694 flip-flops, 10,052 of them behind a gate and 642 on
 the free clocks. The port adds 294 flip-flops (section Plane port), and the
-two flip-flops of STATUS bit 1, which are spare cells in release 1.2.1's
+two flip-flops of STATUS bit 1, which are spare cells in the 943 ps part's
 layout, are synthesized behind the counter hold gate and the snapshot gate.
 
 .. list-table::
@@ -1074,10 +1077,10 @@ stopped early on its miss, so these differences are estimates. No trial
 estimated the power of the part as built, with the derate of 0.10 and the
 gated port, and derate-833's estimate is already above the part's power
 target. The part's power is measured by sign-off's power check on its
-routed layout with the workload's activity: 55.01 mW at TT in run
-release-2.0, of which the memories draw 25.46 mW and the plane port's
-registers, clock gates and multiplexer about 0.94 mW (run record of
-release 2.0).
+routed layout with the workload's activity. On release 2.0's layout it
+read 55.01 mW at TT (run release-2.0), of which the memories draw
+25.46 mW and the plane port's registers, clock gates and multiplexer about
+0.94 mW (run record of release 2.0).
 
 The sign-off level ``triangle_setup_1200`` holds the 833 ps part to the
 targets below. Its limits file carries the period, the crossings, the port
@@ -1130,8 +1133,8 @@ derate of 0.10 and the 864 spare cells. Its standard cells took
 8,163.1 um2 after the tree, 107.8 um2 of them spares, so about 8,055 um2
 without them, before the router's hold repair. The port is therefore inside
 that figure, and the 245 um2 left below 8,300 um2 are for the hold cells of
-routing and for what the gated data add. The area at sign-off of release
-2.0 is the measure.
+routing and for what the gated data add. The area at sign-off of the
+part's current release is the measure.
 
 Floorplan and clocking
 ----------------------
@@ -1160,7 +1163,9 @@ aspect ratio is 1.6 to 1, the height is a whole number of 0.27 um rows, the
 width a whole number of 0.054 um sites, and the die adds a margin of
 1.08 um (four rows) on every side. ``flow/outline.tcl`` sets these figures
 and reports the utilization of the netlist at hand, and the floorplan check
-fails on any other die or core.
+fails on any other die or core. The check also holds the starting
+utilization of both parts to 52% within one point. The 943 ps part's base
+starts at 51.6% and the 833 ps part at 52.9%.
 
 .. list-table::
    :header-rows: 1
@@ -1491,6 +1496,18 @@ FIFO count test), so the layout needs no new instance.
 In the layout the logic takes 21 spare cells from six groups, and the two
 flip-flops join leaves of the counter gates' clocks. The ECO guide gives
 the cells, nets and timing, and the spares left.
+
+Release 1.2.2 change
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2.2 opens the vertex port in the first cycle out of a core reset
+(section Plane buffer and output) and raises the metal revision to 2, in
+metal alone on release 1.2.1's layout (``eco/vertex-ready``). The next
+value of ``vtx_ready`` comes from one OA331 cell, which combines the room
+of the two banks with the complement of ``ready_rst`` and in which the
+third input of each OR group repeated the second. Those two inputs now
+take the core reset, so the change needs no spare cell. The ECO guide
+gives the nets and the checks.
 
 Clocks
 ~~~~~~

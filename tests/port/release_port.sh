@@ -1,5 +1,5 @@
 #!/bin/sh
-# Release 1.2.1's plane buffer as module plane_buffer_release, in OUT.
+# The 943 ps part's plane buffer as module plane_buffer_release, in OUT.
 # usage: tests/port/release_port.sh OUT
 set -eu
 out=$1
