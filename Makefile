@@ -248,7 +248,9 @@ include trial.mk
 # RTL with the value inverted: a change of metal can flip every bit.
 REVISION_FLIP_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 REVISION_FLIP_RTL ?= rtl
-# a metal change's netlist names its spare flip-flops as the equivalence proof does
+# a metal change's netlist names its spare flip-flops as the equivalence proof
+# does, and register clones fold back into their originals, whose equality
+# make equivalence-place proves
 REVISION_FLIP_REGISTERS ?=
 REVISION_FLIP_WORK ?= build/revision-flip
 
@@ -279,10 +281,14 @@ revision-flip: $(REVISION_FLIP_NETLIST) scripts/flip_revision.py $(if $(filter b
 	cp $(REVISION_FLIP_RTL)/*.sv $(REVISION_FLIP_WORK)/rtl/
 	sed -i 's/VALUE = {BASE, METAL};/VALUE = ~{BASE, METAL};/' $(REVISION_FLIP_WORK)/rtl/revision.sv
 	grep -q 'VALUE = ~{BASE, METAL};' $(REVISION_FLIP_WORK)/rtl/revision.sv
+	cp $< $(REVISION_FLIP_WORK)/netlist.v
 	$(if $(REVISION_FLIP_REGISTERS),$(PYTHON) scripts/rename_instances.py $< $(REVISION_FLIP_REGISTERS) \
-	    --output $(REVISION_FLIP_WORK)/named.v)
-	$(PYTHON) scripts/flip_revision.py $(if $(REVISION_FLIP_REGISTERS),$(REVISION_FLIP_WORK)/named.v,$<) \
-	    --output $(abspath $(REVISION_FLIP_WORK))/flipped.v
+	    --output $(REVISION_FLIP_WORK)/netlist.v)
+	if grep -q -E '^ *SDFH[^ ]* [^ ]*_clone[0-9]+ ' $(REVISION_FLIP_WORK)/netlist.v; then \
+	    $(PYTHON) scripts/merge_clones.py $(REVISION_FLIP_WORK)/netlist.v --output $(REVISION_FLIP_WORK)/single.v \
+	        && mv $(REVISION_FLIP_WORK)/single.v $(REVISION_FLIP_WORK)/netlist.v; \
+	fi
+	$(PYTHON) scripts/flip_revision.py $(REVISION_FLIP_WORK)/netlist.v --output $(abspath $(REVISION_FLIP_WORK))/flipped.v
 	$(if $(REVISION_FLIP_HINTS),$(flip_hints))
 	$(MAKE) --no-print-directory equivalence SYNTH_RTL="$(patsubst rtl/%,$(REVISION_FLIP_WORK)/rtl/%,$(RTL_FILES))" \
 	    SYNTH_DIR=$(REVISION_FLIP_WORK)/synth EQUIVALENCE_NETLIST=$(abspath $(REVISION_FLIP_WORK))/flipped.v \

@@ -32,3 +32,11 @@ sdc = ["constraints/triangle_setup_1200.sdc"]
 scheme = "qualified"
 from = ["u_ring_node.busy_hold"]
 reason = "the engine's busy bit, held stable with the counter words while the handshake runs and captured under its synchronized acknowledge"
+
+# The cloning stage after placement copies this register, which drives 23
+# sinks in the reciprocal, and the rtl check pairs no copy with the RTL.
+# make equivalence-place proves the placed netlist with its clones equal to
+# the RTL, and equiv proves the final netlist equal to the synthesized one.
+[[retimed]]
+registers = ["u_multiply_add_array.u_reciprocal.stage2_fraction[5]"]
+reason = "the placement's cloning stage copies this register for its fanout (runs/clone_registers_1200.csv), and the copy has no register of the RTL to pair with"
