@@ -94,8 +94,11 @@ eco-views:
 	$(MAKE) --no-print-directory $(patsubst $(VIEWS_DIR)/%,$(ECO_WORK)/views/%,$(VIEWS)) check-views \
 	    FLOW_RESULTS=$(ECO_RESULTS) VIEWS_DIR=$(ECO_WORK)/views VIEW_WORK=$(ECO_WORK)/view-work
 
+# every change keeps release 1.2's base layers, whatever layout it starts from
+ECO_BASE_LAYERS_GDS ?= build/base/flow/results/asap7/triangle_setup/base/6_final.gds
+
 eco-base-layers:
-	$(MAKE) --no-print-directory check-base-layers BASE_GDS=$(ECO_WORK)/base/6_final.gds ECO_GDS=$(ECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory check-base-layers BASE_GDS=$(ECO_BASE_LAYERS_GDS) ECO_GDS=$(ECO_RESULTS)/6_final.gds
 
 eco-spares:
 	$(PYTHON) scripts/spare_report.py --def $(ECO_RESULTS)/6_final.def --lef $(SPARE_LEFS) \
