@@ -9,6 +9,7 @@ design = "$eco/design.json"
 
 [vars]
 eco = "build/eco/vertex-ready"
+base = "build/base/flow/results/asap7/triangle_setup/base"
 
 [files]
 synth = "$eco/synth/triangle_setup.v"
@@ -24,11 +25,13 @@ sdc = ["constraints/triangle_setup.sdc"]
 name = "shift"
 sdc = ["constraints/triangle_setup.sdc"]
 
+# every change is judged against release 1.2's base, so that a change made
+# on another is held to the base layers that both keep
 [frozen]
-start = "$eco/base/6_final.def"
+start = "$base/6_final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 except = ["spare_g06_dff0", "spare_g06_dff1"]
-reason = "a change in metal alone: every cell, the clock tree, the pins and the outline stay as released; in status-busy the two spare flip-flops of STATUS bit 1 join leaves of the counter gates' clocks, and no clock cell changes"
+reason = "changes in metal alone: every cell, the clock tree, the pins and the outline stay as in release 1.2; in status-busy the two spare flip-flops of STATUS bit 1 join leaves of the counter gates' clocks, and no clock cell changes"
 
 # nothing is added, removed, resized or moved, not even a filler
 [[goal]]
