@@ -125,16 +125,17 @@ of both. ``ECO_BASE`` names any other starting layout.
    to it, through a copy in which the spare flip-flops that the
    ``registers.txt`` maps of the change and of the one that it is made on
    list carry the names of the RTL registers that they implement.
-6. The base-layer check compares the changed GDS with the starting one:
+6. The base-layer check compares the changed GDS with release 1.2's base:
    every placed cell with its master, place and orientation, and every
    shape on every layer below M1, must be the same. Only metal and via
    layers may differ.
 7. The spare report lists the spares taken, by the change and by any
    change that it is made on.
 8. Sign-off runs on the change with ``signoff/triangle_setup_eco.toml``,
-   which holds the starting DEF as the start of its frozen check (ports,
-   clock tree, placement, base layers, pins and outline), in its own
-   folder.
+   which holds release 1.2's final DEF as the start of its frozen check
+   (ports, clock tree, placement, base layers, pins and outline), in its
+   own folder. A change made on another is therefore judged with that one
+   included.
 
 Released changes
 ----------------
@@ -186,7 +187,9 @@ the tree of the base layout and does not show it, so the clock figures of
 a change are those of its sign-off run (checks ``clocks`` and
 ``frozen``). Where a change hangs a spare flip-flop on the tree, the
 frozen check's clock tree item fails on the added sink, and the ECO's
-configuration must list it under ``except`` with its reason.
+configuration must list it under ``except`` with its reason. An exception
+must match a change, and since every change is judged from release 1.2's
+base, status-busy's two flip-flops stay listed for the changes made on it.
 
 Worked example: STATUS bit 1
 ----------------------------
