@@ -13,7 +13,12 @@ register, spare cells and the means of a metal-only fix (section Revision
 and metal fixes) to the ports, outline and function of release 1.1.
 Release 1.2.1 is a metal-only change of release 1.2 that adds STATUS bit 1
 (BUSY) and reads REVISION 0x1201; its figures are those of run
-release-1.2.1 where they differ.
+release-1.2.1 where they differ. Release 1.2.2, the 943 ps part's current
+release, is a metal-only change of release 1.2.1's layout that opens the
+vertex port in the first cycle out of a core reset (section Reset
+sequencing) and reads REVISION 0x1202. It changes no cell, so its timing
+is that of release 1.2.1 up to a few rerouted nets, and figures given for
+release 1.2.1 hold for it too.
 
 Parts and releases
 ------------------
@@ -47,15 +52,26 @@ off at a level of its own.
      - 943 ps
      - 0x1201
      - release 1.2's base layers, changed in metal
+   * - 1.2.2
+     - ``triangle_setup``
+     - 943 ps
+     - 0x1202
+     - release 1.2.1's layout, changed in metal
    * - 2.0
      - ``triangle_setup_1200``
      - 833 ps
      - 0x2000
      - own base layers
+   * - 2.1
+     - ``triangle_setup_1200``
+     - 833 ps
+     - 0x2100
+     - own base layers
 
-Figures of release 2.0, the 833 ps part, come from its own routed layout
-and sign-off, run release-2.0, and are given where they differ from the
-943 ps part's.
+Release 2.1 replaces release 2.0. It is a new layout of the 833 ps part
+from the RTL with the same vertex port fix as release 1.2.2, and its
+figures come from its own routed layout and sign-off, run release-2.1. They
+are given where they differ from the 943 ps part's.
 
 Views
 -----
@@ -69,12 +85,13 @@ parasitics.
 
 Both parts are handed off as the same seven files under the same names,
 since the module is ``triangle_setup`` in both. ``make views`` builds those
-of the 833 ps part (release 2.0) from ``rtl/`` under its constraints
+of the 833 ps part (release 2.1) from ``rtl/`` under its constraints
 (``constraints/triangle_setup_1200.sdc``). ``make 943-views`` builds release
-1.2's base in ``build/base/views``, and ``make signoff-1.2.1`` makes release
-1.2.1's views from the metal change on that layout
-(``build/eco/status-busy/views``). The raster engine tells the two parts
-apart by the clock period in the SDC, and on the die by REVISION.
+1.2's base in ``build/base/views``, and ``make signoff-1.2.2`` makes release
+1.2.2's views after applying the two released metal changes to that
+layout in order (``build/eco/vertex-ready/views``). The raster engine tells
+the two parts apart by the clock period in the SDC, and on the die by
+REVISION.
 
 .. list-table::
    :header-rows: 1
@@ -179,18 +196,20 @@ Clocks and port budgets
    * - ``clk``, 833 ps part
      - 833 ps
      - 10 ns
-     - 324
-     - 181
+     - 315
+     - 177
    * - ``ring_clk``, 833 ps part
      - 4 ns, asynchronous to ``clk``
      - 10 ns, in phase with ``clk``
-     - 338
-     - 190
+     - 322
+     - 182
 
 The insertion delays are sign-off's mean clock arrival at the registers,
-from the routed layout with extracted parasitics. The clock report on the
-tree's placement (``make clock-report``), before routing, gives 390 and
-223 ps for ``clk`` and 371 and 207 ps for ``ring_clk``. The ring tree is
+from the routed layout with extracted parasitics (the 833 ps part's from
+run release-2.1). The clock report on the tree's placement (``make
+clock-report``), before routing, gives 390 and 223 ps for ``clk`` and 371
+and 207 ps for ``ring_clk`` in the 943 ps part, and 376 and 215 ps and 353
+and 198 ps in the 833 ps part (run release-2.1). The ring tree is
 delayed at its root to the core tree's latency, because both clocks shift
 in phase in the ``shift`` mode and the scan chains and synchronizers cross
 between them there. Every port budget counts from the mean clock arrival
@@ -398,10 +417,10 @@ layout flow at 833 ps" show the size (func, SS):
 In flow-1 sign-off's list of clock arrivals put their mean at 331.3 ps
 and ``ready_taken[4]`` 14.8 ps after it, so the derate alone would have
 taken 19.1 ps where the report took 39.6 ps. The routed layout of the
-833 ps part gives the following figures (run release-2.0, sign-off's
-reports of ``func`` at SS; the ``pln_ready`` path is the same report
-made again on sign-off's database, parasitics and the delivered
-constraints).
+833 ps part gives the following figures (run release-2.1, sign-off's
+reports of ``func`` at SS). Sign-off's report holds only the worst paths
+of each group, so the plane output paths were reported again on
+sign-off's database, parasitics and constraints.
 
 .. list-table::
    :header-rows: 1
@@ -409,18 +428,21 @@ constraints).
    * - Figure, 833 ps part, func at SS
      - Value
    * - R, the reference register's late clock arrival (ps)
-     - 351.0 (``u_operand_store.copy[103].value[10]``, behind an operand
-       clock gate)
+     - 341.3, behind a multiplier clock gate
+       (``u_multiply_add_array.multiplier[3].u_multiply.stage1_partial_high[28]``)
+   * - plane outputs: the path with the least slack, the L of its
+       launching register and 192 - (L - R) (ps)
+     - ``refill_taken[14]`` to ``pln_data[232]``: L 347.3, 185.9 left, a
+       path of 168.5 with no hold buffer, slack +17.5
    * - plane outputs: the launching register with the least time left,
        its L and 192 - (L - R) (ps)
-     - ``ready_taken[10]`` to ``pln_data[164]``: L 359.7, 183.3 left, a
-       path of 164.6 with a hold buffer of 35.4 on the select's net,
-       slack +18.7
+     - ``next_data_shown[130]`` to ``pln_data[130]``: L 352.5, 180.8
+       left, a path of 153.8, slack +27.0
    * - ``pln_ready``: the ready select register with the least time left,
        its E, its t_setup and 192 - (R - E) - t_setup (ps)
-     - ``ready_taken[15]``: E 306.6, t_setup 23.5, 124.1 left, a path of
-       101.2 (a hold buffer of 54.4 and the input buffer of 40.4), slack
-       +22.9
+     - ``ready_taken[9]``: E 293.0, t_setup 21.6, 122.2 left, a path of
+       110.5 (three hold buffers of 77.3 and the input buffer of 26.4),
+       slack +11.7, the block's worst setup slack
 
 The timing model's clock-to-output arc of the plane outputs therefore
 includes the multiplexer and the select's buffers. An output can change
@@ -429,16 +451,19 @@ stays, because the select and the registers behind the multiplexer switch
 at the same edge. The raster engine must sample the plane outputs only
 with ``clk``. The select registers take ``pln_ready`` with a minimum input
 delay of 0, so its hold at FF rests on the buffers between the pin and
-their D inputs: in run release-2.0 a hold buffer and the input buffer,
-which leave +6.6 ps at FF and +7.4 ps at SS, the block's thinnest hold.
-In the routed trial fix2-833 the worst output path, from a select register
-to ``pln_data[130]``, kept +1.6 ps at sign-off; in release 2.0 the worst
-keeps +18.7 ps.
+their D inputs: in run release-2.1 three hold buffers from the clock tree
+stage and the input buffer, which leave +8.2 ps at FF and +20.3 ps at SS,
+the block's thinnest hold at both corners. The routed hold repair of the
+layout flow adds no buffer that would take a path's setup below the 5 ps
+margin of its setup repair, so it leaves this hold below the flow's 10 ps
+hold margin. In the routed trial fix2-833 the worst output path, from a
+select register to ``pln_data[130]``, kept +1.6 ps at sign-off, and in run
+release-2.1 the worst keeps +17.5 ps.
 
-The worst slack of each port group of the 833 ps part in run release-2.0,
+The worst slack of each port group of the 833 ps part in run release-2.1,
 over both modes (``scripts/port_slack.py`` on sign-off's path tables):
 
-.. table written by scripts/port_slack.py from the timing of run release-2.0
+.. table written by scripts/port_slack.py from the timing of run release-2.1
 
 .. list-table::
    :header-rows: 1
@@ -449,70 +474,70 @@ over both modes (``scripts/port_slack.py`` on sign-off's path tables):
      - Hold at SS (ps)
      - Hold at FF (ps)
    * - vertex inputs
-     - +78.2 (``vtx_data[96]``)
-     - +241.0 (``vtx_data[96]``)
-     - +63.6 (``vtx_data[28]``)
-     - +25.8 (``vtx_data[67]``)
+     - +123.0 (``vtx_data[41]``)
+     - +254.3 (``vtx_data[63]``)
+     - +46.5 (``vtx_data[97]``)
+     - +19.0 (``vtx_data[59]``)
    * - vertex ready
-     - +174.2 (``vtx_ready``)
-     - +281.8 (``vtx_ready``)
-     - +160.4 (``vtx_ready``)
-     - +73.3 (``vtx_ready``)
+     - +177.2 (``vtx_ready``)
+     - +291.2 (``vtx_ready``)
+     - +151.7 (``vtx_ready``)
+     - +65.4 (``vtx_ready``)
    * - command inputs
-     - +110.5 (``cmd_data[1]``)
-     - +284.3 (``cmd_data[1]``)
-     - +102.8 (``cmd_valid``)
-     - +39.8 (``cmd_valid``)
+     - +168.3 (``cmd_data[3]``)
+     - +303.8 (``cmd_data[0]``)
+     - +60.6 (``cmd_valid``)
+     - +22.8 (``cmd_valid``)
    * - command ready
-     - +278.1 (``cmd_ready``)
-     - +346.1 (``cmd_ready``)
-     - +118.0 (``cmd_ready``)
-     - +62.3 (``cmd_ready``)
+     - +234.5 (``cmd_ready``)
+     - +331.3 (``cmd_ready``)
+     - +160.2 (``cmd_ready``)
+     - +75.8 (``cmd_ready``)
    * - plane ready
-     - +22.9 (``pln_ready``)
-     - +95.1 (``pln_ready``)
-     - +7.4 (``pln_ready``)
-     - +6.6 (``pln_ready``)
+     - +11.7 (``pln_ready``)
+     - +92.7 (``pln_ready``)
+     - +20.3 (``pln_ready``)
+     - +8.2 (``pln_ready``)
    * - plane outputs
-     - +18.7 (``pln_data[164]``)
-     - +97.4 (``pln_data[186]``)
-     - +79.0 (``pln_data[219]``)
-     - +38.8 (``pln_external``)
+     - +17.5 (``pln_data[232]``)
+     - +89.7 (``pln_data[160]``)
+     - +100.1 (``pln_valid``)
+     - +49.4 (``pln_data[220]``)
    * - ring inputs
-     - +1754.3 (``ring_in[14]``)
-     - +1862.6 (``ring_in[14]``)
-     - +67.0 (``ring_in[2]``)
-     - +25.9 (``ring_in[1]``)
+     - +1755.8 (``ring_in[2]``)
+     - +1862.0 (``ring_in[2]``)
+     - +52.4 (``ring_in[7]``)
+     - +21.6 (``ring_in[7]``)
    * - ring outputs
-     - +1830.5 (``ring_out[9]``)
-     - +1906.6 (``ring_out[9]``)
-     - +102.3 (``ring_out[10]``)
-     - +42.9 (``ring_out[10]``)
+     - +1804.4 (``ring_out[11]``)
+     - +1893.8 (``ring_out[11]``)
+     - +103.3 (``ring_out[3]``)
+     - +45.5 (``ring_out[8]``)
    * - scan inputs and enable
-     - +211.1 (``scan_in[5]``)
-     - +389.9 (``scan_in[6]``)
-     - +49.2 (``scan_en``, shift)
-     - +22.4 (``scan_in[14]``)
+     - +254.8 (``scan_in[9]``)
+     - +410.9 (``scan_in[12]``)
+     - +42.6 (``scan_in[6]``)
+     - +19.8 (``scan_in[6]``)
    * - scan outputs
-     - +189.5 (``scan_out[3]``)
-     - +385.8 (``scan_out[3]``)
-     - +120.9 (``scan_out[15]``)
-     - +56.5 (``scan_out[13]``)
+     - +203.1 (``scan_out[7]``)
+     - +381.0 (``scan_out[8]``)
+     - +133.3 (``scan_out[15]``)
+     - +60.4 (``scan_out[15]``)
    * - core reset
-     - +741.9 (``rst_n``)
-     - +790.1 (``rst_n``)
+     - +756.7 (``rst_n``)
+     - +795.9 (``rst_n``)
      - not timed
      - not timed
    * - ring reset
-     - +764.7 (``ring_rst_n``)
-     - +799.3 (``ring_rst_n``)
+     - +767.3 (``ring_rst_n``)
+     - +800.3 (``ring_rst_n``)
      - not timed
      - not timed
 
-Between the clocks in the ``shift`` mode the 833 ps part keeps +34.8 ps
-(``clk`` to ``ring_clk``) and +51.0 ps (``ring_clk`` to ``clk``) of hold
-at FF, and +102.2 and +138.1 ps at SS (the same script, run release-2.0),
-so the raster engine must bring the two clock pins within 34 ps of each
+Between the clocks in the ``shift`` mode the 833 ps part keeps +38.5 ps
+(``clk`` to ``ring_clk``) and +47.5 ps (``ring_clk`` to ``clk``) of hold
+at FF, and +116.8 and +112.9 ps at SS (the same script, run release-2.1),
+so the raster engine must bring the two clock pins within 38 ps of each
 other in the ``shift`` mode.
 
 
@@ -566,8 +591,8 @@ status gives its power.
    * - Figure, 833 ps part
      - Value
    * - memory clock pins against the registers' mean arrival, SS and FF (ps)
-     - -33.8 to -17.7 at SS, -20.2 to -0.2 at FF (``make clock-report``
-       on the tree's placement, run release-2.0)
+     - -37.9 to -23.2 at SS, -21.7 to -2.9 at FF (``make clock-report``
+       on the tree's placement, run release-2.1)
 
 
 Supply and IR drop
@@ -647,12 +672,15 @@ sign-off's path tables, as the port table above, from run signoff-12.
      - +31.4
      - +12.7
 
-The 833 ps part has 10,694 scan flip-flops by the count of its RTL, in
-chains of 668 or 669, and chain 15 ends with its 171 ``ring_clk``
-flip-flops. Its two STATUS bit 1 flip-flops are on the chains. Its test
-patterns must be made from its own hand-off netlist. The shift mode is the
-same 10 ns in both parts, and the 833 ps part's own layout sets the figures
-below.
+The 833 ps part's RTL holds 10,694 flip-flops. The layout of release 2.1
+adds a clone of one register,
+``u_multiply_add_array.u_reciprocal.stage2_fraction[5]``, which is on a
+chain like any other flip-flop, so the chains hold 10,695 scan
+flip-flops, 668 or 669 each, and chain 15 ends with its 171 ``ring_clk``
+flip-flops. The two STATUS bit 1 flip-flops are on the chains. The part's
+test patterns must be made from its own hand-off netlist. The shift mode
+is the same 10 ns in both parts, and the 833 ps part's own layout sets the
+figures below.
 
 .. list-table::
    :header-rows: 1
@@ -661,14 +689,14 @@ below.
      - Value
    * - flip-flops of each chain, and the place of the lockup latch in
        chain 15
-     - chains 0 to 5 hold 669 flip-flops and chains 6 to 15 hold 668;
+     - chains 0 to 6 hold 669 flip-flops and chains 7 to 15 hold 668;
        chain 15's lockup latch follows its 497th flip-flop, before its
-       171 ``ring_clk`` flip-flops (``make scan-shift``, run release-2.0)
+       171 ``ring_clk`` flip-flops (``make scan-shift``, run release-2.1)
    * - hold in shift at FF, ``clk`` to ``ring_clk`` and back (ps)
-     - +34.8 and +51.0 (``scripts/port_slack.py``, run release-2.0)
+     - +38.5 and +47.5 (``scripts/port_slack.py``, run release-2.1)
    * - phase error allowed between the clock pins in the ``shift`` mode
        (ps)
-     - 34, against 37 for the 943 ps part
+     - 38, against 37 for the 943 ps part
 
 
 Reset sequencing
@@ -682,17 +710,22 @@ low, so that the core copies no configuration before the ring node has
 been reset. The cycle-level behaviour of each reset alone is in the
 interface manual (section Clocks and resets).
 
+In releases 1.2.2 and 2.1 ``vtx_ready`` is 1 in the first cycle out of a
+core reset, whatever the vertex write buffers held. In earlier releases a
+core reset that spanned a single edge of ``clk`` while vertices waited in
+a write buffer left it at 0 in that cycle, and it rose one cycle late.
+
 Revision and metal fixes
 ------------------------
 
 REVISION (ring address 0x0A, interface manual, section Registers) reads
-0x1200 in release 1.2 and 0x1201 in release 1.2.1: base revision 0x12 and
-metal revision 0 or 1. Release 2.0, the 833 ps part, has base layers of its
-own and reads 0x2000: base revision 0x20 and metal revision 0. It holds
-no flip-flop and reads the same from power-up on, so software can read it
-at any time after the ring runs. A fix made in metal alone raises the
-metal revision in the same layers, and a new base raises the base
-revision.
+0x1200 in release 1.2, 0x1201 in release 1.2.1 and 0x1202 in release
+1.2.2: base revision 0x12 and metal revision 0, 1 or 2. Release 2.1, the
+833 ps part, has base layers of its own and reads 0x2100: base revision
+0x21 and metal revision 0. REVISION holds no flip-flop and reads the same
+from power-up on, so software can read it at any time after the ring runs.
+A fix made in metal alone raises the metal revision in the same layers,
+and a new base raises the base revision.
 
 The base layers carry 48 groups of spare cells, 864 cells and 107.8 um2
 in all, spread so that every standard cell is within 20 um of a group
@@ -713,9 +746,16 @@ clock to the ring clock with the counter words, under the same handshake,
 so it adds no constraint for the raster engine. Its crossing keeps more
 hold margin in the ``shift`` mode than the counter words' (section Scan),
 whose margin fell by 0.3 ps, so the clock phase figure there is now
-37 ps. The release's views replace
-release 1.2's: the LEF, pins and outline are unchanged, and the GDS,
-netlist, SPEF and timing models are new.
+37 ps.
+
+Release 1.2.2 (``eco/vertex-ready``) is made on release 1.2.1's layout and
+takes no spare cell, so 843 are still left. The next value of
+``vtx_ready`` comes from one OA331 cell, and two of its inputs, which
+repeated others, now take the core reset. With the nets of the two
+REVISION bits that change, the fix touches 7 nets, and it adds, removes,
+moves or resizes no cell. Its views replace release 1.2.1's: the LEF,
+pins and outline are unchanged, and the GDS, netlist, SPEF and timing
+models are new.
 
 Sign-off status
 ---------------
@@ -730,31 +770,35 @@ self-test. Its worst setup slack was +24.1 ps (``func``, SS), its worst
 hold slack +9.9 ps (FF), +38.2 ps between the clocks in ``shift`` (FF),
 the IR drop 1.11%, and the power 49.48 mW (TT, the bench's workload).
 
-Release 2.0 is signed off at the level ``triangle_setup_1200``, against
+Release 2.1 is signed off at the level ``triangle_setup_1200``, against
 the targets listed in the specification (section Timing of the 833 ps
-part).
+part). Run release-2.1 passed every check of the sign-off with the release
+bars. Its rtl check rests the 16 registers that the register clone feeds
+on random runs, because the level's configuration lists the cloned
+register as retimed, and the equivalence check proves the final netlist
+equal to the synthesized one.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.2 (release-1.2)
-     - Release 2.0 (release-2.0)
+     - Release 2.1 (release-2.1)
    * - worst setup slack, ``func``, SS (ps)
      - +24.1
-     - +18.7
+     - +11.7 (``pln_ready`` to ``ready_taken[9]``)
    * - worst hold slack, FF (ps)
      - +9.9
-     - +6.6 (+6.5 at TT)
+     - +8.2 (``pln_ready`` to ``ready_taken[7]``)
    * - static IR drop, worst rail
      - 1.11%
-     - 1.20%
+     - 1.21% (VSS)
    * - power at TT, the bench's workload (mW)
      - 49.48
-     - 55.01
+     - 53.87
    * - standard-cell area without spares (um2)
      - 7,672.9
-     - 8,127.6
+     - 7,982.3 (``make cell-report``), 8,090.1 with spares
 
 The following rest on estimates or were not checked:
 
