@@ -75,3 +75,10 @@ release-1.2.1c,2026-12-21,signoff,8,24.1,0.0,9.9,0,0,48655,7781,make signoff-1.2
 ci-2.0a,2026-12-21,ci,-,-,-,-,-,-,-,-,.ci/run on a clean clone of 86eda47 with an empty HOME: exit 0 in 2706 s beside two release runs
 release-2.0,2026-12-21,signoff,8,18.7,0.0,6.5,0,0,52214,8235,make signoff in a clean clone of fec02e2 (4514 s): layout equal to release-2.0a's (synthesized netlist final DEF routed netlist byte for byte); SIGNOFF PASS --release 28 passed record 20 of 20; setup +18.7 SS hold +6.5 (pln_ready TT) +6.6 FF; power 55.01 mW; IR 1.20%; bench 16/16 gatesim 24/24 coverage 100/100 mutants 28/30 and 20/20; own checks passed (views floorplan clock report clone trial and equivalence spares scan shift reset xcheck clone record revision flip cell report power budget port lockstep faults proof)
 ci-2.0b,2026-12-21,ci,-,-,-,-,-,-,-,-,.ci/run on a clean clone of db93fbf with an empty HOME: exit 0 in 2733 s alone (the commits after it change documents and run records only)
+grade-2.1a,2026-12-21,route,8,-0.3,-0.6,11.4,-,-,-,-,the grade's layout of the mended RTL (vtx_ready opens at the edge that ends the core reset; REVISION 0x2100) in the working checkout: 45111 synthesized cells starting at 52.9%; sign-off slack failed by 0.3 ps on pln_ready to ready_taken[9] and [8] after the routed repair's hold step swapped hold5341 to RVT; not kept
+grade-2.1b,2026-12-21,route,8,11.7,0.0,8.2,-,-,-,-,grade-2.1a's global route routed again with the routed repair's hold step keeping the 5 ps setup margin (a561deb): sign-off slack setup +11.7 (pln_ready to ready_taken[9]) hold +8.2 (pln_ready at FF)
+record-2.1,2026-12-22,signoff,8,11.7,0.0,8.2,0,0,50830,8090,make record on grade-2.1b's layout: wrote the triangle_setup_1200 rows of runs/signoff.csv (power 53.87 mW cell area 8090.1 um2); SIGNOFF FAIL on rtl alone (the register clone stage2_fraction[5] has no partner in the RTL); 27 other checks passed
+ci-2.1a,2026-12-22,ci,-,-,-,-,-,-,-,-,.ci/run on a clean clone of 395a39d with an empty HOME: failed in ci-layout at the revision flip proof of the placed netlist (exit 2 undecided on the register clone); mended in 6632778
+release-1.2.2a,2026-12-22,signoff,8,24.1,0.0,9.9,0,0,48655,7781,make signoff-1.2.2 in a clean clone of a561deb (6985 s beside other runs): base DEF equal to release-1.2's; status-busy then vertex-ready applied (7 nets touched 5 rerouted 0 violations) and proved; SIGNOFF FAIL on frozen alone (status-busy's exception matched no change of vertex-ready); own checks passed
+release-2.1,2026-12-22,signoff,8,11.7,0.0,8.2,0,0,50830,8090,make signoff in a clean clone of 3f01b2f (5757 s beside release-1.2.2b and a CI rehearsal): layout equal to grade-2.1b's byte for byte; SIGNOFF PASS --release 28 passed record 20 of 20; power 53.87 mW IR 1.21%; bench 12/12 gatesim 24/24 coverage 100/100 mutants 27/30 and 20/20; own checks passed (views floorplan 52.9% clock report clone trial and equivalence spares scan shift reset xcheck clone record 1 cloned revision flip cell report 7982.3 um2 1830 hold cells SLVT 14.0% power budget port lockstep faults proof)
+ci-2.1b,2026-12-22,ci,-,-,-,-,-,-,-,-,.ci/run on a clean clone of 475604d with an empty HOME: exit 0 in 3989 s beside the two release runs
