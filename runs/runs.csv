@@ -82,3 +82,4 @@ ci-2.1a,2026-12-22,ci,-,-,-,-,-,-,-,-,.ci/run on a clean clone of 395a39d with a
 release-1.2.2a,2026-12-22,signoff,8,24.1,0.0,9.9,0,0,48655,7781,make signoff-1.2.2 in a clean clone of a561deb (6985 s beside other runs): base DEF equal to release-1.2's; status-busy then vertex-ready applied (7 nets touched 5 rerouted 0 violations) and proved; SIGNOFF FAIL on frozen alone (status-busy's exception matched no change of vertex-ready); own checks passed
 release-2.1,2026-12-22,signoff,8,11.7,0.0,8.2,0,0,50830,8090,make signoff in a clean clone of 3f01b2f (5757 s beside release-1.2.2b and a CI rehearsal): layout equal to grade-2.1b's byte for byte; SIGNOFF PASS --release 28 passed record 20 of 20; power 53.87 mW IR 1.21%; bench 12/12 gatesim 24/24 coverage 100/100 mutants 27/30 and 20/20; own checks passed (views floorplan 52.9% clock report clone trial and equivalence spares scan shift reset xcheck clone record 1 cloned revision flip cell report 7982.3 um2 1830 hold cells SLVT 14.0% power budget port lockstep faults proof)
 ci-2.1b,2026-12-22,ci,-,-,-,-,-,-,-,-,.ci/run on a clean clone of 475604d with an empty HOME: exit 0 in 3989 s beside the two release runs
+release-1.2.2b,2026-12-22,signoff,8,24.1,0.0,9.9,0,0,48655,7781,make signoff-1.2.2 in a clean clone of 1992683 (6757 s beside release-2.1 and a CI rehearsal): base DEF equal to release-1.2's; status-busy then vertex-ready (7 nets touched 5 rerouted 0 violations) proved equal to release 1.2.2's RTL; SIGNOFF PASS --release 29 passed frozen 8 of 8 from release 1.2 record 20 of 20 mutants 28/30 and 20/20; own checks passed (new paths +119.8 setup +63.8 hold at worst); DRC draws seeds 2 and 4 passed covering 3 of the 10 windows that the rerouted nets cross
